@@ -1,0 +1,247 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it (area and
+pins against the floorplan, budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards) and reported only faults that
+they could show. Each finding was checked against the plan before the plan
+changed. A second review of the changed plan gave R1 to R5. The last table
+lists two later changes to the architecture, each with the case that it
+avoids.
+
+Bench runs are named ``test=<name>``. ``ir``, ``slack`` and ``size`` are
+checks of sign-off.
+
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A bin issued as soon as one pair's list reached nine rays. With
+       notifications from random pairs the mean wave held 23.5 rays but still
+       took 32 beats, so resume ran at 74% of the suspend rate and the pool
+       filled.
+     - serious
+     - One FIFO list per pair. A full wave issues when every list holds at
+       least 8 and takes the oldest 8 of each. Age-out and set conflicts
+       issue partial waves.
+     - ``test=workload`` (full waves from random pairs), ``test=directed``
+       (12 rays in one pair leave 4 for the next wave)
+   * - DR2
+     - An all-live suspend wave ran beside a resume wave with groups 1 and 3
+       only. Every read went to the odd bank, the held write stayed full and
+       the suspend wave took about 45 cycles.
+     - serious
+     - The direction whose wave is all-live wins the bank, and the read wins
+       when both are.
+     - ``test=directed`` (all-live suspend beside sparse resume, and the
+       reverse), ``test=workload``
+   * - DR3
+     - Refill writes ranked last. With both streams at full rate no bank
+       cycle was spare, so a spilled ray never came back.
+     - serious
+     - A spill or refill access that has waited its bound takes the bank
+       next. Throughput is measured with the ring empty.
+     - ``test=spill``
+   * - DR4
+     - Forwarding in the gather pipeline covered only two notifications in a
+       row. A refill insert then a notification on one list lost the refilled
+       ray, an insert then a pop read a stale link, and a duplicate
+       notification linked a ray to itself.
+     - serious
+     - N2 forwards bin state and header writes to N1 for any two operations.
+       A same-slot hazard stalls N1 for one cycle.
+     - *Protocol models* (gather pipeline), ``test=directed`` (each
+       sequence)
+   * - DR5
+     - ``rst_mem_n`` alone cleared the memory-side FIFO pointers and the
+       retire pointer while the core kept its own. Stale entries went out
+       again and the core replayed from freed slots. ``rst_core_n`` alone was
+       the mirror case.
+     - serious
+     - Each reset is bridged into the other domain, and both FIFO halves and
+       the spill engine stay flushed until both domains are out of reset. The
+       retire pointer is in the core domain and refill reads only behind it.
+       A memory reset rewinds and replays.
+     - *Protocol models* (spill protocol), ``test=reset_core``,
+       ``test=reset_mem``, ``test=reset_both``
+   * - DR6
+     - The slot went back one cycle after the quad's first beat. With a gap
+       before the later groups, a fast notification could resume the ray with
+       stale registers, and the late beats then overwrote the next owner.
+     - serious
+     - The slot stays filling until the quad's last live group is in its
+       bank. The slot response and the waiting state come only then.
+     - ``test=directed`` (gap inside a quad, then an immediate notification)
+   * - DR7
+     - ``sus_ready`` depended on whether the presented quad fitted, an
+       input-to-output path with 59 ps left. A registered ready let a second
+       quad in with no slot.
+     - serious
+     - ``sus_ready`` is registered and falls while any pair's free count is
+       below the reserve for quads in flight.
+     - ``test=directed`` (pool filled to the reserve), ``slack``
+   * - DR8
+     - A full wave queue stalled an insert that had to issue at N2, and every
+       spill pop behind it. With ``res_ready`` low and the SM waiting on
+       suspend, nothing could move.
+     - serious
+     - An operation that may issue needs a wave-queue credit before N1, and
+       pops never wait. The SM must accept resume independently of suspend.
+     - *Protocol models* (gather pipeline), ``test=directed`` (``res_ready``
+       low for a long time with the pool full)
+   * - DR9
+     - Direct-mapped bins. Two live shaders in one bin flushed it on every
+       arrival, giving one-ray waves, so throughput depended on ``NUM_BINS``.
+     - serious
+     - Four-way set-associative bins, ``NUM_BINS`` a multiple of 4.
+     - ``test=directed`` (eight live shaders give full waves), at the built
+       ``NUM_BINS`` only, since the bench does not override parameters
+   * - DR10
+     - The grid was sized for the macros alone (28.8 mW). The cells add 10 to
+       20 mW, and M7 alone dropped about 18.5 mV over the south arm at the
+       kit's strap density.
+     - serious
+     - Grid sized for macros and cells at the workload's activity, densest
+       over the banks. Long vertical signals on M5 and M3.
+     - ``ir`` at SS
+   * - DR11
+     - A configuration packet changed the spill base while rays sat in the
+       ring, and refill then read garbage from the new base.
+     - serious
+     - A new spill base is held pending until the ring is empty and nothing
+       is in flight.
+     - ``test=spill`` (base change with rays spilled)
+   * - DR12
+     - Spill and refill thresholds were pool-wide while allocation is per
+       pair. One full pair blocked quads with nothing spilled, and at the
+       pool limit spill and refill chased each other.
+     - minor
+     - Spill and refill thresholds per pair, with a gap between them. Refill
+       only while no quad waits.
+     - ``test=spill`` (one pair full of ready rays)
+   * - DR13
+     - Bins and write staging sit behind clock gates and every reset is
+       synchronous. A gate held off during reset left a bin valid.
+     - minor
+     - Gate enables are forced on while the unit's reset is asserted.
+     - Four-state reset simulation, ``test=reset_both``
+   * - DR14
+     - Header macros are not reset. A notification for a never-allocated
+       slot could read a state that decodes as waiting.
+     - minor
+     - The notification checks the allocator's bitmap. The state has since
+       moved into reset flip-flops (A1).
+     - ``test=directed`` (notification for a free slot after reset)
+   * - DR15
+     - Hold buffers on 1,680 SRAM inputs, the clock tree and repair add cells
+       after synthesis.
+     - minor
+     - Size counted on the synthesised netlist, as sign-off counts it, with
+       the routed count reported beside it.
+     - ``size``, run table
+   * - DR16
+     - Bank pins are on M4 on one long edge, so banks must stand upright and
+       the south-arm channels cannot open west.
+     - minor
+     - Upright banks. The south-arm channels open north into a corridor
+       along the notch's inner edge.
+     - Floorplan check in CI (orientation, keep-outs)
+
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Evicting a bin issued one wave and retagged it, which stranded every
+       ray beyond the eighth in a pair list.
+     - serious
+     - The way is drained by as many waves as needed, each with its own
+       wave-queue credit, and retagged only when all four lists are empty.
+       The missing insert waits meanwhile.
+     - ``test=directed`` (a fifth shader evicts a bin with 12 rays in one
+       pair, and all 12 resume)
+   * - R2
+     - A list's head is stale from wave issue until the walker returns it. A
+       pop or a second wave in that window took rays that were already in the
+       first wave.
+     - serious
+     - The walk runs at issue into a slot buffer, independent of
+       ``res_ready``. Pops and further waves on that list wait for the new
+       head, and a list that the wave emptied gets none.
+     - ``test=spill`` (pops under resume traffic), ``test=directed`` (pop
+       right after an issue on the same list)
+   * - R3
+     - After a core reset, read responses that the L1 still owed were taken
+       as data for the first new refill.
+     - serious
+     - The memory side counts owed responses in logic that a core reset does
+       not clear, and discards that many after the reset. A memory reset also
+       resets the L1's port.
+     - ``test=reset_core`` (reset with refill reads outstanding),
+       *Protocol models* (spill protocol)
+   * - R4
+     - A wave with no live register sends no beats, so its rays got no slots
+       and were lost.
+     - serious
+     - A zero mask counts as group 0 live, on suspend and on resume.
+     - ``test=directed`` (zero-mask wave suspended and resumed)
+   * - R5
+     - A bin that reached 32 rays did not issue unless every pair held eight.
+       An uneven bin waited for age-out, and for ever with age-out disabled.
+     - serious
+     - A bin also issues when its lists hold 32 rays in all.
+     - ``test=directed`` (32 rays spread unevenly over the pairs)
+
+
+Changes after the plan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 30 23
+
+   * - ID
+     - Case avoided
+     - Severity
+     - Change
+     - Covered by
+   * - A1
+     - An insert already needs two header writes. With the slot state in the
+       header macro, the state writes at allocation, slot response,
+       notification, issue and spill came on top and exceeded the one write
+       port per pair.
+     - serious
+     - The slot state is kept in flip-flops beside the allocator's free
+       bitmaps. The header macro keeps shader, origin, mask and link.
+     - ``test=workload`` (notifications at full rate beside both streams),
+       ``test=reset_core``
+   * - A2
+     - The far pairs sit behind transport registers, so the crossbar cannot
+       see in the same cycle that a pair's one held write is stuck. A beat
+       already on its way would overwrite it.
+     - serious
+     - A write queue of four entries per pair, with a credit per entry. The
+       crossbar sends a beat only when every pair in it has a credit.
+     - ``test=workload`` (all-live suspend beside all-live resume),
+       ``test=directed``

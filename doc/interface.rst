@@ -1,0 +1,797 @@
+=======================
+Interface specification
+=======================
+
+Fafe-CSP (top module ``fafe_csp``) holds the suspended rays of one streaming
+multiprocessor (SM). The SM suspends a wave into the pool and gets back a slot
+for every ray. The traversal unit later names each slot in a notification,
+together with the ray's callback shader. The pool bins the notified rays by
+shader and streams each bin back to the SM as a new wave. When slots run short,
+ready rays are spilled to the L1 over the spill port and refilled later.
+
+Everything below is seen at the ports. How the block does it is described in
+*Design plan*.
+
+
+Ports
+-----
+
+Widths are in bits. Every signal except the clocks, resets and test ports is
+sampled or driven on the rising edge of the clock given in the table (core for
+``clk_core``, mem for ``clk_mem``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock (909 ps)
+   * - ``clk_mem``
+     - in
+     - 1
+     -
+     - Memory clock (1000 ps), asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, synchronised inside
+   * - ``rst_mem_n``
+     - in
+     - 1
+     - async
+     - Memory-side reset, active low, synchronised inside
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode (shift and capture)
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - Scan chain inputs, chain i on bit i
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - Scan chain outputs, chain i on bit i
+   * - ``sus_valid``
+     - in
+     - 1
+     - core
+     - Suspend beat valid
+   * - ``sus_ready``
+     - out
+     - 1
+     - core
+     - Suspend beat ready (registered)
+   * - ``sus_data``
+     - in
+     - 512
+     - core
+     - Four lanes of four 32-bit registers, or a configuration packet
+   * - ``sus_lane_valid``
+     - in
+     - 4
+     - core
+     - Lane l of the quad is active
+   * - ``sus_quad``
+     - in
+     - 3
+     - core
+     - Quad index within the wave
+   * - ``sus_first``
+     - in
+     - 1
+     - core
+     - First beat of a wave (``sus_wave`` and ``sus_mask`` valid)
+   * - ``sus_last``
+     - in
+     - 1
+     - core
+     - Last beat of a wave
+   * - ``sus_wave``
+     - in
+     - 8
+     - core
+     - Origin wave id
+   * - ``sus_mask``
+     - in
+     - 16
+     - core
+     - Live-register mask, bit r for register r
+   * - ``sus_config``
+     - in
+     - 1
+     - core
+     - The beat is a configuration packet
+   * - ``sus_slot_valid``
+     - out
+     - 1
+     - core
+     - Slot response valid (no ready)
+   * - ``sus_slot_wave``
+     - out
+     - 8
+     - core
+     - Origin wave id of the quad
+   * - ``sus_slot_quad``
+     - out
+     - 3
+     - core
+     - Quad index of the quad
+   * - ``sus_slot_lane_valid``
+     - out
+     - 4
+     - core
+     - Active lanes of the quad
+   * - ``sus_slot_id``
+     - out
+     - 36
+     - core
+     - Slot of lane l at ``[9*l +: 9]``
+   * - ``res_wave_valid``
+     - out
+     - 1
+     - core
+     - Resume wave header valid
+   * - ``res_wave_ready``
+     - in
+     - 1
+     - core
+     - Resume wave header ready
+   * - ``res_wave_shader``
+     - out
+     - 16
+     - core
+     - Callback shader of the wave
+   * - ``res_wave_count``
+     - out
+     - 6
+     - core
+     - Rays in the wave, 1 to 32
+   * - ``res_wave_groups``
+     - out
+     - 4
+     - core
+     - Register groups streamed for the wave
+   * - ``res_valid``
+     - out
+     - 1
+     - core
+     - Resume beat valid
+   * - ``res_ready``
+     - in
+     - 1
+     - core
+     - Resume beat ready
+   * - ``res_data``
+     - out
+     - 512
+     - core
+     - Lane p carries the ray from pair p, layout as ``sus_data``
+   * - ``res_lane_valid``
+     - out
+     - 4
+     - core
+     - Lane p holds a ray
+   * - ``res_group``
+     - out
+     - 2
+     - core
+     - Register group of the beat
+   * - ``res_last``
+     - out
+     - 1
+     - core
+     - Last beat of the wave
+   * - ``res_origin_wave``
+     - out
+     - 32
+     - core
+     - Origin wave of lane p at ``[8*p +: 8]``
+   * - ``res_origin_lane``
+     - out
+     - 20
+     - core
+     - Origin lane of lane p at ``[5*p +: 5]``
+   * - ``ntf_valid``
+     - in
+     - 1
+     - core
+     - Notification valid
+   * - ``ntf_ready``
+     - out
+     - 1
+     - core
+     - Notification ready (registered)
+   * - ``ntf_data``
+     - in
+     - 32
+     - core
+     - ``{spare[6:0], shader[15:0], slot[8:0]}``
+   * - ``spl_req_valid``
+     - out
+     - 1
+     - mem
+     - Spill request valid
+   * - ``spl_req_ready``
+     - in
+     - 1
+     - mem
+     - Spill request ready
+   * - ``spl_req_write``
+     - out
+     - 1
+     - mem
+     - 1 write, 0 read
+   * - ``spl_req_addr``
+     - out
+     - 32
+     - mem
+     - Byte address, 32-byte aligned
+   * - ``spl_req_data``
+     - out
+     - 256
+     - mem
+     - Write data, byte b at ``[8*b +: 8]``
+   * - ``spl_req_mask``
+     - out
+     - 32
+     - mem
+     - Byte enables of a write, bit b for byte b
+   * - ``spl_rsp_valid``
+     - in
+     - 1
+     - mem
+     - Read response valid
+   * - ``spl_rsp_ready``
+     - out
+     - 1
+     - mem
+     - Read response ready
+   * - ``spl_rsp_data``
+     - in
+     - 256
+     - mem
+     - Read data, byte b at ``[8*b +: 8]``
+
+Every valid/ready pair follows the same rules:
+
+- A transfer takes place at a rising clock edge where valid and ready are both
+  high.
+- Once valid is high, the sender keeps valid and the payload unchanged until
+  the transfer. Valid never waits for ready. A reset is the only exception (see
+  Resets).
+- Ready may rise and fall without a transfer.
+
+The slot response has no ready, and the SM must take it in the cycle that it
+is valid.
+
+
+Suspend
+-------
+
+Beats
+~~~~~
+
+A wave is sent as beats in quad-major order. Quad q holds the wave's lanes 4q
+to 4q+3, and register group g holds registers 4g to 4g+3. Group g is live when
+``sus_mask[4g+3:4g]`` is not zero. A wave whose mask is zero is sent as if
+group 0 were live, so that every active quad still sends one beat.
+
+- For each quad with at least one active lane, in ascending quad order, the SM
+  sends one beat for every live group, in ascending group order. The block
+  derives each beat's group from this order.
+- The beats of a quad are sent one after another, with idle cycles allowed
+  between them but no other beat.
+- ``sus_quad`` and ``sus_lane_valid`` are the same on every beat of a quad, and
+  ``sus_lane_valid`` is never zero.
+- ``sus_first`` marks the first beat of the wave and ``sus_last`` its last. A
+  wave of one beat has both. ``sus_wave`` and ``sus_mask`` are sampled on the
+  ``sus_first`` beat and ignored on the others.
+- Register k of the beat's group, in lane l, is at ``sus_data[128*l + 32*k +:
+  32]``. The origin lane of lane l in quad q is 4q + l.
+
+A wave is therefore (quads with an active lane) x (live groups) beats long,
+and a 32-ray wave with all registers live is 32 beats. The registers of a
+group that counts as live only because the mask is zero are stored and
+returned like any other.
+
+``sus_ready`` is driven from a register. It can fall inside a wave, when slots
+run short in some pair or the input buffer fills. A beat that was accepted is
+never dropped.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is one beat with ``sus_config`` high. It is sent
+between waves, never between the ``sus_first`` and ``sus_last`` beats of a
+wave. It is accepted through ``sus_ready`` like any beat. Only
+``sus_data[1:0]`` (select) and ``sus_data[63:32]`` (value) are read. Every
+other suspend field is ignored on a configuration beat. The registers cannot
+be read back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 26 12 38
+
+   * - Select
+     - Register
+     - Value bits
+     - Reset value
+     - Effect
+   * - 0
+     - hash key
+     - ``value[15:0]``
+     - 0
+     - Bin set hash (see Gather). Applies to every insert that is looked up
+       after the packet. Bins already in use keep their tags.
+   * - 1
+     - spill base
+     - ``value[31:7]``, so the base is 128-byte aligned
+     - 0
+     - Held pending until the spill ring is empty and no spill or refill is
+       in flight, then taken. Until then every ring access uses the old base.
+       A later packet replaces a pending value.
+   * - 2
+     - age limit
+     - ``value[15:0]``, core cycles
+     - 1024
+     - Age-out threshold of every bin from the next cycle on. 0 disables
+       age-out.
+   * - 3
+     - none
+     -
+     -
+     - Ignored
+
+Slot response
+~~~~~~~~~~~~~
+
+The block answers every quad with one cycle of ``sus_slot_valid``, in the
+order in which the quads were accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Field
+     - Value
+   * - ``sus_slot_wave``
+     - ``sus_wave`` of the quad's wave
+   * - ``sus_slot_quad``
+     - ``sus_quad`` of the quad
+   * - ``sus_slot_lane_valid``
+     - ``sus_lane_valid`` of the quad
+   * - ``sus_slot_id[9*l +: 9]``
+     - Slot of lane l, ``{pair[1:0], index[6:0]}``. No meaning for an
+       inactive lane.
+
+Lane l of a quad is given a slot in pair (l + rotation) mod 4, so the lanes of
+one quad always sit in four different pairs. The rotation is 0 after a core
+reset and steps by one after every quad. Which free index of the pair is given
+is not specified.
+
+The response is driven once every pair that holds a lane of the quad has
+written the quad's last live group into its bank. The quad's slots change from
+filling to waiting in the same cycle. There is no fixed latency, since bank
+traffic can delay the writes, and the response can come before or after later
+beats of the same wave.
+
+
+Slot states
+-----------
+
+Every slot is in one of the states below. Only the notification outcome
+depends on the state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - State
+     - Entered when
+     - Left when
+   * - free
+     - Reset, or the slot is freed
+     - A quad or a refill takes it
+   * - filling
+     - The quad's first beat is accepted
+     - The slot response is sent (to waiting)
+   * - waiting
+     - The slot response is sent
+     - A notification is taken (to ready)
+   * - ready
+     - A notification is taken, or a refilled ray is inserted
+     - The ray is issued in a wave, or popped for spilling
+   * - issued
+     - The ray's wave is issued
+     - Its last group is read from its bank (to free)
+   * - spilling
+     - The ray is popped for spilling
+     - The memory side has handshaked all three write beats (to free)
+   * - refilling
+     - A refill reserves the slot
+     - The ray is inserted into its bin (to ready), or the refill is
+       abandoned after a memory reset (to free)
+
+The header of a slot is 64 bits. It is not visible at the ports, but the
+spill header and the resume origin fields are taken from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[15:0]``
+     - Callback shader
+   * - ``[23:16]``
+     - Origin wave
+   * - ``[28:24]``
+     - Origin lane
+   * - ``[44:29]``
+     - Live mask
+   * - ``[51:45]``
+     - Link, the index of the next ray of the same list within the pair
+   * - ``[63:52]``
+     - Zero
+
+
+Notification
+------------
+
+``ntf_data[8:0]`` names the slot and ``ntf_data[24:9]`` the callback shader.
+``ntf_data[31:25]`` is ignored. ``ntf_ready`` is driven from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Slot state
+     - Outcome
+   * - waiting
+     - Taken. The slot becomes ready and the ray is added to the tail of its
+       pair's list in the bin of the shader.
+   * - free
+     - Dropped
+   * - filling
+     - Dropped
+   * - ready
+     - Dropped (a duplicate)
+   * - issued
+     - Dropped
+   * - spilling
+     - Dropped
+   * - refilling
+     - Dropped
+
+A dropped notification changes nothing in the block. Note that the block
+cannot tell an old notification from a new one. A notification for a slot
+that has since been freed and given to another ray acts on the new ray (see
+*Integration notes*, section SM obligations).
+
+``ntf_ready`` is low while an insert waits for a free entry in the wave queue
+or for an evicted bin to drain (see Gather).
+
+
+Gather
+------
+
+The gather unit keeps ``NUM_BINS`` bins (32) in ``NUM_BINS``/4 sets of four
+ways. A bin is tagged with one shader and keeps one FIFO list of ready rays for
+each pair.
+
+- The set of a shader s is ``((s ^ key)[7:0] ^ (s ^ key)[15:8]) mod
+  (NUM_BINS/4)``, with the hash key register as ``key``.
+- An insert (a taken notification or a refilled ray) goes to the way of its set
+  whose tag is the shader. Failing that, it takes a free way and tags it. A way
+  is free after reset and whenever its four lists are empty.
+- When all four ways are in use by other shaders, the way with the largest age
+  is evicted. It issues as many waves as it needs to empty its four lists, and
+  only then is it tagged with the new shader. The insert waits meanwhile
+  (``ntf_ready`` low, or the refill held). Spill pops go on.
+- A bin's age counts core cycles from the insert that made it non-empty, and
+  restarts at every wave that it issues.
+
+A bin issues a wave when any of these holds:
+
+- every pair list holds at least 8 rays,
+- its lists hold at least 32 rays in all,
+- its age has reached the age limit (age limit not zero),
+- it is being evicted.
+
+A wave takes the oldest min(count, 8) rays of each pair list, so it holds at
+most 32 rays and at most 8 from any pair. When several bins can issue, the
+order between them is free. A wave is issued only when the wave queue has a
+free entry. The queue empties only as the SM takes waves and beats, so a full
+queue holds inserts back, but never spill pops.
+
+
+Resume
+------
+
+Waves
+~~~~~
+
+The ``res_wave_`` handshake is the wave issue as the SM sees it.
+``res_wave_shader`` is the bin's tag, ``res_wave_count`` the number of rays,
+and ``res_wave_groups`` the OR of the group masks of the wave's rays (a ray
+with a zero mask counts as group 0). ``res_wave_groups`` is never zero.
+
+Beats
+~~~~~
+
+After the handshake the wave is streamed by rows. Row r carries ray r of each
+pair list of the wave, oldest first, with the ray from pair p in lane p. For
+each row, in ascending row order, there is one beat for each group set in
+``res_wave_groups``, in ascending group order. The wave has (largest number of
+rays taken from one pair) x (groups set) beats, and a full 32-ray wave with all
+groups live has 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Field
+     - Value
+   * - ``res_lane_valid[p]``
+     - Row r holds a ray from pair p. The same on every beat of the row.
+   * - ``res_group``
+     - Group g of the beat
+   * - ``res_data``
+     - Register 4g + k of the lane's ray at ``[128*p + 32*k +: 32]``.
+       Registers of a group that was not live in the ray's own mask have no
+       defined value, and neither has an invalid lane.
+   * - ``res_origin_wave[8*p +: 8]``
+     - Origin wave of the lane's ray
+   * - ``res_origin_lane[5*p +: 5]``
+     - Origin lane of the lane's ray
+   * - ``res_last``
+     - High on the wave's last beat only
+
+Timing
+~~~~~~
+
+- Counting the ``res_wave_`` handshake cycle as cycle 0 and with ``res_ready``
+  held high, ``res_valid`` is high no later than cycle 9.
+- With ``res_ready`` held high, the beats of a 32-ray wave with all groups
+  live are sent in 32 consecutive cycles.
+- The next wave's header may be presented and handshaked while a wave is still
+  streaming. Its first beat follows the previous wave's ``res_last`` beat, and
+  beats always come in the order of the handshakes.
+
+Both figures hold with the spill ring empty. A resume wave that is not
+all-live can be delayed by an all-live suspend wave, which takes the banks
+first (see Where requests meet).
+
+The SM must accept resume waves and beats independently of suspend progress.
+The block may hold ``sus_ready`` low until resume beats have been taken, and
+it never waits for a suspend beat before it sends a resume beat.
+
+A slot is freed once its last group has been read from its bank, which can
+be before the SM takes the beat.
+
+
+Spill port
+----------
+
+Ring layout
+~~~~~~~~~~~
+
+Spilled rays are kept in a ring of 1024 entries of 128 bytes at the spill
+base. Entry e is at byte address base + 128 e (modulo 2^32). Entries are used
+in order, from entry 0 after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bytes
+     - Contents
+   * - 0 to 63
+     - Register r at bytes 4r to 4r+3, little endian, r = 0 to 15
+   * - 64 to 71
+     - Spill header: bits ``[15:0]`` callback shader, ``[23:16]`` origin
+       wave, ``[28:24]`` origin lane, ``[47:32]`` live mask, all other bits
+       zero
+   * - 72 to 127
+     - Not written
+
+All 16 registers are written. Registers of groups that were not live carry no
+defined value.
+
+Requests and responses
+~~~~~~~~~~~~~~~~~~~~~~
+
+A spilled ray is three write beats, always in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Address
+     - ``spl_req_mask``
+     - ``spl_req_data``
+   * - entry + 0
+     - ``0xFFFFFFFF``
+     - Registers 0 to 7, register r at ``[32*r +: 32]``
+   * - entry + 32
+     - ``0xFFFFFFFF``
+     - Registers 8 to 15, register r at ``[32*(r-8) +: 32]``
+   * - entry + 64
+     - ``0x000000FF``
+     - Spill header at ``[63:0]``
+
+A refill reads the same three addresses in the same order, with
+``spl_req_write`` low. ``spl_req_data`` and ``spl_req_mask`` have no meaning
+on a read. Every read gets exactly one response beat, in request order,
+carrying the 32 bytes at its address in the layout of the write data.
+
+- Entries are written in ring order and read in ring order.
+- Reads and writes can interleave on the port. A read only ever names an
+  entry whose three write beats have all been handshaked.
+- The ring is full when 1024 entries have been written and not yet read back.
+- After a memory reset an entry can be written again, with the same data (see
+  Resets).
+
+Spill and refill rules
+~~~~~~~~~~~~~~~~~~~~~~
+
+Free slots are counted per pair.
+
+- A pair spills when its free count is below 16, one of its rays is ready and
+  the ring is not full. The ray taken is the head of that pair's list in the
+  bin with the largest age (the lowest bin on a tie), skipping a list that is
+  being walked for a wave.
+- The slot of a spilled ray is freed only when the memory side has handshaked
+  all three write beats.
+- A ray is refilled when no suspend beat is waiting, every pair has more than
+  32 free slots and the ring holds a ray that can be read. It takes a slot in
+  the pair with the most free slots and is inserted into its shader's bin as a
+  ready ray, so it can issue like a notified one.
+- A spill or refill bank access that has waited 32 core cycles takes the bank
+  next.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Suspend write and resume read on one bank
+     - Each bank serves one access a cycle, and the two banks of a pair serve
+       two different requests in the same cycle. The resume read wins when the
+       resume wave is all-live. Otherwise the suspend write wins when its wave
+       is all-live. When neither is, the write goes first. The two never name
+       the same slot, since one is filling and the other issued. With both
+       waves all-live each direction still moves one beat a cycle.
+   * - Spill read or refill write against the streams
+     - Served after the streams, refill before spill, until it has waited the
+       bound in Spill and refill rules.
+   * - Notification and spill pop on one bin or slot
+     - Taken one at a time, in the order of arrival. For two in the same
+       cycle the order is free. A pop takes the head as left by every
+       earlier operation. A notification for a ray that was popped is dropped
+       (spilling).
+   * - Notification and refill insert on one bin
+     - Taken one at a time. The order is free.
+   * - Wave issue and spill pop on one list
+     - A list that a wave has taken from is skipped by pops, and issues no
+       further wave, until the rays left behind have a new head. A popped ray
+       is never also in a wave.
+   * - Refill and suspend wanting the last slot of a pair
+     - The suspend quad wins. A refill starts only when every pair has more
+       than 32 free slots, and ``sus_ready`` keeps enough slots in reserve for
+       every quad already accepted, so no accepted quad lacks a slot.
+   * - Configuration packet during traffic
+     - Taken between waves and applied as in the register table. Resume,
+       notification and spill traffic go on.
+   * - Fifth shader in a set (set conflict)
+     - The oldest way is evicted as in Gather. Its waves are partial.
+   * - Notification for a free, ready or spilled slot
+     - Dropped, as in Notification
+   * - Two bins that can issue in one cycle
+     - The order is free.
+   * - Slot freed by resume and reused by suspend
+     - The new owner's writes follow the old owner's last read.
+   * - Spill write and refill read of one entry
+     - Cannot meet. Reads only name entries whose writes are all handshaked.
+   * - Read response owed from before a reset
+     - Discarded (see Resets).
+
+
+Resets
+------
+
+Each reset is an asynchronous input and is synchronised inside. Its effect
+reaches the logic within three cycles of the clock of that logic, and the
+logic leaves reset within three cycles after the input rises. Both clocks must
+run while either reset is asserted.
+
+``rst_core_n`` alone
+  The pool is emptied. Every slot is free, every bin empty, the wave queue
+  empty, the spill ring empty and the configuration registers at their reset
+  values. The spill port is held idle (as below) until both domains are out of
+  reset. Read responses that the L1 still owes from before the reset are
+  counted on the memory side and discarded before the first new read.
+
+``rst_mem_n`` alone
+  The memory side and the L1's port are reset, so responses that the L1 owed
+  are gone. The pool, the notification and resume ports and the suspend port
+  keep working. Rays whose write beats were not all handshaked keep their
+  slots (spilling) and are written again from the oldest such entry. Refills
+  in flight are abandoned and their slots freed, and their entries are read
+  again later. No ray is lost or duplicated.
+
+Both together
+  As ``rst_core_n`` alone, with the memory side reset as well.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- ``sus_ready``, ``ntf_ready``, ``res_wave_valid``, ``res_valid`` and
+  ``sus_slot_valid`` are low while the core logic is in reset and rise no
+  earlier than the cycle after it leaves reset.
+- ``spl_req_valid`` and ``spl_rsp_ready`` are low while either reset is in
+  effect. A reset may drop ``spl_req_valid`` before its handshake.
+- A transfer may be presented in the first cycle after a reset ends. It is
+  taken once the matching ready is high.
+
+Each reset must be held for at least 32 cycles of the slower clock of the
+mode (32 ns in func and capture, 320 ns in shift), alone or together. The
+longest chain that a reset must clear is three cycles through its own
+synchroniser and local reset register, three more through the bridge into the
+other domain, and the flush of both halves of each asynchronous FIFO, which
+waits for both domains. That is under ten cycles of the slower clock, so 32
+leaves a threefold margin. In test mode the synchronisers are bypassed and the
+reset acts directly.
+
+
+Modes and test ports
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 54
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - Functional periods
+   * - shift
+     - 1
+     - 1
+     - Both clocks at 10 ns
+   * - capture
+     - 0
+     - 1
+     - Functional periods (at-speed capture)
+
+There are 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 13
+are clocked by ``clk_core`` and chains 14 and 15 by ``clk_mem``, so no chain
+mixes domains. The chains are stitched in the physical flow, and the RTL
+drives ``scan_out`` to zero. In func, ``scan_en`` and ``test_mode`` must be
+held at 0 and ``scan_in`` is ignored.
