@@ -1,0 +1,131 @@
+# SETTINGS
+DESIGN      := fafe_csp
+BUILD       := build/$(DESIGN)
+BLOCK_DIR   := flow/$(DESIGN)
+FLOW_LIB    := flow/lib
+SETTINGS    := $(BLOCK_DIR)/settings.tcl
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+NUM_THREADS := 8
+
+# RTL_FILES overrides the file list of design.json, for bring-up only.
+RTL_FILES   ?=
+SDC_FILE    ?= constraints/$(DESIGN)_func.sdc
+SDC_INPUTS   = $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+TOP_LAYER   := $(shell sed -n 's/^set setup(top_layer) *\([A-Za-z0-9]*\).*/\1/p' $(SETTINGS))
+
+export FLOW_HOME
+export FLOW_LIB_DIR   := $(FLOW_LIB)
+export FLOW_BLOCK_DIR := $(BLOCK_DIR)
+export FLOW_BUILD     := $(BUILD)
+export FLOW_SDC       := $(SDC_FILE)
+export FLOW_RTL_FILES := $(RTL_FILES)
+export NUM_THREADS
+
+OPENROAD    := openroad -no_init -no_splash -exit
+HASH        := scripts/hash_inputs
+H           := $(BUILD)/hash
+LOGS        := $(BUILD)/logs
+RTL_INPUTS  := $(if $(RTL_FILES),$(RTL_FILES) --value "rtl $(RTL_FILES)",--json-files design.json)
+STAGE_TCL   := $(FLOW_LIB)/common.tcl $(BLOCK_DIR)/setup.tcl --value "threads $(NUM_THREADS)"
+
+.PHONY: all setup synth scan floorplan pdn global_place place flow-ci clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+setup: $(BUILD)/stack/tech.lef
+synth: $(BUILD)/synth.v
+scan: $(BUILD)/scan.odb
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+global_place: $(BUILD)/global_place.odb
+place: $(BUILD)/place.odb
+
+# STAGE RUNNER
+# $(call run,STAGE,COMMAND) logs to $(LOGS)/STAGE.log and records the time.
+define run
+	@mkdir -p $(LOGS)
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	if $(2) > $(LOGS)/$(1).log 2>&1; then \
+		echo "$(1) $$(( $$(date +%s) - start )) s" >> $(LOGS)/times.txt; \
+		echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+		tail -n 25 $(LOGS)/$(1).log; echo "$(1): FAILED, see $(LOGS)/$(1).log"; exit 1; \
+	fi
+endef
+
+# CONTENT HASHES
+# Each stage depends only on its hash file, which is rewritten when the
+# content of an input changes, never on the dates of a new checkout.
+$(H)/kit: FORCE
+	@$(HASH) $@ --command "openroad -version" --command "yosys -V" \
+		$(wildcard $(PLATFORM)/lef/*.lef) $(wildcard $(PLATFORM)/lib/NLDM/*.lib*) \
+		$(wildcard $(PLATFORM)/yoSys/*.v) $(PLATFORM)/openRoad/make_tracks.tcl $(PLATFORM)/setRC.tcl \
+		$(FLOW_HOME)/scripts/abc_area.script $(FLOW_HOME)/scripts/abc_speed.script \
+		$(FLOW_HOME)/platforms/common/lcu_kogge_stone.v $(wildcard /opt/signoff/sdc.tcl)
+
+$(H)/setup: $(H)/kit FORCE
+	@$(HASH) $@ $(H)/kit scripts/derive_stack.tcl --settings $(SETTINGS) setup
+
+$(H)/synth: $(H)/kit FORCE
+	@$(HASH) $@ $(H)/kit $(FLOW_LIB)/synth.tcl $(BLOCK_DIR)/setup.tcl --settings $(SETTINGS) synth $(RTL_INPUTS)
+
+$(H)/scan: $(BUILD)/synth.v $(BUILD)/stack/tech.lef FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/synth.v $(BUILD)/stack/tech.lef $(FLOW_LIB)/scan.tcl $(STAGE_TCL) \
+		--settings $(SETTINGS) scan
+
+$(H)/floorplan: $(BUILD)/scan.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/scan.odb $(BUILD)/stack/make_tracks.tcl $(FLOW_LIB)/floorplan.tcl \
+		$(BLOCK_DIR)/floorplan.tcl $(STAGE_TCL) --settings $(SETTINGS) floorplan
+
+$(H)/pdn: $(BUILD)/floorplan.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/floorplan.odb $(FLOW_LIB)/pdn.tcl $(STAGE_TCL) \
+		--settings $(SETTINGS) pdn --settings $(SETTINGS) floorplan
+
+$(H)/global_place: $(BUILD)/pdn.odb $(SDC_FILE) FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/pdn.odb $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl $(FLOW_LIB)/global_place.tcl \
+		$(STAGE_TCL) --settings $(SETTINGS) place --settings $(SETTINGS) synth
+
+$(H)/place: $(BUILD)/global_place.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/global_place.odb $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl \
+		$(FLOW_LIB)/place.tcl $(wildcard $(BLOCK_DIR)/scan_chains.tcl) $(STAGE_TCL) \
+		--settings $(SETTINGS) place --settings $(SETTINGS) synth
+
+# STAGES
+$(BUILD)/stack/tech.lef: $(H)/setup
+	$(call run,setup,tclsh scripts/derive_stack.tcl $(PLATFORM) $(TOP_LAYER) $(BUILD)/stack)
+
+# Yosys gets a private temporary folder: its cache of merged Liberty views
+# is keyed so that a bad merge from another run would be reused.
+$(BUILD)/synth.v: $(H)/synth
+	@mkdir -p $(BUILD)/reports $(BUILD)/tmp
+	@rm -rf $(BUILD)/tmp/yosys
+	$(call run,synth,env TMPDIR=$(abspath $(BUILD)/tmp/yosys) sh -c 'mkdir -p $$TMPDIR && yosys -c $(FLOW_LIB)/synth.tcl')
+
+$(BUILD)/scan.odb: $(H)/scan
+	$(call run,scan,$(OPENROAD) $(FLOW_LIB)/scan.tcl)
+
+$(BUILD)/floorplan.odb: $(H)/floorplan
+	$(call run,floorplan,$(OPENROAD) $(FLOW_LIB)/floorplan.tcl)
+
+$(BUILD)/pdn.odb: $(H)/pdn
+	$(call run,pdn,$(OPENROAD) $(FLOW_LIB)/pdn.tcl)
+
+$(BUILD)/global_place.odb: $(H)/global_place
+	$(call run,global_place,$(OPENROAD) $(FLOW_LIB)/global_place.tcl)
+
+$(BUILD)/place.odb: $(H)/place
+	$(call run,place,$(OPENROAD) $(FLOW_LIB)/place.tcl)
+
+# CONTINUOUS INTEGRATION
+# Setup through global placement, then the checks: unconstrained endpoints,
+# constraints that match nothing, illegal macros and unconnected supplies.
+flow-ci: $(BUILD)/global_place.odb
+	$(call run,ci_checks,$(OPENROAD) $(FLOW_LIB)/ci_checks.tcl)
+
+# HOUSEKEEPING
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,62 @@
+# SETUP
+set setup(top_layer) M7
+
+# SYNTHESIS
+set synth(vt_tags) {L}                          ;# SLVT comes in later, through repair
+set synth(clock_period_ps) 909
+set synth(abc_script) abc_area.script           ;# the kit flow's delay-oriented mapping
+set synth(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+set synth(driver_cell) BUFx2_ASAP7_75t_L
+set synth(load_ff) 3.898
+set synth(max_slvt_pct) 25
+
+# SCAN
+set scan(twins) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan(enable) scan_en
+
+# FLOORPLAN
+set floorplan(width) 306.0                      ;# bounding box of the L, um: 46% of the L from the first synthesis
+set floorplan(height) 270.0
+set floorplan(notch_width) 0.5                  ;# of the width, northeast corner
+set floorplan(notch_height) 0.4                 ;# of the height
+set floorplan(core_margin) 1.08
+set floorplan(macro_halo) 1.0
+set floorplan(channel_width) 24.0               ;# between the two banks of a pair
+set floorplan(corridor_width) 25.0              ;# south arm, along the notch
+set floorplan(header_gap) 15.0                  ;# free rows between headers and pair 2
+set floorplan(header_drop) 10.0                 ;# room under the notch edge for the ntf_ registers
+set floorplan(mouth_depth) 5.0
+set floorplan(tap_distance) 25.0
+set floorplan(pin_layers_horizontal) {M4 M6}
+set floorplan(pin_layers_vertical) {M5 M7}
+set floorplan(pin_corner_clearance) 2.0
+set floorplan(south_pins_to) 190.0
+set floorplan(notch_pin_pitch) 0.5
+
+# POWER GRID
+set pdn(rail_width) 0.018
+set pdn(m5_width) 0.12
+set pdn(m5_spacing) 0.072
+set pdn(m5_pitch) 5.4
+set pdn(m5_bank_pitch) 2.16                     ;# over the banks
+set pdn(m5_offset) 0.3
+set pdn(m6_width) 0.288
+set pdn(m6_spacing) 0.096
+set pdn(m6_pitch) 5.4
+set pdn(m6_offset) 0.513
+set pdn(m7_width) 0.544
+set pdn(m7_spacing) 0.096
+set pdn(m7_pitch) 10.8
+set pdn(m7_offset) 2.0
+set pdn(m67_cut_pitch) {0.34 0.08}
+
+# PLACEMENT
+set place(signal_layers) M2-M7
+set place(clock_layers) M4-M7
+set place(layer_adjustment) 0.25
+set place(port_buffer) BUFx4_ASAP7_75t_L
+set place(dont_use) {*_ASAP7_75t_R}                ;# RVT only for the clock gate and the SDC's port driver
+set place(density) 0.60
+set place(pad_global) 0
+set place(pad_detail) 0
+set place(image_width) 1100
