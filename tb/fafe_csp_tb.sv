@@ -1,0 +1,1983 @@
+`timescale 1ns/1ps
+
+module fafe_csp_tb;
+
+  import csp_ref_model_pkg::*;
+
+  // CLOCKS
+  real    period_ns = 0.909;
+  real    mem_period_ns = 1.0;
+  real    mem_phase_ns = 0.3173;   // keeps the two clocks' edges apart
+  real    reset_ns = 32.0;         // 32 cycles of the slower clock
+  logic   clk_core = 1'b0;
+  logic   clk_mem = 1'b0;
+  logic   rst_core_n = 1'b0;
+  logic   rst_mem_n = 1'b0;
+  longint core_cycle = 0;
+  longint mem_cycle = 0;
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(high_ns) clk_core = 1'b1;
+      #(period_ns - high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #(mem_phase_ns);
+    forever begin
+      #(mem_period_ns / 2.0) clk_mem = 1'b1;
+      #(mem_period_ns / 2.0) clk_mem = 1'b0;
+    end
+  end
+
+  // PORTS
+  logic          sus_valid = 1'b0;
+  logic          sus_ready;
+  logic [511:0]  sus_data = '0;
+  logic [3:0]    sus_lane_valid = '0;
+  logic [2:0]    sus_quad = '0;
+  logic          sus_first = 1'b0;
+  logic          sus_last = 1'b0;
+  logic [7:0]    sus_wave = '0;
+  logic [15:0]   sus_mask = '0;
+  logic          sus_config = 1'b0;
+  logic          sus_slot_valid;
+  logic [7:0]    sus_slot_wave;
+  logic [2:0]    sus_slot_quad;
+  logic [3:0]    sus_slot_lane_valid;
+  logic [35:0]   sus_slot_id;
+  logic          res_wave_valid;
+  logic          res_wave_ready = 1'b0;
+  logic [15:0]   res_wave_shader;
+  logic [5:0]    res_wave_count;
+  logic [3:0]    res_wave_groups;
+  logic          res_valid;
+  logic          res_ready = 1'b0;
+  logic [511:0]  res_data;
+  logic [3:0]    res_lane_valid;
+  logic [1:0]    res_group;
+  logic          res_last;
+  logic [31:0]   res_origin_wave;
+  logic [19:0]   res_origin_lane;
+  logic          ntf_valid = 1'b0;
+  logic          ntf_ready;
+  logic [31:0]   ntf_data = '0;
+  logic          spl_req_valid;
+  logic          spl_req_ready = 1'b0;
+  logic          spl_req_write;
+  logic [31:0]   spl_req_addr;
+  logic [255:0]  spl_req_data;
+  logic [31:0]   spl_req_mask;
+  logic          spl_rsp_valid = 1'b0;
+  logic          spl_rsp_ready;
+  logic [255:0]  spl_rsp_data = '0;
+  logic [15:0]   scan_out;
+
+  fafe_csp dut (
+    .clk_core            (clk_core),
+    .clk_mem             (clk_mem),
+    .rst_core_n          (rst_core_n),
+    .rst_mem_n           (rst_mem_n),
+    .scan_en             (1'b0),
+    .test_mode           (1'b0),
+    .scan_in             (16'd0),
+    .scan_out            (scan_out),
+    .sus_valid           (sus_valid),
+    .sus_ready           (sus_ready),
+    .sus_data            (sus_data),
+    .sus_lane_valid      (sus_lane_valid),
+    .sus_quad            (sus_quad),
+    .sus_first           (sus_first),
+    .sus_last            (sus_last),
+    .sus_wave            (sus_wave),
+    .sus_mask            (sus_mask),
+    .sus_config          (sus_config),
+    .sus_slot_valid      (sus_slot_valid),
+    .sus_slot_wave       (sus_slot_wave),
+    .sus_slot_quad       (sus_slot_quad),
+    .sus_slot_lane_valid (sus_slot_lane_valid),
+    .sus_slot_id         (sus_slot_id),
+    .res_wave_valid      (res_wave_valid),
+    .res_wave_ready      (res_wave_ready),
+    .res_wave_shader     (res_wave_shader),
+    .res_wave_count      (res_wave_count),
+    .res_wave_groups     (res_wave_groups),
+    .res_valid           (res_valid),
+    .res_ready           (res_ready),
+    .res_data            (res_data),
+    .res_lane_valid      (res_lane_valid),
+    .res_group           (res_group),
+    .res_last            (res_last),
+    .res_origin_wave     (res_origin_wave),
+    .res_origin_lane     (res_origin_lane),
+    .ntf_valid           (ntf_valid),
+    .ntf_ready           (ntf_ready),
+    .ntf_data            (ntf_data),
+    .spl_req_valid       (spl_req_valid),
+    .spl_req_ready       (spl_req_ready),
+    .spl_req_write       (spl_req_write),
+    .spl_req_addr        (spl_req_addr),
+    .spl_req_data        (spl_req_data),
+    .spl_req_mask        (spl_req_mask),
+    .spl_rsp_valid       (spl_rsp_valid),
+    .spl_rsp_ready       (spl_rsp_ready),
+    .spl_rsp_data        (spl_rsp_data)
+  );
+
+  csp_ref_model model = new();
+  csp_l1_model  l1 = new();
+
+  // RESET STATE SEEN BY THE MONITORS
+  // A reset reaches the logic within three cycles of its clock, and a core
+  // reset reaches the memory side through the bridge within three more, so
+  // the port checks start after those cycles.
+  localparam int CORE_GRACE = 4;
+  localparam int MEM_GRACE = 4;
+  localparam int BRIDGE_GRACE = 9;
+  int     core_reset_age = 0;       // core cycles with rst_core_n low
+  int     mem_reset_age = 0;        // mem cycles with rst_mem_n low
+  int     core_reset_age_mem = 0;   // mem cycles with rst_core_n low
+  int     mem_since_reset = 0;      // mem cycles since either reset was low
+  int     core_since_reset = 0;
+  int     core_epoch = 0;           // bumps at every core reset, flushes the core drivers
+  int     mem_epoch = 0;
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    core_reset_age <= rst_core_n ? 0 : core_reset_age + 1;
+    core_since_reset <= rst_core_n ? core_since_reset + 1 : 0;
+  end
+
+  always @(posedge clk_mem) begin
+    mem_cycle <= mem_cycle + 1;
+    mem_reset_age <= rst_mem_n ? 0 : mem_reset_age + 1;
+    core_reset_age_mem <= rst_core_n ? 0 : core_reset_age_mem + 1;
+    mem_since_reset <= (rst_core_n && rst_mem_n) ? mem_since_reset + 1 : 0;
+  end
+
+  //==========================================================================
+  // SUSPEND DRIVER
+  //==========================================================================
+  typedef struct {
+    logic [511:0] data;
+    logic [3:0]   lane_valid;
+    logic [2:0]   quad;
+    logic         first;
+    logic         last;
+    logic [7:0]   wave;
+    logic [15:0]  mask;
+    logic         config_beat;
+    int           gap;
+  } sus_beat_t;
+
+  sus_beat_t sus_q [$];
+  int        sus_gap_pct = 0;
+  bit        sus_armed = 0;
+  int        sus_idle = 0;
+  int        sus_epoch = 0;
+  int        quads_enqueued = 0;     // since the last core reset, gives the expected rotation
+  bit        wave_reserved [256];
+  int        wave_cursor = 0;
+
+  always @(posedge clk_core) begin
+    if (sus_epoch != core_epoch) begin
+      sus_epoch = core_epoch;
+      sus_armed = 0;
+    end else if (sus_valid && sus_ready && sus_q.size() > 0) begin
+      void'(sus_q.pop_front());
+      sus_armed = 0;
+    end
+    if (sus_q.size() > 0 && !sus_armed) begin
+      sus_armed = 1;
+      sus_idle = sus_q[0].gap;
+      if (sus_gap_pct > 0 && $urandom_range(99) < sus_gap_pct) sus_idle += $urandom_range(3, 1);
+    end
+    if (sus_q.size() > 0 && sus_idle == 0) begin
+      sus_valid      <= 1'b1;
+      sus_data       <= sus_q[0].data;
+      sus_lane_valid <= sus_q[0].lane_valid;
+      sus_quad       <= sus_q[0].quad;
+      sus_first      <= sus_q[0].first;
+      sus_last       <= sus_q[0].last;
+      sus_wave       <= sus_q[0].wave;
+      sus_mask       <= sus_q[0].mask;
+      sus_config     <= sus_q[0].config_beat;
+    end else begin
+      if (sus_idle > 0) sus_idle--;
+      sus_valid      <= 1'b0;
+      sus_data       <= {16{$urandom()}};
+      sus_first      <= 1'($urandom());
+      sus_last       <= 1'($urandom());
+      sus_config     <= 1'($urandom());
+    end
+  end
+
+  function automatic bit [511:0] random_beat();
+    bit [511:0] data;
+    for (int i = 0; i < 16; i++) data[32*i +: 32] = $urandom();
+    return data;
+  endfunction
+
+  function automatic int new_wave_id();
+    for (int i = 0; i < 256; i++) begin
+      int w;
+      w = (wave_cursor + i) % 256;
+      if (!wave_reserved[w] && model.live_per_wave[w] == 0) begin
+        wave_cursor = (w + 1) % 256;
+        wave_reserved[w] = 1;
+        return w;
+      end
+    end
+    model.error("stimulus: no free wave id");
+    return 0;
+  endfunction
+
+  // Queue one wave. lanes has bit 4q+l set for each active lane, gap_quad and
+  // gap_cycles put idle cycles before the second beat of one quad.
+  function automatic int send_wave(bit [31:0] lanes, bit [15:0] mask, int gap_quad = -1, int gap_cycles = 0);
+    int wave;
+    int groups [$];
+    int beats_total;
+    int beat_index;
+    sus_beat_t beat;
+    wave = new_wave_id();
+    for (int g = 0; g < 4; g++) if (live_groups(mask)[g]) groups.push_back(g);
+    beats_total = 0;
+    for (int q = 0; q < 8; q++) if (lanes[4*q +: 4] != 0) beats_total += groups.size();
+    beat_index = 0;
+    for (int q = 0; q < 8; q++) begin
+      if (lanes[4*q +: 4] == 0) continue;
+      quads_enqueued++;
+      foreach (groups[i]) begin
+        beat.data = random_beat();
+        beat.lane_valid = lanes[4*q +: 4];
+        beat.quad = 3'(q);
+        beat.first = (beat_index == 0);
+        beat.last = (beat_index == beats_total - 1);
+        beat.wave = beat.first ? 8'(wave) : 8'($urandom());
+        beat.mask = beat.first ? mask : 16'($urandom());
+        beat.config_beat = 1'b0;
+        beat.gap = (q == gap_quad && i == 1) ? gap_cycles : 0;
+        sus_q.push_back(beat);
+        beat_index++;
+      end
+    end
+    return wave;
+  endfunction
+
+  // Quad index q of the next wave lands lane l in pair (l + rotation) mod 4.
+  function automatic bit [31:0] lanes_for_pair(int pair, int quads);
+    bit [31:0] lanes;
+    lanes = '0;
+    for (int q = 0; q < quads; q++) lanes[4*q + ((pair - (quads_enqueued + q)) % 4 + 4) % 4] = 1'b1;
+    return lanes;
+  endfunction
+
+  function automatic void cfg(int select, bit [31:0] value);
+    sus_beat_t beat;
+    beat.data = random_beat();
+    beat.data[1:0] = 2'(select);
+    beat.data[63:32] = value;
+    beat.lane_valid = 4'($urandom());
+    beat.quad = 3'($urandom());
+    beat.first = 1'($urandom());
+    beat.last = 1'($urandom());
+    beat.wave = 8'($urandom());
+    beat.mask = 16'($urandom());
+    beat.config_beat = 1'b1;
+    beat.gap = 0;
+    sus_q.push_back(beat);
+  endfunction
+
+  function automatic bit [15:0] random_mask();
+    case ($urandom_range(5))
+      0: return 16'hffff;
+      1: return 16'h0000;
+      2: return 16'h000f << (4 * $urandom_range(3));
+      default: return 16'($urandom());
+    endcase
+  endfunction
+
+  function automatic bit [31:0] random_lanes();
+    bit [31:0] lanes;
+    lanes = $urandom() | $urandom();
+    if (lanes == 0) lanes = 32'h1;
+    return lanes;
+  endfunction
+
+  function automatic int ready_rays_of(bit [15:0] shader);
+    int n = 0;
+    foreach (model.rays[id]) if (model.rays[id].state == RAY_READY && model.rays[id].shader == shader) n++;
+    return n;
+  endfunction
+
+  // Wait until the suspend queue has room. The suspend port may stall while
+  // the pool is full, but not for 5000 cycles without a beat taken.
+  int sus_stalls = 0;
+
+  task automatic sus_room(int depth = 48);
+    int still = 0;
+    int accepted;
+    accepted = model.stat_rays;
+    while (sus_q.size() > depth && still < 5000) begin
+      @(posedge clk_core);
+      still = (model.stat_rays == accepted) ? still + 1 : 0;
+      accepted = model.stat_rays;
+    end
+    if (still >= 5000) begin
+      sus_stalls++;
+      if (sus_stalls == 1)
+        model.error($sformatf("suspend stalled for 5000 cycles: %0d waiting, %0d ready, %0d in the ring, slots held %0d/%0d/%0d/%0d, age limit %0d, last spill write at mem cycle %0d of %0d",
+                              model.rays_in_state(RAY_WAITING), model.rays_in_state(RAY_READY), model.rays_in_ring(),
+                              model.slots_held(0), model.slots_held(1), model.slots_held(2), model.slots_held(3),
+                              model.age_limit, last_write_mem_cycle, mem_cycle));
+      // nothing later in the run can move past a dead suspend port
+      finish_run();
+    end
+  endtask
+
+  //==========================================================================
+  // NOTIFICATION DRIVER
+  //==========================================================================
+  typedef enum {NTF_NONE, NTF_FULL, NTF_RANDOM} ntf_policy_e;
+
+  bit [31:0]    ntf_q [$];
+  int           ntf_gap_pct = 0;
+  int           ntf_epoch = 0;
+  ntf_policy_e  ntf_policy = NTF_NONE;
+  bit [15:0]    ntf_shaders [$];
+  int           ntf_shader_next = 0;
+
+  always @(posedge clk_core) begin
+    if (ntf_epoch != core_epoch) begin
+      ntf_epoch = core_epoch;
+    end else if (ntf_valid && ntf_ready && ntf_q.size() > 0) begin
+      void'(ntf_q.pop_front());
+    end
+    if (ntf_q.size() > 0 && (ntf_valid || ntf_gap_pct == 0 || $urandom_range(99) >= ntf_gap_pct)) begin
+      ntf_valid <= 1'b1;
+      ntf_data  <= ntf_q[0];
+    end else begin
+      ntf_valid <= 1'b0;
+      ntf_data  <= $urandom();
+    end
+  end
+
+  function automatic void notify_slot(int slot, bit [15:0] shader);
+    ntf_q.push_back({7'($urandom()), shader, 9'(slot)});
+  endfunction
+
+  function automatic int take_waiting(int pair);
+    while (model.waiting_q[pair].size() > 0) begin
+      int id;
+      id = model.waiting_q[pair].pop_front();
+      if (model.rays.exists(id) && model.rays[id].state == RAY_WAITING && !model.rays[id].claimed) begin
+        model.rays[id].claimed = 1;
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void notify_wave(int wave, bit [15:0] shader);
+    foreach (model.rays[id]) begin
+      if (model.rays[id].wave == wave && model.rays[id].state == RAY_WAITING && !model.rays[id].claimed) begin
+        model.rays[id].claimed = 1;
+        notify_slot(model.rays[id].slot, shader);
+      end
+    end
+  endfunction
+
+  function automatic int waiting_count(int pair);
+    return model.waiting_q[pair].size();
+  endfunction
+
+  function automatic bit [15:0] next_shader();
+    bit [15:0] shader;
+    shader = ntf_shaders[ntf_shader_next % ntf_shaders.size()];
+    ntf_shader_next++;
+    return shader;
+  endfunction
+
+  // Notify counts[p] waiting rays of pair p for one shader, pairs interleaved at random.
+  function automatic void notify_counts(bit [15:0] shader, int c0, int c1, int c2, int c3, output int slots [$]);
+    int left [4];
+    int total;
+    left[0] = c0;
+    left[1] = c1;
+    left[2] = c2;
+    left[3] = c3;
+    total = c0 + c1 + c2 + c3;
+    slots.delete();
+    while (total > 0) begin
+      int p;
+      p = $urandom_range(3);
+      if (left[p] == 0) continue;
+      begin
+        int id;
+        id = take_waiting(p);
+        if (id < 0) begin
+          model.error($sformatf("stimulus: no waiting ray in pair %0d", p));
+          return;
+        end
+        notify_slot(model.rays[id].slot, shader);
+        slots.push_back(model.rays[id].slot);
+      end
+      left[p]--;
+      total--;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && ntf_policy == NTF_FULL) begin
+      if (waiting_count(0) >= 8 && waiting_count(1) >= 8 && waiting_count(2) >= 8 && waiting_count(3) >= 8) begin
+        bit [15:0] shader;
+        int order [$];
+        shader = next_shader();
+        for (int i = 0; i < 32; i++) order.push_back(i % 4);
+        order.shuffle();
+        foreach (order[i]) begin
+          int id;
+          id = take_waiting(order[i]);
+          if (id >= 0) notify_slot(model.rays[id].slot, shader);
+        end
+      end
+    end else if (rst_core_n && ntf_policy == NTF_RANDOM) begin
+      for (int n = 0; n < 2; n++) begin
+        int p;
+        int id;
+        p = $urandom_range(3);
+        id = take_waiting(p);
+        if (id >= 0) notify_slot(model.rays[id].slot, ntf_shaders[$urandom_range(ntf_shaders.size() - 1)]);
+      end
+    end
+  end
+
+  //==========================================================================
+  // RESUME DRIVER
+  //==========================================================================
+  int res_ready_pct = 100;
+  int res_wave_ready_pct = 100;
+
+  // A full bin must issue within a bounded time while the SM takes every
+  // wave and beat at once. The window covers a wave of 32 beats from each
+  // of the other bins, since the order between bins is free.
+  localparam int STUCK_WINDOW = 1500;
+  longint res_held_cycle = 0;
+  bit     stuck_reported = 0;
+
+  always @(posedge clk_core) begin
+    if (res_ready_pct < 100 || res_wave_ready_pct < 100 || !rst_core_n) res_held_cycle = core_cycle;
+    if (core_cycle % 64 == 0 && core_cycle > res_held_cycle + STUCK_WINDOW && !stuck_reported) begin
+      string stuck;
+      stuck = model.stuck_bins(STUCK_WINDOW);
+      if (stuck != "") begin
+        model.error($sformatf("full bins with no wave for %0d cycles, shader (rays per pair):%s", STUCK_WINDOW, stuck));
+        stuck_reported = 1;
+      end
+    end
+  end
+
+  always @(posedge clk_core) begin
+    res_ready      <= ($urandom_range(99) < res_ready_pct);
+    res_wave_ready <= ($urandom_range(99) < res_wave_ready_pct);
+  end
+
+  //==========================================================================
+  // L1 MODEL ON THE SPILL PORT
+  //==========================================================================
+  int     l1_req_ready_pct = 100;
+  int     l1_rsp_pct = 100;
+  int     l1_latency_min = 2;
+  int     l1_latency_max = 6;
+  int     l1_epoch = 0;
+  int     l1_req_budget = -1;     // requests the L1 still takes, -1 for no limit
+  bit [31:0] write_log [$];       // addresses of accepted spill writes
+
+  always @(posedge clk_mem) begin
+    if (!rst_mem_n || l1_epoch != mem_epoch) begin
+      l1_epoch = mem_epoch;
+      l1.port_reset();
+      spl_req_ready <= 1'b0;
+      spl_rsp_valid <= 1'b0;
+    end else begin
+      if (spl_req_valid && spl_req_ready) begin
+        if (spl_req_write) l1.write(spl_req_addr, spl_req_data, spl_req_mask);
+        else l1.read(spl_req_addr, mem_cycle + $urandom_range(l1_latency_max, l1_latency_min));
+        if (spl_req_write) write_log.push_back(spl_req_addr);
+        if (l1_req_budget > 0) l1_req_budget--;
+      end
+      if (spl_rsp_valid && spl_rsp_ready) begin
+        void'(l1.rsp_data.pop_front());
+        void'(l1.rsp_due.pop_front());
+      end
+      spl_req_ready <= ($urandom_range(99) < l1_req_ready_pct) && l1_req_budget != 0;
+      if (spl_rsp_valid && !spl_rsp_ready) begin
+        spl_rsp_valid <= 1'b1;
+      end else if (l1.rsp_data.size() > 0 && l1.rsp_due[0] <= mem_cycle && $urandom_range(99) < l1_rsp_pct) begin
+        spl_rsp_valid <= 1'b1;
+        spl_rsp_data  <= l1.rsp_data[0];
+      end else begin
+        spl_rsp_valid <= 1'b0;
+        spl_rsp_data  <= {8{$urandom()}};
+      end
+    end
+  end
+
+  //==========================================================================
+  // CORE MONITORS
+  //==========================================================================
+  logic          prev_res_wave_valid = 0;
+  logic          prev_res_wave_ready = 0;
+  logic [25:0]   prev_res_wave = '0;
+  logic          prev_res_valid = 0;
+  logic          prev_res_ready = 0;
+  logic [571:0]  prev_res = '0;
+  int            core_transfer_in_reset = 0;
+
+  function automatic void monitor_reset_core();
+    if (core_reset_age >= CORE_GRACE) begin
+      if (sus_ready || ntf_ready || res_wave_valid || res_valid || sus_slot_valid)
+        model.error($sformatf("core port active %0d cycles into rst_core_n: sus_ready %b ntf_ready %b res_wave_valid %b res_valid %b sus_slot_valid %b",
+                              core_reset_age, sus_ready, ntf_ready, res_wave_valid, res_valid, sus_slot_valid));
+    end
+    if (rst_core_n && core_since_reset > 4) begin
+      if ($isunknown({sus_ready, ntf_ready, res_wave_valid, res_valid, sus_slot_valid}))
+        model.error("unknown value on a core control output");
+      if (sus_slot_valid && $isunknown({sus_slot_wave, sus_slot_quad, sus_slot_lane_valid, sus_slot_id}))
+        model.error("unknown value on sus_slot_*");
+      if (res_wave_valid && $isunknown({res_wave_shader, res_wave_count, res_wave_groups}))
+        model.error("unknown value on res_wave_*");
+      if (res_valid && $isunknown({res_lane_valid, res_group, res_last, res_origin_wave, res_origin_lane}))
+        model.error("unknown value on res_*");
+    end
+  endfunction
+
+  function automatic void monitor_resume_protocol();
+    if (rst_core_n && core_since_reset > 8) begin
+      if (prev_res_wave_valid && !prev_res_wave_ready &&
+          (!res_wave_valid || prev_res_wave != {res_wave_shader, res_wave_count, res_wave_groups}))
+        model.error("res_wave_valid or its payload changed before the handshake");
+      if (prev_res_valid && !prev_res_ready &&
+          (!res_valid || prev_res != {res_data, res_lane_valid, res_group, res_last, res_origin_wave, res_origin_lane}))
+        model.error("res_valid or its payload changed before the handshake");
+    end
+    prev_res_wave_valid = res_wave_valid;
+    prev_res_wave_ready = res_wave_ready;
+    prev_res_wave = {res_wave_shader, res_wave_count, res_wave_groups};
+    prev_res_valid = res_valid;
+    prev_res_ready = res_ready;
+    prev_res = {res_data, res_lane_valid, res_group, res_last, res_origin_wave, res_origin_lane};
+  endfunction
+
+  bit verbose = 0;
+
+  function automatic void trace_core();
+    if (sus_slot_valid) $display("%0d SLOT w%0d q%0d lanes %b ids %h", core_cycle, sus_slot_wave, sus_slot_quad, sus_slot_lane_valid, sus_slot_id);
+    if (res_wave_valid && res_wave_ready) $display("%0d WAVE shader %h count %0d groups %b", core_cycle, res_wave_shader, res_wave_count, res_wave_groups);
+    if (res_valid && res_ready) $display("%0d BEAT lanes %b group %0d last %b origin %h %h", core_cycle, res_lane_valid, res_group, res_last, res_origin_wave, res_origin_lane);
+    if (ntf_valid && ntf_ready) $display("%0d NTF slot %0d shader %h", core_cycle, ntf_data[8:0], ntf_data[24:9]);
+    if (sus_valid && sus_ready) $display("%0d SUS cfg %b first %b last %b wave %0d quad %0d lanes %b mask %h", core_cycle, sus_config, sus_first, sus_last, sus_wave, sus_quad, sus_lane_valid, sus_mask);
+  endfunction
+
+  // One block samples every core port, in an order that a same-cycle slot
+  // response, notification and beat need: responses before the beats of the cycle.
+  always @(posedge clk_core) begin
+    model.now = core_cycle;
+    monitor_reset_core();
+    monitor_resume_protocol();
+    if (!rst_core_n) begin
+      if ((sus_valid && sus_ready) || (ntf_valid && ntf_ready) || (res_wave_valid && res_wave_ready) || (res_valid && res_ready))
+        core_transfer_in_reset++;
+    end else begin
+      if (verbose) trace_core();
+      if (sus_slot_valid)
+        model.slot_response(sus_slot_wave, sus_slot_quad, sus_slot_lane_valid, sus_slot_id, core_cycle);
+      if (res_wave_valid && res_wave_ready)
+        model.wave_header(res_wave_shader, res_wave_count, res_wave_groups, core_cycle);
+      model.ready_tick(res_ready);
+      if (res_valid && res_ready)
+        model.resume_beat(res_data, res_lane_valid, res_group, res_last, res_origin_wave, res_origin_lane, core_cycle);
+      if (ntf_valid && ntf_ready)
+        model.notify(ntf_data, core_cycle);
+      if (sus_valid && sus_ready) begin
+        model.suspend_beat(sus_data, sus_lane_valid, sus_quad, sus_first, sus_last, sus_wave, sus_mask, sus_config, core_cycle);
+        if (sus_last && !sus_config) wave_reserved[model.cur_wave] = 0;
+      end
+    end
+  end
+
+  // cycles in which both directions moved a beat
+  int duplex_cycles = 0;
+  always @(posedge clk_core) begin
+    if (sus_valid && sus_ready && !sus_config && res_valid && res_ready) duplex_cycles++;
+  end
+
+
+  //==========================================================================
+  // SPILL PORT MONITOR
+  //==========================================================================
+  logic          prev_req_valid = 0;
+  logic          prev_req_ready = 0;
+  logic [320:0]  prev_req = '0;
+  int            spill_writes = 0;
+  int            refill_responses = 0;
+  longint        last_write_mem_cycle = 0;
+  longint        last_response_mem_cycle = 0;
+
+  always @(posedge clk_mem) begin
+    if (mem_reset_age >= MEM_GRACE || core_reset_age_mem >= BRIDGE_GRACE) begin
+      if (spl_req_valid || spl_rsp_ready)
+        model.error($sformatf("spill port active in reset (rst_mem_n %0d cycles, rst_core_n %0d mem cycles): spl_req_valid %b spl_rsp_ready %b",
+                              mem_reset_age, core_reset_age_mem, spl_req_valid, spl_rsp_ready));
+    end
+    if (mem_since_reset > 16) begin
+      if ($isunknown({spl_req_valid, spl_rsp_ready})) model.error("unknown value on a spill control output");
+      if (spl_req_valid && $isunknown({spl_req_write, spl_req_addr, spl_req_mask})) model.error("unknown value on spl_req_*");
+      if (prev_req_valid && !prev_req_ready &&
+          (!spl_req_valid || prev_req != {spl_req_write, spl_req_addr, spl_req_data, spl_req_mask}))
+        model.error("spl_req_valid or its payload changed before the handshake");
+    end
+    prev_req_valid = spl_req_valid;
+    prev_req_ready = spl_req_ready;
+    prev_req = {spl_req_write, spl_req_addr, spl_req_data, spl_req_mask};
+    if (rst_core_n && rst_mem_n) begin
+      if (verbose && spl_req_valid && spl_req_ready) $display("%0d MEM %0d REQ write %b addr %h", core_cycle, mem_cycle, spl_req_write, spl_req_addr);
+      if (verbose && spl_rsp_valid && spl_rsp_ready) $display("%0d MEM %0d RSP", core_cycle, mem_cycle);
+      if (spl_req_valid && spl_req_ready) begin
+        model.spill_request(spl_req_write, spl_req_addr, spl_req_data, spl_req_mask, mem_cycle);
+        if (spl_req_write) begin
+          spill_writes++;
+          last_write_mem_cycle = mem_cycle;
+        end
+      end
+      if (spl_rsp_valid && spl_rsp_ready) begin
+        model.spill_response();
+        refill_responses++;
+        last_response_mem_cycle = mem_cycle;
+      end
+    end
+  end
+
+  //==========================================================================
+  // RESETS
+  //==========================================================================
+  task automatic flush_core_stimulus();
+    sus_q.delete();
+    ntf_q.delete();
+    foreach (wave_reserved[i]) wave_reserved[i] = 0;
+    quads_enqueued = 0;
+    core_epoch++;
+  endtask
+
+  // Assert one or both resets 100 ps after the current edge, for the minimum length.
+  task automatic pulse_reset(bit core, bit mem, real length_ns = 32.0);
+    #0.1;
+    if (core) rst_core_n = 1'b0;
+    if (mem) rst_mem_n = 1'b0;
+    if (core) begin
+      model.reset_core();
+      flush_core_stimulus();
+    end
+    if (mem) begin
+      model.reset_mem();
+      mem_epoch++;
+    end
+    #(length_ns);
+    if (core) rst_core_n = 1'b1;
+    if (mem) rst_mem_n = 1'b1;
+  endtask
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  task automatic mem_cycles(int n);
+    repeat (n) @(posedge clk_mem);
+  endtask
+
+  //==========================================================================
+  // SEQUENCES
+  //==========================================================================
+  task automatic wait_responses(int limit = 4000);
+    int waited = 0;
+    while ((sus_q.size() > 0 || model.pending_quads() > 0) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) model.error($sformatf("suspend stalled: %0d beats queued, %0d quads without a slot response", sus_q.size(), model.pending_quads()));
+  endtask
+
+  task automatic wait_waves(int limit = 4000);
+    int waited = 0;
+    while ((ntf_q.size() > 0 || model.waves_open() > 0 || model.expects.size() > 0) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) begin
+      string missing;
+      missing = "";
+      foreach (model.expects[i]) missing = {missing, $sformatf(" %0h:%0d/%0d/%0d/%0d", model.expects[i].shader,
+                                            model.expects[i].count[0], model.expects[i].count[1], model.expects[i].count[2], model.expects[i].count[3])};
+      model.error($sformatf("resume stalled: %0d notifications queued, %0d waves open, expected waves missing:%s",
+                            ntf_q.size(), model.waves_open(), missing));
+    end
+  endtask
+
+  // Notify every waiting ray, let every bin age out and wait until the pool is empty.
+  task automatic drain(int limit = 20000);
+    int waited = 0;
+    wait_responses();
+    if (ntf_shaders.size() == 0) ntf_shaders.push_back(16'h0d00);
+    ntf_policy = NTF_RANDOM;
+    res_ready_pct = 100;
+    res_wave_ready_pct = 100;
+    l1_req_ready_pct = 100;
+    l1_rsp_pct = 100;
+    cfg(2, 32'd48);
+    while ((model.live_rays() > 0 || sus_q.size() > 0 || ntf_q.size() > 0 || model.waves_open() > 0) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) model.error($sformatf("drain incomplete after %0d cycles: %0d rays in the pool (%0d waiting, %0d ready, %0d spilled), %0d waves open",
+                                               limit, model.live_rays(), model.rays_in_state(RAY_WAITING), model.rays_in_state(RAY_READY),
+                                               model.rays_in_state(RAY_SPILLED), model.waves_open()));
+    ntf_policy = NTF_NONE;
+    cycles(20);
+  endtask
+
+  task automatic start(int settle = 40);
+    rst_core_n = 1'b0;
+    rst_mem_n = 1'b0;
+    #(reset_ns + 5.0);
+    rst_core_n = 1'b1;
+    rst_mem_n = 1'b1;
+    cycles(settle);
+  endtask
+
+  function automatic bit [15:0] shader_in_set(int set, int way, bit [15:0] key = 16'd0);
+    // search upwards from 0x100 + 8 * way, so that different ways give different shaders
+    bit [15:0] shader;
+    for (int s = 16'h0100 + 8 * way; s < 16'hffff; s++) begin
+      if (set_of(16'(s), key) == set) begin
+        shader = 16'(s);
+        if (way-- == 0) return shader;
+      end
+    end
+    return 16'hffff;
+  endfunction
+
+  function automatic void use_shaders(int n, int first_set = 0);
+    ntf_shaders.delete();
+    for (int i = 0; i < n; i++) ntf_shaders.push_back(shader_in_set((first_set + i) % SETS, i / SETS + 1, model.hash_key));
+  endfunction
+
+  task automatic ensure_waiting(int per_pair, bit [15:0] mask = 16'hffff);
+    while (waiting_count(0) < per_pair || waiting_count(1) < per_pair || waiting_count(2) < per_pair || waiting_count(3) < per_pair) begin
+      void'(send_wave(32'hffff_ffff, mask));
+      wait_responses();
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // WORKLOAD
+  //--------------------------------------------------------------------------
+  task automatic test_workload();
+    int spills_before;
+    model.check_rate = 1;
+    model.check_latency = 1;
+    use_shaders(6);
+    ntf_policy = NTF_FULL;
+    spills_before = spill_writes;
+    for (int w = 0; w < 90; w++) begin
+      sus_room(40);
+      void'(send_wave(32'hffff_ffff, 16'hffff));
+    end
+    wait_responses();
+    wait_waves();
+    ntf_policy = NTF_NONE;
+    if (spill_writes != spills_before) model.error($sformatf("%0d spill writes during the workload, the ring must stay empty", spill_writes - spills_before));
+    if (model.full_suspend_waves == 0 || model.full_resume_waves == 0)
+      model.error($sformatf("no full all-live wave measured (suspend %0d, resume %0d)", model.full_suspend_waves, model.full_resume_waves));
+    $display("FIGURE suspend_wave_cycles %0d", model.max_suspend_wave_cycles);
+    $display("FIGURE resume_wave_cycles %0d", model.max_resume_wave_cycles);
+    $display("FIGURE resume_latency_cycles %0d", model.max_latency);
+    $display("workload: %0d full suspend waves, %0d full resume waves, %0d core cycles", model.full_suspend_waves, model.full_resume_waves, core_cycle);
+    model.check_rate = 0;
+    model.check_latency = 0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // GATHER: FULL WAVES, LEFTOVERS, EVICTION, DUPLICATES, HASH KEY, AGE-OUT
+  //--------------------------------------------------------------------------
+  // End a directed gather case. When its waves did not come, flush the bins
+  // by age-out so that the next case starts from empty bins.
+  task automatic close_case();
+    wait_waves();
+    if (model.expects.size() > 0) begin
+      model.expects.delete();
+      model.strict_waves = 0;
+      cfg(2, 32'd40);
+      while (model.rays_in_state(RAY_READY) + model.rays_in_state(RAY_SPILLED) > 0 || model.waves_open() > 0) @(posedge clk_core);
+      cfg(2, 32'd0);
+      wait_responses();
+      model.strict_waves = 1;
+    end
+  endtask
+
+  task automatic test_gather();
+    int slots [$];
+    bit [15:0] shader;
+    bit [15:0] set_shaders [5];
+    longint notified_at;
+    longint issued_at;
+
+    cfg(2, 32'd0);
+    model.strict_waves = 1;
+    model.check_latency = 1;
+    ensure_waiting(40);
+
+    // full wave from random-pair notifications
+    shader = shader_in_set(1, 1);
+    model.expect_wave(shader, 8, 8, 8, 8);
+    notify_counts(shader, 8, 8, 8, 8, slots);
+    close_case();
+
+    // 12 rays in pair 0 leave 4 behind, which lead the next wave
+    shader = shader_in_set(2, 1);
+    model.expect_wave(shader, 8, 8, 8, 4);
+    notify_counts(shader, 12, 8, 8, 4, slots);
+    wait_waves();
+    ensure_waiting(40);
+    model.expect_wave(shader, 8, 8, 8, 8);
+    notify_counts(shader, 4, 8, 8, 8, slots);
+    close_case();
+
+    // 9/8/8/7 reaches 32 without age-out
+    shader = shader_in_set(3, 1);
+    model.expect_wave(shader, 8, 8, 8, 7);
+    notify_counts(shader, 9, 8, 8, 7, slots);
+    wait_waves();
+    cfg(2, 32'd40);
+    model.expect_wave(shader, 1, 0, 0, 0);
+    close_case();
+    cfg(2, 32'd0);
+
+    // duplicate notifications at distances 0 to 3
+    ensure_waiting(40);
+    shader = shader_in_set(4, 1);
+    model.expect_wave(shader, 8, 8, 8, 8);
+    notify_counts(shader, 8, 8, 8, 8, slots);
+    for (int i = 0; i < 8; i++) begin
+      bit [31:0] word;
+      int at;
+      word = {7'd0, shader, 9'(slots[4 * i])};
+      at = ntf_q.size() - 32 + 4 * i + 1 + (i % 4);
+      if (at > ntf_q.size()) at = ntf_q.size();
+      ntf_q.insert(at, word);
+    end
+    close_case();
+
+    // fifth shader in a set evicts the oldest way, 12/3/3/3 in two waves
+    ensure_waiting(40);
+    for (int w = 0; w < 5; w++) set_shaders[w] = shader_in_set(5, w + 1);
+    model.expect_wave(set_shaders[0], 8, 3, 3, 3);
+    model.expect_wave(set_shaders[0], 4, 0, 0, 0);
+    notify_counts(set_shaders[0], 12, 3, 3, 3, slots);
+    cycles(30);
+    for (int w = 1; w < 4; w++) begin
+      notify_counts(set_shaders[w], w == 1, w == 2, w == 3, 0, slots);
+      cycles(10);
+    end
+    notify_counts(set_shaders[4], 0, 0, 0, 1, slots);
+    wait_waves();
+    cfg(2, 32'd40);
+    model.expect_wave(set_shaders[1], 1, 0, 0, 0);
+    model.expect_wave(set_shaders[2], 0, 1, 0, 0);
+    model.expect_wave(set_shaders[3], 0, 0, 1, 0);
+    model.expect_wave(set_shaders[4], 0, 0, 0, 1);
+    close_case();
+    cfg(2, 32'd0);
+
+    // eight live shaders in two sets keep giving full waves
+    ensure_waiting(64);
+    begin
+      bit [15:0] eight [8];
+      for (int i = 0; i < 8; i++) begin
+        eight[i] = shader_in_set(6 + i / 4, i % 4 + 1);
+        model.expect_wave(eight[i], 8, 8, 8, 8);
+      end
+      for (int n = 0; n < 256; n++) begin
+        int s;
+        int id;
+        s = n % 8;
+        id = take_waiting((n / 8) % 4);
+        notify_slot(model.rays[id].slot, eight[s]);
+      end
+      close_case();
+    end
+
+    // zero mask and a group-2 mask in one bin
+    begin
+      int zero_wave;
+      int group2_wave;
+      shader = shader_in_set(0, 2);
+      zero_wave = send_wave(32'h0f0f_0f0f, 16'h0000);
+      group2_wave = send_wave(32'hf0f0_f0f0, 16'h0700);
+      wait_responses();
+      model.expect_wave(shader, 8, 8, 8, 8);
+      notify_wave(zero_wave, shader);
+      notify_wave(group2_wave, shader);
+      close_case();
+    end
+
+    // new hash key: five shaders of one set under it evict
+    cfg(0, 32'h0000_5a3c);
+    wait_responses();
+    ensure_waiting(40);
+    for (int w = 0; w < 5; w++) set_shaders[w] = shader_in_set(7, w + 1, 16'h5a3c);
+    model.expect_wave(set_shaders[0], 1, 0, 0, 0);
+    for (int w = 0; w < 5; w++) begin
+      notify_counts(set_shaders[w], 1, 0, 0, 0, slots);
+      cycles(8);
+    end
+    wait_waves();
+    cfg(2, 32'd40);
+    for (int w = 1; w < 5; w++) model.expect_wave(set_shaders[w], 1, 0, 0, 0);
+    close_case();
+
+    // age-out not before the limit
+    cfg(2, 32'd150);
+    wait_responses();
+    shader = shader_in_set(2, 3, 16'h5a3c);
+    model.expect_wave(shader, 1, 1, 1, 0);
+    notify_counts(shader, 1, 1, 1, 0, slots);
+    while (ntf_q.size() > 0) @(posedge clk_core);
+    notified_at = core_cycle;
+    issued_at = 0;
+    while (model.expects.size() > 0 && core_cycle < notified_at + 1000) begin
+      if (model.waves_open() > 0 && issued_at == 0) issued_at = core_cycle;
+      @(posedge clk_core);
+    end
+    if (issued_at == 0 || issued_at < notified_at + 150 - 3)
+      model.error($sformatf("aged wave issued %0d cycles after its last notification, age limit 150", issued_at - notified_at));
+    close_case();
+    model.strict_waves = 0;
+    model.check_latency = 0;
+    cfg(0, 32'd0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // BANK ARBITRATION (DR2)
+  //--------------------------------------------------------------------------
+  task automatic test_arbitration();
+    int slots [$];
+    int duplex;
+    int full_before;
+    cfg(2, 32'd0);
+
+    // all-live suspend beside sparse resume: the suspend waves start once
+    // the first sparse beat is out
+    for (int w = 0; w < 6; w++) void'(send_wave(32'hffff_ffff, 16'hf0f0));
+    wait_responses();
+    duplex = duplex_cycles;
+    full_before = model.full_suspend_waves;
+    model.check_rate = 1;
+    for (int w = 0; w < 6; w++) notify_counts(16'h0100 + 16'(w), 8, 8, 8, 8, slots);
+    while (!(res_valid && res_ready)) @(posedge clk_core);
+    for (int w = 0; w < 4; w++) void'(send_wave(32'hffff_ffff, 16'hffff));
+    wait_responses();
+    wait_waves();
+    if (model.full_suspend_waves - full_before < 4)
+      model.error($sformatf("only %0d full all-live suspend waves measured", model.full_suspend_waves - full_before));
+    $display("arbitration: all-live suspend beside sparse resume, %0d cycles with both directions moving", duplex_cycles - duplex);
+    if (duplex_cycles - duplex < 16) model.error($sformatf("only %0d cycles with both directions moving", duplex_cycles - duplex));
+    model.check_rate = 0;
+
+    // all-live resume beside sparse suspend: the sparse waves start once
+    // the first all-live beat is out
+    for (int w = 0; w < 4; w++) notify_counts(16'h0200 + 16'(w), 8, 8, 8, 8, slots);
+    duplex = duplex_cycles;
+    full_before = model.full_resume_waves;
+    model.check_rate = 1;
+    while (!(res_valid && res_ready)) @(posedge clk_core);
+    for (int w = 0; w < 8; w++) void'(send_wave(32'hffff_ffff, 16'hf0f0));
+    wait_responses();
+    wait_waves();
+    if (model.full_resume_waves - full_before < 4)
+      model.error($sformatf("only %0d full all-live resume waves measured", model.full_resume_waves - full_before));
+    $display("arbitration: all-live resume beside sparse suspend, %0d cycles with both directions moving", duplex_cycles - duplex);
+    if (duplex_cycles - duplex < 16) model.error($sformatf("only %0d cycles with both directions moving", duplex_cycles - duplex));
+    model.check_rate = 0;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // SUSPEND: GAP INSIDE A QUAD (DR6), POOL AT THE RESERVE (DR7)
+  //--------------------------------------------------------------------------
+  task automatic test_suspend();
+    int slots [$];
+    int stall;
+    int accepted;
+
+    // a long gap inside quad 0, notified as soon as its slots come back
+    cfg(2, 32'd1);
+    use_shaders(4);
+    ntf_policy = NTF_RANDOM;
+    for (int w = 0; w < 4; w++) begin
+      void'(send_wave(32'hffff_ffff, 16'hffff, w % 8, 60));
+      wait_responses();
+    end
+    sus_gap_pct = 30;
+    for (int w = 0; w < 10; w++) void'(send_wave(random_lanes(), random_mask()));
+    wait_responses();
+    sus_gap_pct = 0;
+    wait_waves();
+    cycles(50);
+    ntf_policy = NTF_NONE;
+    wait_waves();
+
+    // fill the pool with waiting rays until sus_ready holds the rest
+    cfg(2, 32'd0);
+    for (int w = 0; w < 20; w++) void'(send_wave(32'hffff_ffff, 16'h000f));
+    stall = 0;
+    accepted = model.stat_rays;
+    while (stall < 300) begin
+      @(posedge clk_core);
+      stall = (model.stat_rays == accepted) ? stall + 1 : 0;
+      accepted = model.stat_rays;
+    end
+    if (sus_q.size() == 0) model.error("pool took 640 waiting rays");
+    if (model.pending_quads() > 0) model.error($sformatf("%0d accepted quads got no slot with the pool at its reserve", model.pending_quads()));
+    if (sus_ready) model.error("sus_ready high with the pool full of waiting rays");
+    $display("suspend: %0d rays waiting when sus_ready held (pairs %0d/%0d/%0d/%0d)", model.rays_in_state(RAY_WAITING),
+             model.slots_held(0), model.slots_held(1), model.slots_held(2), model.slots_held(3));
+    for (int s = 0; s < 6; s++) notify_counts(16'h0300 + 16'(s), 8, 8, 8, 8, slots);
+    wait_responses();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // SPILL AND REFILL UNDER TRAFFIC (DR3, DR4, DR11, DR12)
+  //--------------------------------------------------------------------------
+  task automatic spill_pressure(int waves, bit [15:0] mask = 16'h000f);
+    for (int w = 0; w < waves; w++) begin
+      sus_room(24);
+      void'(send_wave(32'hffff_ffff, mask));
+    end
+  endtask
+
+  // Fill the pool with ready rays and no age-out, so that only spilling
+  // makes room. A stall of the suspend port ends the run, since the
+  // configuration packet that could turn age-out on waits behind it.
+  task automatic pool_full_of_ready(int waves);
+    int accepted;
+    int still;
+    cfg(2, 32'd0);
+    use_shaders(24);
+    ntf_policy = NTF_RANDOM;
+    for (int w = 0; w < waves; w++) begin
+      still = 0;
+      accepted = model.stat_rays;
+      while (sus_q.size() > 24 && still < 3000) begin
+        @(posedge clk_core);
+        still = (model.stat_rays == accepted) ? still + 1 : 0;
+        accepted = model.stat_rays;
+      end
+      if (still >= 3000) begin
+        model.error($sformatf("suspend stalled for 3000 cycles with %0d ready rays, slots held %0d/%0d/%0d/%0d, %0d rays in the ring, last spill write at mem cycle %0d of %0d",
+                              model.rays_in_state(RAY_READY), model.slots_held(0), model.slots_held(1), model.slots_held(2), model.slots_held(3),
+                              model.rays_in_ring(), last_write_mem_cycle, mem_cycle));
+        finish_run();
+      end
+      void'(send_wave(random_lanes() | 32'hf0f0_f0f0, random_mask()));
+    end
+    wait_responses(20000);
+    cycles(200);
+  endtask
+
+  task automatic full_duplex(int waves);
+    use_shaders(4, 4);
+    ntf_policy = NTF_FULL;
+    for (int w = 0; w < waves; w++) begin
+      sus_room(40);
+      void'(send_wave(32'hffff_ffff, 16'hffff));
+    end
+    wait_responses(20000);
+    ntf_policy = NTF_NONE;
+    wait_waves();
+  endtask
+
+  task automatic test_spill();
+    longint duplex_start;
+    int reads_before;
+    int writes_before;
+    int spilled;
+    int pair0_rays;
+    int waves_before;
+
+    l1_req_ready_pct = 60;
+    l1_rsp_pct = 60;
+    l1_latency_min = 2;
+    l1_latency_max = 20;
+    res_ready_pct = 70;
+    res_wave_ready_pct = 50;
+
+    // pool fills with ready rays of 24 shaders and spills
+    pool_full_of_ready(26);
+    if (model.stat_spilled == 0) model.error("no ray spilled with the pool full of ready rays");
+
+    // let the notified rays age out, so that the pool has room again
+    res_ready_pct = 100;
+    res_wave_ready_pct = 100;
+    cfg(2, 32'd300);
+    begin
+      int limit = 0;
+      while (model.rays_in_state(RAY_READY) + model.rays_in_state(RAY_WAITING) > 0 && limit < 8000) begin
+        @(posedge clk_core);
+        limit++;
+      end
+      if (limit >= 8000) model.error($sformatf("%0d ready rays did not age out", model.rays_in_state(RAY_READY)));
+    end
+
+    // refill goes on under full-duplex traffic
+    cfg(2, 32'd200);
+    duplex_start = core_cycle;
+    reads_before = model.stat_refill_reads;
+    $display("spill: full-duplex traffic starts with %0d rays in the ring", model.rays_in_ring());
+    full_duplex(60);
+    $display("spill: %0d refill reads in %0d cycles of full-duplex traffic, %0d rays left in the ring",
+             model.stat_refill_reads - reads_before, core_cycle - duplex_start, model.rays_in_ring());
+    if (model.stat_refill_reads - reads_before < 3 * 8)
+      model.error($sformatf("%0d refill reads in %0d cycles of full-duplex traffic with %0d rays in the ring",
+                            model.stat_refill_reads - reads_before, core_cycle - duplex_start, model.rays_in_ring()));
+    drain(60000);
+
+    // pool full of ready rays when full-duplex traffic starts
+    res_ready_pct = 100;
+    res_wave_ready_pct = 100;
+    pool_full_of_ready(20);
+    cfg(2, 32'd200);
+    $display("spill: full-duplex traffic starts with %0d ready rays in the pool", model.rays_in_state(RAY_READY));
+    full_duplex(60);
+
+    // a bin that ages out still issues while full waves of other bins stream
+    $display("spill: phase aged bin at core cycle %0d", core_cycle);
+    begin
+      int slots [$];
+      bit [15:0] aged;
+      longint notified_at;
+      aged = shader_in_set(0, 3);
+      ensure_waiting(4);
+      notify_counts(aged, 1, 1, 1, 1, slots);
+      while (ntf_q.size() > 0) @(posedge clk_core);
+      notified_at = core_cycle;
+      use_shaders(4, 4);
+      ntf_policy = NTF_FULL;
+      for (int w = 0; w < 40; w++) begin
+        sus_room(40);
+        void'(send_wave(32'hffff_ffff, 16'hffff));
+        if (ready_rays_of(aged) == 0) break;
+      end
+      if (ready_rays_of(aged) > 0)
+        model.error($sformatf("bin of shader %0h with age limit 200 not issued %0d cycles after its rays were notified, while full waves streamed",
+                              aged, core_cycle - notified_at));
+      wait_responses(20000);
+      ntf_policy = NTF_NONE;
+    end
+    drain(60000);
+
+    // one pair full of ready rays
+    $display("spill: phase one pair full of ready rays at core cycle %0d", core_cycle);
+    l1_req_ready_pct = 80;
+    l1_rsp_pct = 80;
+    cfg(2, 32'd0);
+    wait_responses();
+    spilled = model.stat_spilled;
+    waves_before = model.stat_waves;
+    pair0_rays = 0;
+    use_shaders(16);
+    ntf_policy = NTF_RANDOM;
+    for (int w = 0; w < 20; w++) begin
+      sus_room(24);
+      void'(send_wave(lanes_for_pair(0, 8), 16'h00ff));
+      pair0_rays += 8;
+    end
+    wait_responses(20000);
+    cycles(200);
+    if (model.stat_spilled - spilled < pair0_rays - 128 + 16)
+      model.error($sformatf("pair 0 took %0d rays with %0d spilled", pair0_rays, model.stat_spilled - spilled));
+    if (model.stat_waves != waves_before) model.error("waves issued with age-out disabled and no bin at 32");
+    drain(60000);
+
+    // spill base change with rays in the ring
+    $display("spill: phase spill base change at core cycle %0d", core_cycle);
+    l1_req_ready_pct = 60;
+    l1_rsp_pct = 60;
+    pool_full_of_ready(16);
+    if (model.rays_in_ring() == 0) model.error("ring empty at the spill base change");
+    cfg(2, 32'd300);
+    cfg(1, 32'h0080_0000);
+    cfg(3, $urandom());
+    cfg(1, 32'h0040_0000);
+    for (int w = 0; w < 8; w++) begin
+      sus_room(24);
+      void'(send_wave(random_lanes(), random_mask()));
+    end
+    wait_responses(20000);
+    drain(60000);
+
+    // the new base is taken once the ring is empty
+    $display("spill: phase new base at core cycle %0d", core_cycle);
+    pool_full_of_ready(18);
+    drain(60000);
+    if (model.stat_refilled_resumed == 0) model.error("no refilled ray resumed");
+    if (model.base_active != 32'h0040_0000) model.error("the new spill base was never taken");
+    if (model.base_changes_with_rays == 0) model.error("no spill base change with rays in the ring");
+
+    // spills go on while a base change is pending and only spilling makes room
+    $display("spill: phase spills with a base change pending at core cycle %0d", core_cycle);
+    pool_full_of_ready(16);
+    cfg(1, 32'h0000_0000);
+    writes_before = spill_writes;
+    for (int w = 0; w < 8; w++) void'(send_wave(random_lanes(), random_mask()));
+    cycles(3000);
+    if (spill_writes - writes_before < 3 * 16) begin
+      model.error($sformatf("%0d spill writes in 3000 cycles after a spill base change, with %0d rays in the ring, %0d ready rays and slots held %0d/%0d/%0d/%0d",
+                            spill_writes - writes_before, model.rays_in_ring(), model.rays_in_state(RAY_READY),
+                            model.slots_held(0), model.slots_held(1), model.slots_held(2), model.slots_held(3)));
+      // the configuration packet that would turn age-out on waits behind the stalled beats
+      finish_run();
+    end
+    cfg(2, 32'd300);
+    wait_responses(20000);
+    drain(60000);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // BACKPRESSURE ON RESUME (DR8)
+  //--------------------------------------------------------------------------
+  task automatic test_backpressure();
+    int spilled;
+    cfg(2, 32'd0);
+    use_shaders(24);
+    ntf_policy = NTF_RANDOM;
+
+    // waves and beats both held: pops go on
+    res_wave_ready_pct = 0;
+    res_ready_pct = 0;
+    spill_pressure(14);
+    wait_responses(20000);
+    spilled = model.stat_spilled;
+    spill_pressure(10);
+    cycles(3000);
+    $display("backpressure: %0d rays spilled in 3000 cycles with waves and beats held", model.stat_spilled - spilled);
+    if (model.stat_spilled - spilled < 32)
+      model.error($sformatf("only %0d rays spilled in 3000 cycles with resume held", model.stat_spilled - spilled));
+    res_wave_ready_pct = 100;
+    res_ready_pct = 100;
+    drain();
+
+    // a wave taken but its beats held: pops go on
+    cfg(2, 32'd0);
+    ntf_policy = NTF_RANDOM;
+    spill_pressure(14);
+    wait_responses(20000);
+    res_ready_pct = 0;
+    ntf_policy = NTF_NONE;
+    begin
+      int slots [$];
+      ensure_waiting(8, 16'h000f);
+      notify_counts(16'h0e00, 8, 8, 8, 8, slots);
+    end
+    while (model.waves_open() == 0) @(posedge clk_core);
+    spilled = model.stat_spilled;
+    ntf_policy = NTF_RANDOM;
+    spill_pressure(10);
+    cycles(2000);
+    $display("backpressure: %0d rays spilled in 2000 cycles with a wave waiting on res_ready", model.stat_spilled - spilled);
+    if (model.stat_spilled - spilled < 32)
+      model.error($sformatf("only %0d rays spilled in 2000 cycles with a wave waiting on res_ready", model.stat_spilled - spilled));
+    res_ready_pct = 100;
+    drain();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // RESETS
+  //--------------------------------------------------------------------------
+  int traffic_running = 0;
+  bit traffic_stop = 0;
+  bit traffic_pause = 0;
+
+  task automatic busy_traffic(int waves);
+    int epoch;
+    epoch = core_epoch;
+    traffic_running++;
+    ntf_policy = NTF_RANDOM;
+    for (int w = 0; w < waves && !traffic_stop && epoch == core_epoch; w++) begin
+      sus_room(24);
+      while ((traffic_pause || model.live_rays() > 800) && !traffic_stop && epoch == core_epoch) @(posedge clk_core);
+      if ($urandom_range(3) == 0) cycles($urandom_range(60, 1));
+      if (!traffic_stop && epoch == core_epoch) void'(send_wave(random_lanes(), random_mask()));
+    end
+    traffic_running--;
+  endtask
+
+  task automatic stop_traffic();
+    traffic_stop = 1;
+    while (traffic_running > 0) @(posedge clk_core);
+    traffic_stop = 0;
+  endtask
+
+  // Traffic after a reset, presented while it is still asserted so that it
+  // meets the first cycle out of reset.
+  task automatic after_reset_traffic(int old_slots [$]);
+    cycles(CORE_GRACE + 2);
+    foreach (old_slots[i]) notify_slot(old_slots[i], 16'h0f0f);
+    notify_slot(9'h1a5, 16'h0f0f);
+    void'(send_wave(32'hffff_ffff, 16'h0f0f));
+  endtask
+
+  // Bring the spill port into one state and return when it is there:
+  // 0 any moment, 1 a ray partly written, 2 reads owed by the L1.
+  typedef enum {AT_RANDOM, AT_PARTIAL_WRITE, AT_READS_OWED} flight_e;
+
+  task automatic reach(flight_e kind, string name);
+    int limit = 0;
+    case (kind)
+      AT_RANDOM: cycles($urandom_range(1500, 200));
+      AT_PARTIAL_WRITE: begin
+        cfg(2, 32'd0);
+        while (model.partial.num() == 0 && limit < 12000) begin
+          @(posedge clk_mem);
+          limit++;
+        end
+      end
+      AT_READS_OWED: begin
+        cfg(2, 32'd0);
+        while (model.rays_in_ring() < 20 && limit < 12000) begin
+          @(posedge clk_mem);
+          limit++;
+        end
+        limit = 0;
+        // refill needs free slots in every pair, so suspend pauses meanwhile
+        traffic_pause = 1;
+        cfg(2, 32'd120);
+        while (l1.rsp_data.size() == 0 && limit < 12000) begin
+          @(posedge clk_mem);
+          limit++;
+        end
+        traffic_pause = 0;
+      end
+    endcase
+    if (limit >= 12000) model.error($sformatf("%s: spill port never reached %s", name, kind.name()));
+    $display("%s: %s at core cycle %0d, %0d rays in the pool, %0d in the ring, %0d partial entries, %0d reads owed",
+             name, kind.name(), core_cycle, model.live_rays(), model.rays_in_ring(), model.partial.num(), l1.rsp_data.size());
+  endtask
+
+  function automatic void collect_waiting(output int slots [$]);
+    slots.delete();
+    foreach (model.rays[id]) if (model.rays[id].state == RAY_WAITING && slots.size() < 8) slots.push_back(model.rays[id].slot);
+  endfunction
+
+  // Core reset alone, or both resets, at each kind of moment. New traffic
+  // and notifications for slots that were waiting before the reset are
+  // presented from the first cycle after it.
+  task automatic core_reset_rounds(bit with_mem, string name);
+    int old_slots [$];
+    flight_e order [4];
+    order[0] = AT_RANDOM;
+    order[1] = AT_READS_OWED;
+    order[2] = AT_PARTIAL_WRITE;
+    order[3] = AT_READS_OWED;
+    l1_req_ready_pct = 70;
+    l1_rsp_pct = 50;
+    l1_latency_min = 10;
+    l1_latency_max = 40;
+    res_ready_pct = 80;
+    for (int round = 0; round < 4; round++) begin
+      use_shaders(24);
+      fork
+        busy_traffic(400);
+      join_none
+      if (round > 0) cycles(300);
+      reach(order[round], name);
+      collect_waiting(old_slots);
+      fork
+        pulse_reset(1, with_mem);
+        after_reset_traffic(old_slots);
+      join
+      while (traffic_running > 0) @(posedge clk_core);
+      wait_responses(20000);
+    end
+  endtask
+
+  task automatic test_reset_core();
+    core_reset_rounds(0, "reset_core");
+    use_shaders(24);
+    fork
+      busy_traffic(20);
+    join_none
+    cycles(600);
+    drain(40000);
+    if (model.stat_refilled_resumed == 0) model.error("no refill after a core reset");
+  endtask
+
+  task automatic test_reset_mem();
+    l1_req_ready_pct = 50;
+    l1_rsp_pct = 50;
+    l1_latency_min = 4;
+    l1_latency_max = 30;
+    use_shaders(24);
+    fork
+      busy_traffic(1000);
+    join_none
+    for (int round = 0; round < 8; round++) begin
+      reach(round % 2 ? AT_READS_OWED : AT_PARTIAL_WRITE, "reset_mem");
+      pulse_reset(0, 1);
+      cycles($urandom_range(300, 50));
+    end
+    stop_traffic();
+    wait_responses(20000);
+    drain(40000);
+    if (model.stat_replayed == 0) model.error("no ray written again after a memory reset");
+  endtask
+
+  task automatic test_reset_both();
+    core_reset_rounds(1, "reset_both");
+
+    // one reset asserted as the other is released
+    fork
+      busy_traffic(400);
+    join_none
+    reach(AT_PARTIAL_WRITE, "reset_both");
+    pulse_reset(0, 1);
+    pulse_reset(1, 0);
+    while (traffic_running > 0) @(posedge clk_core);
+    use_shaders(24);
+    fork
+      busy_traffic(20);
+    join_none
+    cycles(600);
+    drain(40000);
+  endtask
+
+  // Sweep a reset over successive cycles after a transfer crossed the clocks.
+  task automatic test_reset_sweep();
+    l1_req_ready_pct = 70;
+    l1_rsp_pct = 70;
+    l1_latency_min = 2;
+    l1_latency_max = 8;
+    use_shaders(24);
+
+    // memory reset after a spill write, one mem cycle later each time
+    cfg(2, 32'd0);
+    fork
+      busy_traffic(60);
+    join_none
+    for (int k = 0; k < 10; k++) begin
+      int limit = 0;
+      longint seen;
+      seen = last_write_mem_cycle;
+      while (last_write_mem_cycle == seen && limit < 8000) begin
+        @(posedge clk_mem);
+        limit++;
+      end
+      if (limit >= 8000) model.error($sformatf("sweep step %0d: no spill write", k));
+      mem_cycles(k);
+      pulse_reset(0, 1);
+      cycles(60);
+    end
+
+    // memory reset after a refill response
+    cfg(2, 32'd60);
+    for (int k = 0; k < 8; k++) begin
+      int limit = 0;
+      longint seen;
+      seen = last_response_mem_cycle;
+      while (last_response_mem_cycle == seen && limit < 8000) begin
+        @(posedge clk_mem);
+        limit++;
+      end
+      if (limit >= 8000) model.error($sformatf("sweep step %0d: no refill response", k));
+      mem_cycles(k);
+      pulse_reset(0, 1);
+      cycles(60);
+    end
+    stop_traffic();
+    drain(40000);
+
+    // core reset after a spill write, one core cycle later each time
+    for (int k = 0; k < 8; k++) begin
+      int limit = 0;
+      longint seen;
+      cfg(2, 32'd0);
+      fork
+        busy_traffic(40);
+      join_none
+      seen = last_write_mem_cycle;
+      while (last_write_mem_cycle == seen && limit < 8000) begin
+        @(posedge clk_core);
+        limit++;
+      end
+      if (limit >= 8000) model.error($sformatf("core sweep step %0d: no spill write", k));
+      cycles(k);
+      pulse_reset(1, 0);
+      while (traffic_running > 0) @(posedge clk_core);
+    end
+
+    // core reset after a refill response, one core cycle later each time
+    for (int k = 0; k < 8; k++) begin
+      longint seen;
+      fork
+        busy_traffic(400);
+      join_none
+      reach(AT_READS_OWED, "reset_sweep");
+      seen = last_response_mem_cycle;
+      while (last_response_mem_cycle == seen && l1.rsp_data.size() > 0) @(posedge clk_core);
+      cycles(k);
+      pulse_reset(1, 0);
+      while (traffic_running > 0) @(posedge clk_core);
+    end
+    use_shaders(24);
+    busy_traffic(16);
+    drain(40000);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // CASES FROM THE PROTOCOL MODELS (tests/cases)
+  //--------------------------------------------------------------------------
+  // Suspend n rays with only group 0 live, each alone in its quad and all in pair 0.
+  task automatic pair0_fill(int n);
+    while (n > 0) begin
+      int quads;
+      quads = n > 8 ? 8 : n;
+      void'(send_wave(lanes_for_pair(0, quads), 16'h000f));
+      n -= quads;
+    end
+    wait_responses();
+  endtask
+
+  function automatic int notify_pair(int pair, bit [15:0] shader);
+    int id;
+    id = take_waiting(pair);
+    if (id < 0) begin
+      model.error($sformatf("stimulus: no waiting ray in pair %0d", pair));
+      return -1;
+    end
+    notify_slot(model.rays[id].slot, shader);
+    return id;
+  endfunction
+
+  typedef enum {COUNT_SPILLED, COUNT_REFILL_READS} count_e;
+
+  function automatic int count_of(count_e kind);
+    return kind == COUNT_SPILLED ? model.stat_spilled : model.stat_refill_reads;
+  endfunction
+
+  task automatic wait_for(string what, int limit, count_e kind, int target);
+    int waited = 0;
+    while (count_of(kind) < target && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit) model.error($sformatf("%s: not seen within %0d cycles", what, limit));
+  endtask
+
+  function automatic void notify_all_waiting(int pair, bit [15:0] shader);
+    int id;
+    do begin
+      id = take_waiting(pair);
+      if (id >= 0) notify_slot(model.rays[id].slot, shader);
+    end while (id >= 0);
+  endfunction
+
+  // Pair 0 at 15 free slots with waiting rays, then one ready ray, which spills.
+  task automatic pair0_spill_one(bit [15:0] shader);
+    int spilled;
+    pair0_fill(113);
+    spilled = model.stat_spilled;
+    void'(notify_pair(0, shader));
+    wait_for("spill of the one ready ray of pair 0", 3000, COUNT_SPILLED, spilled + 1);
+  endtask
+
+  // Wait until the L1 has taken the requests it was allowed.
+  task automatic wait_budget(string what);
+    int waited = 0;
+    while (l1_req_budget != 0 && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 4000) model.error($sformatf("%s: the spill port did not reach the L1 (slots held %0d/%0d/%0d/%0d, %0d ready, %0d in the ring, %0d partial entries)",
+                                              what, model.slots_held(0), model.slots_held(1), model.slots_held(2), model.slots_held(3),
+                                              model.rays_in_state(RAY_READY), model.rays_in_ring(), model.partial.num()));
+  endtask
+
+  task automatic case_start(string name);
+    drain();
+    res_ready_pct = 100;
+    res_wave_ready_pct = 100;
+    l1_req_ready_pct = 100;
+    l1_rsp_pct = 100;
+    l1_req_budget = -1;
+    l1_latency_min = 2;
+    l1_latency_max = 6;
+    cfg(2, 32'd0);
+    wait_responses();
+    $display("case %s at core cycle %0d", name, core_cycle);
+  endtask
+
+  task automatic test_cases();
+    int slots [$];
+    bit [15:0] set_shaders [6];
+
+    // gather_duplicate_notify
+    case_start("gather_duplicate_notify");
+    model.strict_waves = 1;
+    void'(send_wave(lanes_for_pair(1, 1), 16'hffff));
+    wait_responses();
+    begin
+      int id;
+      id = take_waiting(1);
+      notify_slot(model.rays[id].slot, 16'h0a01);
+      notify_slot(model.rays[id].slot, 16'h0a01);
+    end
+    cfg(2, 32'd60);
+    model.expect_wave(16'h0a01, 0, 1, 0, 0);
+    wait_waves();
+    model.strict_waves = 0;
+
+    // gather_total_trigger
+    case_start("gather_total_trigger");
+    model.strict_waves = 1;
+    ensure_waiting(20);
+    model.expect_wave(16'h0a02, 8, 4, 4, 4);
+    notify_counts(16'h0a02, 20, 4, 4, 4, slots);
+    wait_waves();
+    cfg(2, 32'd60);
+    model.expect_wave(16'h0a02, 8, 0, 0, 0);
+    model.expect_wave(16'h0a02, 4, 0, 0, 0);
+    wait_waves();
+    model.strict_waves = 0;
+
+    // gather_evict_drain, then again with the resume side held
+    for (int held = 0; held < 2; held++) begin
+      case_start(held ? "gather_evict_drain (resume held)" : "gather_evict_drain");
+      model.strict_waves = !held;
+      for (int w = 0; w < 5; w++) set_shaders[w] = shader_in_set(2, w + 1);
+      ensure_waiting(16);
+      notify_counts(set_shaders[0], 12, 0, 0, 0, slots);
+      cycles(20);
+      for (int w = 1; w < 4; w++) begin
+        notify_counts(set_shaders[w], 0, 1, 0, 0, slots);
+        cycles(10);
+      end
+      if (held) begin
+        res_wave_ready_pct = 0;
+        res_ready_pct = 0;
+      end
+      if (!held) begin
+        model.expect_wave(set_shaders[0], 8, 0, 0, 0);
+        model.expect_wave(set_shaders[0], 4, 0, 0, 0);
+      end
+      notify_counts(set_shaders[4], 0, 0, 1, 0, slots);
+      if (held) begin
+        int spilled;
+        // pair 0 under spill pressure while the drain waits on the SM
+        spilled = model.stat_spilled;
+        pair0_fill(104);
+        use_shaders(8, 4);
+        for (int i = 0; i < 12; i++) void'(notify_pair(0, ntf_shaders[i % 8]));
+        cycles(2000);
+        $display("case gather_evict_drain: %0d rays spilled with the resume side held", model.stat_spilled - spilled);
+        if (model.stat_spilled - spilled == 0) model.error("no spill pop while an evicted bin waited on the resume side");
+        res_wave_ready_pct = 100;
+        res_ready_pct = 100;
+      end
+      wait_waves();
+      if (model.ready_count(set_shaders[4]) != 1 && !held)
+        model.error("the fifth shader's ray was binned before the evicted way drained");
+      cfg(2, 32'd60);
+      if (!held) for (int w = 1; w < 5; w++) model.expect_wave(set_shaders[w], 0, w == 1 || w == 2 || w == 3, w == 4, 0);
+      wait_waves();
+      model.strict_waves = 0;
+    end
+
+    // gather_issue_during_walk: an insert of a fifth shader right behind the
+    // insert that issues a wave and leaves rays behind
+    case_start("gather_issue_during_walk");
+    for (int w = 0; w < 5; w++) set_shaders[w] = shader_in_set(3, w + 1);
+    ensure_waiting(24);
+    notify_counts(set_shaders[0], 20, 4, 4, 3, slots);
+    cycles(20);
+    for (int w = 1; w < 4; w++) begin
+      notify_counts(set_shaders[w], 0, 1, 0, 0, slots);
+      cycles(10);
+    end
+    notify_counts(set_shaders[0], 0, 0, 0, 1, slots);
+    notify_counts(set_shaders[4], 0, 0, 1, 0, slots);
+    wait_waves();
+    cfg(2, 32'd60);
+    wait_waves();
+
+    // gather_pop_during_walk: pair 0 sits at the spill threshold when a bin
+    // with 12 pair-0 rays issues, and a new pair-0 quad asks for a pop
+    case_start("gather_pop_during_walk");
+    begin
+      int spilled;
+      pair0_fill(100);
+      ensure_waiting(12);
+      res_wave_ready_pct = 0;
+      res_ready_pct = 0;
+      notify_counts(16'h0a05, 12, 8, 8, 3, slots);
+      while (ntf_q.size() > 0) @(posedge clk_core);
+      cycles(10);
+      spilled = model.stat_spilled;
+      notify_counts(16'h0a05, 0, 0, 0, 1, slots);
+      void'(send_wave(lanes_for_pair(0, 4), 16'h000f));
+      cycles(1500);
+      $display("case gather_pop_during_walk: %0d rays spilled with the resume side held", model.stat_spilled - spilled);
+      if (model.stat_spilled - spilled == 0) model.error("no spill pop of pair 0 while the wave waited on the resume side");
+      res_wave_ready_pct = 100;
+      res_ready_pct = 100;
+      wait_waves();
+    end
+
+    // gather_pop_head_in_n1: one ready ray in pair 0 and two pops wanted
+    case_start("gather_pop_head_in_n1");
+    begin
+      int writes;
+      pair0_fill(116);
+      writes = spill_writes;
+      void'(notify_pair(0, 16'h0a06));
+      cycles(1500);
+      if (spill_writes - writes != 3) model.error($sformatf("%0d spill write beats for one ready ray in pair 0", spill_writes - writes));
+    end
+
+    // gather_refill_then_notify: refill inserts of S1 beside notifications of
+    // S0 in the same set, then of S1 itself
+    for (int same = 0; same < 2; same++) begin
+      bit [15:0] s0;
+      bit [15:0] s1;
+      int reads;
+      case_start(same ? "gather_refill_then_notify (one shader)" : "gather_refill_then_notify");
+      s1 = shader_in_set(4, 1);
+      s0 = same ? s1 : shader_in_set(4, 2);
+      pair0_fill(112);
+      for (int i = 0; i < 6; i++) void'(notify_pair(0, s1));
+      cycles(600);
+      ensure_waiting(8);
+      cfg(2, 32'd200);
+      // the pool empties of pair-0 waiting rays, so refills start; notify S0 beside them
+      notify_all_waiting(0, 16'h0a07);
+      reads = model.stat_refill_reads;
+      wait_for("refill read", 4000, COUNT_REFILL_READS, reads + 1);
+      for (int p = 1; p < 4; p++) for (int i = 0; i < 4; i++) void'(notify_pair(p, s0));
+      wait_waves();
+    end
+
+    // spill_base_change_pending
+    case_start("spill_base_change_pending");
+    begin
+      bit [31:0] old_base;
+      old_base = model.base_active;
+      l1_req_budget = 1;
+      pair0_fill(113);
+      void'(notify_pair(0, 16'h0a08));
+      wait_budget("spill_base_change_pending");
+      cfg(1, old_base + 32'h0020_0000);
+      cycles(50);
+      l1_req_budget = -1;
+      cfg(2, 32'd60);
+      notify_all_waiting(0, 16'h0a09);
+      wait_waves();
+      drain();
+      if (model.rays_in_ring() != 0) model.error("ray still in the ring");
+      pair0_spill_one(16'h0a0a);
+      if (model.base_active != old_base + 32'h0020_0000) model.error("the first spill after the ring emptied did not use the new base");
+    end
+
+    // spill_free_after_handshake: beats +32 and +64 wait, then a memory reset
+    case_start("spill_free_after_handshake");
+    begin
+      int logged;
+      l1_req_budget = 1;
+      pair0_fill(113);
+      logged = write_log.size();
+      void'(notify_pair(0, 16'h0a0b));
+      wait_budget("spill_free_after_handshake");
+      // new quads in pair 0 would get the slot if it were freed early
+      void'(send_wave(lanes_for_pair(0, 8), 16'h000f));
+      cycles(200);
+      @(posedge clk_mem);
+      pulse_reset(0, 1);
+      l1_req_budget = -1;
+      cycles(300);
+      if (write_log.size() < logged + 4 || write_log[logged + 1] != write_log[logged])
+        model.error("after the memory reset the spilled ray was not written again from its entry");
+    end
+
+    // spill_mem_reset_replay: two rays, reset between the first ray's +32 and +64
+    case_start("spill_mem_reset_replay");
+    for (int repeat_reset = 0; repeat_reset < 2; repeat_reset++) begin
+      int logged;
+      l1_req_budget = 2;
+      pair0_fill(repeat_reset ? 2 : 114);
+      logged = write_log.size();
+      void'(notify_pair(0, 16'h0a0c));
+      void'(notify_pair(0, 16'h0a0c));
+      wait_budget("spill_mem_reset_replay");
+      cycles(50);
+      @(posedge clk_mem);
+      pulse_reset(0, 1);
+      if (repeat_reset) begin
+        @(posedge clk_mem);
+        pulse_reset(0, 1);
+      end
+      l1_req_budget = -1;
+      cycles(300);
+      if (write_log.size() < logged + 2 + 6 || write_log[logged + 2] != write_log[logged] ||
+          write_log[logged + 3] != write_log[logged] + 32 || write_log[logged + 4] != write_log[logged] + 64)
+        model.error("after the memory reset the oldest unacknowledged entry was not written again from +0");
+    end
+    cfg(2, 32'd60);
+    notify_all_waiting(0, 16'h0a0d);
+    wait_waves();
+
+    // spill_core_reset_owed_reads, with a new refill and without one
+    for (int refill_again = 1; refill_again >= 0; refill_again--) begin
+      int reads;
+      case_start(refill_again ? "spill_core_reset_owed_reads" : "spill_core_reset_owed_reads (no new refill)");
+      pair0_spill_one(16'h0a0e);
+      l1_rsp_pct = 0;
+      cfg(2, 32'd60);
+      notify_all_waiting(0, 16'h0a0f);
+      begin
+        int waited = 0;
+        while (l1.rsp_data.size() < 2 && waited < 4000) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        if (waited >= 4000) model.error("spill_core_reset_owed_reads: no refill reads to owe");
+      end
+      @(posedge clk_core);
+      pulse_reset(1, 0);
+      $display("case spill_core_reset_owed_reads: %0d responses owed at the reset", l1.rsp_data.size());
+      cycles(CORE_GRACE);
+      if (refill_again) begin
+        reads = model.stat_refill_reads;
+        pair0_spill_one(16'h0a10);
+        cfg(2, 32'd60);
+        notify_all_waiting(0, 16'h0a11);
+        wait_for("refill reads after the core reset", 4000, COUNT_REFILL_READS, reads + 3);
+      end else begin
+        cycles(200);
+      end
+      l1_rsp_pct = 100;
+      wait_waves();
+    end
+
+    // spill_reset_flush_order: resets swept over the clk_mem phases of a beat crossing
+    case_start("spill_reset_flush_order");
+    l1_req_ready_pct = 50;
+    use_shaders(24);
+    for (int k = 0; k < 12; k++) begin
+      longint seen;
+      int limit = 0;
+      fork
+        busy_traffic(400);
+      join_none
+      seen = last_write_mem_cycle;
+      while (last_write_mem_cycle == seen && limit < 8000) begin
+        @(posedge clk_mem);
+        limit++;
+      end
+      if (limit >= 8000) model.error($sformatf("flush order step %0d: no spill write", k));
+      mem_cycles(k % 4);
+      case (k / 4)
+        0: pulse_reset(1, 0);
+        1: pulse_reset(0, 1);
+        default: fork
+          pulse_reset(1, 0);
+          begin
+            @(posedge clk_core);
+            pulse_reset(0, 1);
+          end
+        join
+      endcase
+      if (k / 4 != 1) while (traffic_running > 0) @(posedge clk_core);
+      else stop_traffic();
+    end
+    stop_traffic();
+  endtask
+
+  //==========================================================================
+  // MAIN
+  //==========================================================================
+  string  test = "workload";
+  int     seed = 1;
+  longint watchdog_ns;
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    $display("fafe_csp_tb: test %s seed %0d clk_core %0.3f ns", test, seed, period_ns);
+    start();
+    case (test)
+      "workload":     test_workload();
+      "directed": begin
+        test_gather();
+        drain();
+        test_suspend();
+        drain();
+        test_arbitration();
+        drain();
+        test_backpressure();
+      end
+      "gather":       test_gather();
+      "arbitration":  test_arbitration();
+      "suspend":      test_suspend();
+      "spill":        test_spill();
+      "cases":        test_cases();
+      "backpressure": test_backpressure();
+      "reset_core":   test_reset_core();
+      "reset_mem":    test_reset_mem();
+      "reset_both":   test_reset_both();
+      "reset_sweep":  test_reset_sweep();
+      default:        model.error($sformatf("unknown test %s", test));
+    endcase
+    drain();
+    finish_run();
+  end
+
+  task automatic finish_run();
+    model.report_left();
+    if (core_transfer_in_reset > 0) $display("note: %0d core transfers in the first cycles of a reset, ignored", core_transfer_in_reset);
+    model.print_stats();
+    $display("spill port: %0d writes, %0d responses; core cycles %0d", spill_writes, refill_responses, core_cycle);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d mismatches)", model.errors);
+    $finish;
+  endtask
+
+  initial begin
+    string name;
+    name = "workload";
+    void'($value$plusargs("test=%s", name));
+    watchdog_ns = (name == "spill" || name == "backpressure" || name == "directed") ? 200000 : 100000;
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    #(watchdog_ns * 1.0);
+    model.error($sformatf("watchdog: test still running after %0d ns", watchdog_ns));
+    $display("watchdog: %0d beats and %0d notifications queued, sus_ready %b ntf_ready %b res_wave_valid %b res_valid %b spl_req_valid %b, %0d quads unanswered, %0d waves open",
+             sus_q.size(), ntf_q.size(), sus_ready, ntf_ready, res_wave_valid, res_valid, spl_req_valid, model.pending_quads(), model.waves_open());
+    $display("watchdog: rays %0d waiting, %0d ready, %0d spilled; slots held %0d/%0d/%0d/%0d; last spill write at mem cycle %0d of %0d",
+             model.rays_in_state(RAY_WAITING), model.rays_in_state(RAY_READY), model.rays_in_state(RAY_SPILLED),
+             model.slots_held(0), model.slots_held(1), model.slots_held(2), model.slots_held(3), last_write_mem_cycle, mem_cycle);
+    finish_run();
+  end
+
+endmodule
