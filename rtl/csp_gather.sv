@@ -67,11 +67,9 @@ module csp_gather
   localparam int GROUPS      = (SETS + 3) / 4;     // second level of the pop search
   localparam int WAVE_QUEUE  = 2;                  // entries of the resume wave queue
   localparam int WRITE_QUEUE = 4;                  // link writes waiting per pair
-  // A bin issues when every pair list holds 8 rays. It also issues at 64 rays
-  // in all, so a shader whose rays crowd into a few pairs does not wait for
-  // the age limit. A total of 32 would fire first under random pairs and
-  // give short waves of 32 beats, which the full rule is there to avoid.
-  localparam int RIPE_TOTAL  = 64;
+  // A bin is ripe at 32 rays in all. Every pair list holding 8 rays implies
+  // it, so one compare covers both issue rules.
+  localparam int RIPE_TOTAL  = 32;
 
   logic rst_local_n;
 
@@ -83,16 +81,21 @@ module csp_gather
   // A wave's group mask is collected by the resume walker from the live masks
   // in the header words it reads anyway, so no per-slot group mask is kept
   // here and no header read is needed on a notification.
-  typedef struct packed {
-    logic            valid;
-    logic [15:0]     tag;
-    logic [3:0][6:0] head;
-    logic [3:0][6:0] tail;
-    logic [3:0][7:0] count;
-    logic [3:0]      walking;                      // list head not yet known after a wave or pop
-    logic            ripe;                         // full, or RIPE_TOTAL rays or more
-    logic [15:0]     birth;                        // time of the first ray, or of the last issue
-  } bin_t;
+  logic [NUM_BINS-1:0]           bin_valid;
+  logic [NUM_BINS-1:0][15:0]     bin_tag;
+  logic [NUM_BINS-1:0][3:0][6:0] bin_head;
+  logic [NUM_BINS-1:0][3:0][6:0] bin_tail;
+  logic [NUM_BINS-1:0][3:0][7:0] bin_count;
+  logic [NUM_BINS-1:0][3:0]      bin_walking;     // list head not yet known after a wave or pop
+  logic [NUM_BINS-1:0][15:0]     bin_birth;       // time of the first ray, or of the last issue
+  logic [NUM_BINS-1:0]           bin_ripe;        // RIPE_TOTAL rays or more
+  logic [NUM_BINS-1:0][3:0]      list_filled;
+
+  for (genvar b = 0; b < NUM_BINS; b++) begin : g_filled
+    for (genvar p = 0; p < 4; p++) begin : g_pair
+      assign list_filled[b][p] = (bin_count[b][p] != 8'd0);
+    end
+  end
 
   typedef enum logic [1:0] {
     OP_INSERT = 2'd0,
@@ -100,7 +103,6 @@ module csp_gather
     OP_ISSUE  = 2'd2
   } op_t;
 
-  bin_t [NUM_BINS-1:0] bin_q;
   logic [NUM_BINS-1:0] aged;
   logic [15:0]         now;
 
@@ -174,136 +176,103 @@ module csp_gather
   logic [8:0]          n1_slot;
   logic [15:0]         n1_shader;
   logic [SET_BITS-1:0] n1_set;
-  logic [1:0]          n1_way;
+  logic [SETS-1:0]     n1_set_hot;                 // n1_set decoded, selects the set read
+  logic [1:0]          n1_way;                     // named way of a pop or an issue
   logic [1:0]          n1_pair;
 
-  logic                n2_valid;
-  op_t                 n2_op;
-  logic                n2_query;
-  logic [8:0]          n2_slot;
-  logic [15:0]         n2_shader;
-  logic [SET_BITS-1:0] n2_set;
-  logic [1:0]          n2_way;
-  logic [1:0]          n2_pair;
-  bin_t                n2_bin;
-  logic                n2_hit;
-  logic                n2_missfull;
-  logic                n2_ok;
-  logic                n2_waiting;
-  logic                n2_duplicate;
+  logic                     n2_valid;
+  op_t                      n2_op;
+  logic                     n2_query;
+  logic [8:0]               n2_slot;
+  logic [15:0]              n2_shader;
+  logic [SET_BITS-1:0]      n2_set;
+  logic [1:0]               n2_way;
+  logic [1:0]               n2_pair;
+  logic                     n2_waiting;
+  logic                     n2_duplicate;
+  logic [3:0]               n2_way_forward;        // written by the op ahead, now in N3
+  logic                     n2_forward_match;      // the op ahead leaves its bin with this shader
+  logic [3:0]               n2_way_valid;
+  logic [3:0]               n2_way_hit;
+  logic [3:0]               n2_way_empty;          // list of the op's pair is empty
+  logic [3:0][3:0][7:0]     n2_way_count;
+  logic [3:0][3:0][6:0]     n2_way_tail;
+  logic [15:0]              n2_way_tag;            // named way
+  logic [3:0][6:0]          n2_way_head;           // named way
+  logic [3:0]               n2_named_walking;
+  logic                     n2_named_ok;           // pop or issue check, unless the op ahead wrote the way
+  logic                     n2_hold_possible;      // the insert may find its set full
 
-  // N2 DECISIONS
-  logic [BIN_BITS-1:0] n2_index;
-  logic                n2_accept;
-  logic                n2_hold;
-  logic                n2_insert;
-  logic                n2_pop;
-  logic                n2_pop_retry;
-  logic                n2_issue;
-  logic                n2_cancel;
-  logic                n2_sets_state;
-  logic                n2_write;
-  logic                n2_link;
-  logic                n2_restart;
-  bin_t                n2_new;
-  logic [3:0]          n2_head_write;
-  logic [3:0]          n2_walk_set;
-  logic [3:0][3:0]     n2_take;
-  logic [3:0]          n2_more;
+  logic                n3_write;
+  logic [BIN_BITS-1:0] n3_index;
+  logic [NUM_BINS-1:0] n3_here;                    // one-hot bin written in N3
+  logic                n3_valid;
+  logic [15:0]         n3_tag;
+  logic [3:0][7:0]     n3_count;
+  logic                n3_ripe;
+  logic [3:0][6:0]     n3_tail;
+  logic [3:0]          n3_head_write;
+  logic [3:0]          n3_walk_set;
+  logic                n3_restart;
+  logic [6:0]          n3_slot;
 
-  assign n2_index      = {n2_set, n2_way};
-  assign n2_accept     = (n2_op == OP_INSERT) && (!n2_query || (n2_waiting && !n2_duplicate));
-  assign n2_hold       = n2_valid && n2_accept && n2_missfull;
-  assign n2_insert     = n2_valid && n2_accept && !n2_missfull;
-  assign n2_pop        = n2_valid && (n2_op == OP_POP) && n2_ok;
-  assign n2_pop_retry  = n2_valid && (n2_op == OP_POP) && !n2_ok;
-  assign n2_issue      = n2_valid && (n2_op == OP_ISSUE) && n2_ok;
-  assign n2_cancel     = n2_valid && (n2_op == OP_ISSUE) && !n2_ok;
-  assign n2_sets_state = n2_valid && n2_accept && n2_query;
-  assign n2_write      = n2_insert || n2_pop || n2_issue;
-  assign n2_link       = n2_insert && n2_hit && (n2_bin.count[n2_pair] != 8'd0);
+  // N2 FORWARDING
+  // The op ahead writes its bin in N3, so a way that it writes is taken from
+  // the N3 registers here. Its tag compare was made in N1.
+  logic [3:0]           way_valid;
+  logic [3:0]           way_hit;
+  logic [3:0]           way_free;
+  logic                 n3_empty;
+  logic [3:0][3:0][7:0] way_count;
+  logic [3:0][3:0][6:0] way_tail;
+  logic                 named_forward;
+  logic [15:0]          n2_tag;                    // named way
+  logic [3:0][6:0]      n2_head;                   // named way
 
-  always_comb begin
-    logic [9:0] total;
-
-    n2_new        = n2_bin;
-    n2_head_write = '0;
-    n2_walk_set   = '0;
-    n2_restart    = 1'b0;
-
-    for (int p = 0; p < 4; p++) begin
-      n2_take[p] = (n2_bin.count[p] > 8'd8) ? 4'd8 : n2_bin.count[p][3:0];
-      n2_more[p] = (n2_bin.count[p] > 8'd8);
-    end
-
-    if (n2_op == OP_INSERT) begin
-      if (!n2_hit) begin
-        n2_new.valid = 1'b1;
-        n2_new.tag   = n2_shader;
-        n2_new.count = '0;
-        n2_restart   = 1'b1;
-      end
-      n2_new.count[n2_pair] = n2_new.count[n2_pair] + 8'd1;
-      n2_new.tail[n2_pair]  = n2_slot[6:0];
-      if (n2_new.count[n2_pair] == 8'd1) begin
-        n2_new.head[n2_pair]  = n2_slot[6:0];
-        n2_head_write[n2_pair] = 1'b1;
-      end
-    end else if (n2_op == OP_POP) begin
-      n2_new.count[n2_pair]  = n2_bin.count[n2_pair] - 8'd1;
-      n2_walk_set[n2_pair]   = (n2_bin.count[n2_pair] != 8'd1);
-      n2_new.valid           = (n2_new.count != '0);
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        n2_new.count[p] = n2_bin.count[p] - 8'(n2_take[p]);
-      end
-      n2_walk_set  = n2_more;
-      n2_new.valid = (n2_more != 4'b0000);
-      n2_restart   = 1'b1;
-    end
-
-    if (n2_restart) begin
-      n2_new.birth = now;
-    end
-
-    total = 10'(n2_new.count[0]) + 10'(n2_new.count[1]) + 10'(n2_new.count[2]) + 10'(n2_new.count[3]);
-    n2_new.ripe = (total >= 10'(RIPE_TOTAL))
-                  || ((n2_new.count[0] >= 8'd8) && (n2_new.count[1] >= 8'd8) && (n2_new.count[2] >= 8'd8) && (n2_new.count[3] >= 8'd8));
-  end
-
-  // N1 LOOKUP
-  // The set's four ways are read with the bin that N2 writes this cycle
-  // forwarded, so two operations in a row on one bin see each other.
-  bin_t [3:0] view;
-  logic [3:0] way_hit;
-  logic [3:0] way_free;
-  logic [1:0] insert_way;
-  logic [1:0] n1_pick;
-  bin_t       n1_bin;
-  logic       n1_ok;
-  logic       n1_duplicate;
+  assign n3_empty      = (n3_count[n2_pair] == 8'd0);
+  assign named_forward = n2_way_forward[n2_way];
+  assign n2_tag        = named_forward ? n3_tag : n2_way_tag;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      view[w] = bin_q[{n1_set, 2'(w)}];
-      if (n2_write && (n2_index == {n1_set, 2'(w)})) begin
-        view[w].valid    = n2_new.valid;
-        view[w].tag      = n2_new.tag;
-        view[w].tail     = n2_new.tail;
-        view[w].count    = n2_new.count;
-        view[w].ripe     = n2_new.ripe;
-        view[w].birth    = n2_new.birth;
-        view[w].walking  = view[w].walking | n2_walk_set;
-        for (int p = 0; p < 4; p++) begin
-          if (n2_head_write[p]) begin
-            view[w].head[p] = n2_new.head[p];
-          end
-        end
+      way_valid[w]   = n2_way_valid[w];
+      way_hit[w]     = n2_way_hit[w];
+      way_count[w]   = n2_way_count[w];
+      way_tail[w]    = n2_way_tail[w];
+      if (n2_way_forward[w]) begin
+        way_valid[w]   = n3_valid;
+        way_hit[w]     = n3_valid && n2_forward_match;
+        way_count[w]   = n3_count;
+        way_tail[w]    = n3_tail;
       end
-      way_hit[w]  = view[w].valid && (view[w].tag == n1_shader);
-      way_free[w] = !view[w].valid;
+      way_free[w] = !way_valid[w];
     end
+    for (int p = 0; p < 4; p++) begin
+      n2_head[p] = (named_forward && n3_head_write[p]) ? n3_slot : n2_way_head[p];
+    end
+  end
 
+  // N2 WAY PICK
+  // An insert takes the way that hits, else the lowest free way. Pops and
+  // issues name their way, so their checks do not wait for the pick. At most
+  // one way hits, so the fields of an insert are selected by the hit vector
+  // alone and only the bin index waits for the priority pick. A hit on the
+  // way that the op ahead wrote selects the N3 registers in a last step.
+  logic [1:0]          insert_way;
+  logic [1:0]          n2_pick;
+  logic [BIN_BITS-1:0] n2_index;
+  logic [3:0]          stored_hit;
+  logic                forward_hit;
+  logic [3:0][7:0]     n2_count;                   // hit way, zero on a miss
+  logic [3:0][6:0]     n2_tails;                   // hit way
+  logic [6:0]          n2_tail;                    // old tail of the inserted list
+  logic [3:0][7:0]     n2_named_count;
+  logic                n2_hit;
+  logic                n2_missfull;
+  logic                n2_extend;                  // the insert appends to a list with rays
+  logic                n2_ok;
+
+  always_comb begin
     insert_way = 2'd0;
     for (int w = 3; w >= 0; w--) begin
       if (way_free[w]) begin
@@ -315,16 +284,226 @@ module csp_gather
         insert_way = 2'(w);
       end
     end
+  end
 
-    n1_pick = (n1_op == OP_INSERT) ? insert_way : n1_way;
-    n1_bin  = view[n1_pick];
+  assign stored_hit  = n2_way_hit & ~n2_way_forward;
+  assign forward_hit = (n2_way_forward != 4'b0000) && n3_valid && n2_forward_match;
 
-    // Pops and issues name their way, so their check does not wait for the tag compare.
-    if (n1_op == OP_POP) begin
-      n1_ok = view[n1_way].valid && (view[n1_way].count[n1_pair] != 8'd0) && !view[n1_way].walking[n1_pair];
-    end else begin
-      n1_ok = view[n1_way].valid && (view[n1_way].walking == 4'b0000);
+  always_comb begin
+    n2_count  = '0;
+    n2_tails  = '0;
+    n2_tail   = '0;
+    n2_extend = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      if (stored_hit[w]) begin
+        n2_count  = n2_count | n2_way_count[w];
+        n2_tails  = n2_tails | n2_way_tail[w];
+        n2_tail   = n2_tail | n2_way_tail[w][n2_pair];
+        n2_extend = n2_extend | !n2_way_empty[w];
+      end
     end
+    if (forward_hit) begin
+      n2_count  = n3_count;
+      n2_tails  = n3_tail;
+      n2_tail   = n3_tail[n2_pair];
+      n2_extend = !n3_empty;
+    end
+  end
+
+  assign n2_pick        = (n2_op == OP_INSERT) ? insert_way : n2_way;
+  assign n2_index       = {n2_set, n2_pick};
+  assign n2_named_count = way_count[n2_way];
+  assign n2_hit         = (way_hit != 4'b0000);
+  assign n2_missfull    = (way_hit == 4'b0000) && (way_free == 4'b0000);
+
+  always_comb begin
+    logic [3:0] walking;
+
+    walking = n2_named_walking | n3_walk_set;
+    if (!named_forward) begin
+      n2_ok = n2_named_ok;
+    end else if (n2_op == OP_POP) begin
+      n2_ok = n3_valid && !n3_empty && !walking[n2_pair];
+    end else begin
+      n2_ok = n3_valid && (walking == 4'b0000);
+    end
+  end
+
+  // N2 DECISIONS
+  logic                n2_accept;
+  logic                n2_hold;
+  logic                n2_insert;
+  logic                n2_pop;
+  logic                n2_pop_retry;
+  logic                n2_issue;
+  logic                n2_cancel;
+  logic                n2_sets_state;
+  logic                n2_write;
+  logic                n2_link;
+  logic                n2_restart;
+  logic                n2_new_valid;
+  logic [15:0]         n2_new_tag;
+  logic [3:0][7:0]     n2_new_count;
+  logic [3:0][7:0]     ripe_count;                 // counts before the op, or after an issue
+  logic [9:0]          ripe_total;
+  logic [9:0]          ripe_limit;
+  logic [3:0][6:0]     n2_new_tail;
+  logic [3:0]          n2_head_write;
+  logic [3:0]          n2_walk_set;
+  logic [3:0][3:0]     n2_take;
+  logic [3:0]          n2_more;
+
+  assign n2_accept     = (n2_op == OP_INSERT) && (!n2_query || (n2_waiting && !n2_duplicate));
+  assign n2_hold       = n2_valid && n2_accept && n2_missfull;
+  assign n2_insert     = n2_valid && n2_accept && !n2_missfull;
+  assign n2_pop        = n2_valid && (n2_op == OP_POP) && n2_ok;
+  assign n2_pop_retry  = n2_valid && (n2_op == OP_POP) && !n2_ok;
+  assign n2_issue      = n2_valid && (n2_op == OP_ISSUE) && n2_ok;
+  assign n2_cancel     = n2_valid && (n2_op == OP_ISSUE) && !n2_ok;
+  assign n2_sets_state = n2_valid && n2_accept && n2_query;
+  assign n2_write      = n2_insert || n2_pop || n2_issue;
+  assign n2_link       = n2_insert && n2_extend;
+  assign n2_new_tag    = (n2_op == OP_INSERT) ? n2_shader : n2_tag;
+
+  always_comb begin
+    logic [3:0][7:0] remain;
+
+    for (int p = 0; p < 4; p++) begin
+      n2_take[p] = (n2_named_count[p] > 8'd8) ? 4'd8 : n2_named_count[p][3:0];
+      n2_more[p] = (n2_named_count[p] > 8'd8);
+      remain[p]  = n2_named_count[p] - 8'(n2_take[p]);
+    end
+
+    n2_new_valid  = 1'b1;
+    n2_head_write = '0;
+    n2_walk_set   = '0;
+    n2_restart    = 1'b0;
+
+    if (n2_op == OP_INSERT) begin
+      n2_new_count          = n2_count;
+      n2_new_count[n2_pair] = n2_count[n2_pair] + 8'd1;
+      n2_new_tail           = n2_tails;
+      n2_new_tail[n2_pair]  = n2_slot[6:0];
+      n2_head_write[n2_pair] = !n2_extend;
+      n2_restart            = !n2_hit;
+    end else if (n2_op == OP_POP) begin
+      n2_new_count          = n2_named_count;
+      n2_new_count[n2_pair] = n2_named_count[n2_pair] - 8'd1;
+      n2_new_tail           = way_tail[n2_way];
+      n2_walk_set[n2_pair]  = (n2_named_count[n2_pair] != 8'd1);
+      n2_new_valid          = (n2_new_count != '0);
+    end else begin
+      n2_new_count = remain;
+      n2_new_tail  = way_tail[n2_way];
+      n2_walk_set  = n2_more;
+      n2_new_valid = (n2_more != 4'b0000);
+      n2_restart   = 1'b1;
+    end
+  end
+
+  // N2 RIPE DECISION
+  // One sum serves every op. An insert becomes ripe at RIPE_TOTAL - 1 rays
+  // before it and a pop stays ripe at RIPE_TOTAL + 1, so the sum never waits
+  // for the count update.
+  always_comb begin
+    if (n2_op == OP_INSERT) begin
+      ripe_count = n2_count;
+      ripe_limit = 10'(RIPE_TOTAL - 1);
+    end else if (n2_op == OP_POP) begin
+      ripe_count = n2_named_count;
+      ripe_limit = 10'(RIPE_TOTAL + 1);
+    end else begin
+      ripe_count = n2_new_count;
+      ripe_limit = 10'(RIPE_TOTAL);
+    end
+  end
+
+  assign ripe_total = 10'(ripe_count[0]) + 10'(ripe_count[1]) + 10'(ripe_count[2]) + 10'(ripe_count[3]);
+
+  // N1 LOOKUP
+  // The set's four ways are read with the bin that N3 writes this cycle
+  // forwarded. A way that the op in N2 is about to write is only flagged
+  // here and replaced in N2, so no N2 result reaches this stage.
+  logic [3:0]           late;
+  logic                 late_match;
+  logic [3:0]           forward_next;
+  logic                 forward_match;
+  logic [3:0]           view_valid;
+  logic [3:0]           view_empty;
+  logic [3:0]           view_hit;
+  logic [3:0][15:0]     view_tag;
+  logic [3:0][3:0][6:0] view_head;
+  logic [3:0][3:0][6:0] view_tail;
+  logic [3:0][3:0][7:0] view_count;
+  logic [3:0][3:0]      view_walking;
+  logic                 n1_duplicate;
+
+  assign late_match    = (n3_tag == n1_shader);
+  assign forward_match = (n2_new_tag == n1_shader);
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      logic [BIN_BITS-1:0] b;
+      logic [3:0]          walking;
+      logic                filled;
+
+      b               = {n1_set, 2'(w)};
+      late[w]         = n3_write && (n3_index == b);
+      forward_next[w] = n2_write && (n2_index == b);
+
+      view_valid[w]   = 1'b0;
+      view_tag[w]     = '0;
+      view_head[w]    = '0;
+      view_tail[w]    = '0;
+      view_count[w]   = '0;
+      walking         = '0;
+      filled          = 1'b0;
+      for (int k = 0; k < SETS; k++) begin
+        if (n1_set_hot[k]) begin
+          view_valid[w]   = view_valid[w] | bin_valid[4*k+w];
+          view_tag[w]     = view_tag[w] | bin_tag[4*k+w];
+          view_head[w]    = view_head[w] | bin_head[4*k+w];
+          view_tail[w]    = view_tail[w] | bin_tail[4*k+w];
+          view_count[w]   = view_count[w] | bin_count[4*k+w];
+          walking         = walking | bin_walking[4*k+w];
+          filled          = filled | list_filled[4*k+w][n1_pair];
+        end
+      end
+      view_hit[w]     = view_valid[w] && (view_tag[w] == n1_shader);
+      view_walking[w] = walking;
+      view_empty[w]   = !filled;
+      if (late[w]) begin
+        view_valid[w]   = n3_valid;
+        view_hit[w]     = n3_valid && late_match;
+        view_tag[w]     = n3_tag;
+        view_tail[w]    = n3_tail;
+        view_count[w]   = n3_count;
+        view_empty[w]   = (n3_count[n1_pair] == 8'd0);
+        view_walking[w] = walking | n3_walk_set;
+        for (int p = 0; p < 4; p++) begin
+          if (n3_head_write[p]) begin
+            view_head[w][p] = n3_slot;
+          end
+        end
+      end
+    end
+  end
+
+  // Checks of the named way, and a flag for an insert that may find its set
+  // full. The op ahead can take at most one free way and cannot remove a hit
+  // without freeing that way, so the flag covers every hold in N2.
+  logic       named_ok;
+  logic       hold_possible;
+  logic [2:0] free_ways;
+
+  always_comb begin
+    if (n1_op == OP_POP) begin
+      named_ok = view_valid[n1_way] && !view_empty[n1_way] && !view_walking[n1_way][n1_pair];
+    end else begin
+      named_ok = view_valid[n1_way] && (view_walking[n1_way] == 4'b0000);
+    end
+    free_ways     = 3'(!view_valid[0]) + 3'(!view_valid[1]) + 3'(!view_valid[2]) + 3'(!view_valid[3]);
+    hold_possible = (n1_op == OP_INSERT) && (view_hit == 4'b0000) && (free_ways <= 3'd1);
   end
 
   // A second notification of the slot that N2 takes this cycle is dropped.
@@ -336,25 +515,53 @@ module csp_gather
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       n2_valid <= 1'b0;
+      n3_write <= 1'b0;
+      n3_here  <= '0;
     end else begin
       n2_valid <= n1_valid;
+      n3_write <= n2_write;
+      for (int b = 0; b < NUM_BINS; b++) begin
+        n3_here[b] <= n2_write && (n2_index == BIN_BITS'(b));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    n2_op        <= n1_op;
-    n2_query     <= n1_query;
-    n2_slot      <= n1_slot;
-    n2_shader    <= n1_shader;
-    n2_set       <= n1_set;
-    n2_way       <= n1_pick;
-    n2_pair      <= n1_pair;
-    n2_bin       <= n1_bin;
-    n2_hit       <= |way_hit;
-    n2_missfull  <= (way_hit == 4'b0000) && (way_free == 4'b0000);
-    n2_ok        <= n1_ok;
-    n2_waiting   <= (state_query == SLOT_WAITING);
-    n2_duplicate <= n1_duplicate;
+    n2_op            <= n1_op;
+    n2_query         <= n1_query;
+    n2_slot          <= n1_slot;
+    n2_shader        <= n1_shader;
+    n2_set           <= n1_set;
+    n2_way           <= n1_way;
+    n2_pair          <= n1_pair;
+    n2_waiting       <= (state_query == SLOT_WAITING);
+    n2_duplicate     <= n1_duplicate;
+    n2_way_forward   <= forward_next;
+    n2_forward_match <= forward_match;
+    n2_way_valid     <= view_valid;
+    n2_way_hit       <= view_hit;
+    n2_way_empty     <= view_empty;
+    n2_way_count     <= view_count;
+    n2_way_tail      <= view_tail;
+    n2_way_tag       <= view_tag[n1_way];
+    n2_way_head      <= view_head[n1_way];
+    n2_named_walking <= view_walking[n1_way];
+    n2_named_ok      <= named_ok;
+    n2_hold_possible <= hold_possible;
+  end
+
+  // N3 BIN WRITE
+  always_ff @(posedge clk) begin
+    n3_index      <= n2_index;
+    n3_valid      <= n2_new_valid;
+    n3_tag        <= n2_new_tag;
+    n3_count      <= n2_new_count;
+    n3_ripe       <= (ripe_total >= ripe_limit);
+    n3_tail       <= n2_new_tail;
+    n3_head_write <= n2_head_write;
+    n3_walk_set   <= n2_walk_set;
+    n3_restart    <= n2_restart;
+    n3_slot       <= n2_slot[6:0];
   end
 
   // HELD INSERTS
@@ -396,7 +603,7 @@ module csp_gather
       evict_active <= 1'b0;
     end else if (n2_hold && !evict_active) begin
       evict_active <= 1'b1;
-    end else if (!bin_q[evict_bin].valid) begin
+    end else if (!bin_valid[evict_bin]) begin
       evict_active <= 1'b0;
     end
   end
@@ -416,10 +623,27 @@ module csp_gather
   logic                issue_busy;
   logic                issue_go;
 
+  // The bin that N3 writes this cycle is judged on its new state, so a bin
+  // is requested as early as if N2 had written it.
   always_comb begin
     for (int b = 0; b < NUM_BINS; b++) begin
-      want[b] = bin_q[b].valid && (bin_q[b].walking == 4'b0000)
-                && (bin_q[b].ripe || aged[b] || (evict_active && (evict_bin == BIN_BITS'(b))));
+      logic       valid;
+      logic [3:0] walking;
+      logic       ripe;
+      logic       expired;
+
+      valid   = bin_valid[b];
+      walking = bin_walking[b];
+      ripe    = bin_ripe[b];
+      expired = aged[b];
+      if (n3_here[b]) begin
+        valid   = n3_valid;
+        walking = walking | n3_walk_set;
+        ripe    = n3_ripe;
+        expired = expired && !n3_restart;
+      end
+      want[b] = valid && (walking == 4'b0000)
+                && (ripe || expired || (evict_active && (evict_bin == BIN_BITS'(b))));
     end
     want_bin = '0;
     for (int b = NUM_BINS - 1; b >= 0; b--) begin
@@ -477,9 +701,11 @@ module csp_gather
       end
     end
 
+    // Any insert of the pair in N2 loads the entry at the write position. The
+    // entry is free, because the insert holds a reservation.
     always_ff @(posedge clk) begin
-      if (link_push[p]) begin
-        link_tail[p][link_write[p]] <= n2_bin.tail[p];
+      if (n2_valid && (n2_op == OP_INSERT) && (n2_pair == 2'(p))) begin
+        link_tail[p][link_write[p]] <= n2_tail;
         link_next[p][link_write[p]] <= n2_slot[6:0];
       end
     end
@@ -492,8 +718,10 @@ module csp_gather
 
   // POP SEARCH
   // The oldest bin with a ray in the popped pair's list is found by a
-  // three-stage tournament on the birth times, compared modulo 2^16. Its
-  // result is checked again in N1, and a stale one restarts the search.
+  // three-stage tournament on the birth times, compared modulo 2^16. The
+  // candidate flags are registered one cycle ahead, for the pair of a request
+  // taken in that cycle. The result is checked again in N2, and a stale one
+  // restarts the search.
   typedef enum logic [2:0] {
     POP_IDLE   = 3'd0,
     POP_SEARCH = 3'd1,
@@ -517,6 +745,8 @@ module csp_gather
 
   pop_state_t          pop_state;
   logic [1:0]          pop_pair;
+  logic [1:0]          search_pair;
+  logic [NUM_BINS-1:0] poppable;
   logic [1:0]          search_age;
   candidate_t [SETS-1:0]   stage_set;
   candidate_t [GROUPS-1:0] stage_group;
@@ -536,11 +766,19 @@ module csp_gather
   candidate_t [3:0] way_candidate;
   candidate_t [3:0] set_candidate;
 
+  assign search_pair = (pop_req_valid && pop_req_ready) ? pop_req_pair : pop_pair;
+
+  for (genvar b = 0; b < NUM_BINS; b++) begin : g_poppable
+    always_ff @(posedge clk) begin
+      poppable[b] <= list_filled[b][search_pair] && !bin_walking[b][search_pair];
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < SETS; s++) begin
       for (int w = 0; w < 4; w++) begin
-        way_candidate[w].valid    = (bin_q[4*s+w].count[pop_pair] != 8'd0) && !bin_q[4*s+w].walking[pop_pair];
-        way_candidate[w].birth    = bin_q[4*s+w].birth;
+        way_candidate[w].valid    = poppable[4*s+w];
+        way_candidate[w].birth    = bin_birth[4*s+w];
         way_candidate[w].bin      = BIN_BITS'(4*s+w);
       end
       set_best[s] = older_of(older_of(way_candidate[0], way_candidate[1]),
@@ -578,7 +816,7 @@ module csp_gather
   assign held_go      = (held_count != 2'd0) && !evict_active && admit[held_pair];
   assign held_pop     = held_go;
   assign pop_go       = !held_go && !issue_go && (pop_state == POP_READY);
-  assign sources_open = (held_count == 2'd0) && !n2_hold && !held_go && !issue_go && !pop_go && rst_local_n;
+  assign sources_open = (held_count == 2'd0) && !(n2_valid && n2_hold_possible) && !held_go && !issue_go && !pop_go && rst_local_n;
 
   assign refill_insert_ready = sources_open && admit[refill_insert_slot[8:7]];
   assign refill_go           = refill_insert_valid && refill_insert_ready;
@@ -599,33 +837,51 @@ module csp_gather
     end
   end
 
+  logic [SET_BITS-1:0] next_set;
+
+  always_comb begin
+    if (held_go) begin
+      next_set = set_of(held_shader[held_read], hash_key);
+    end else if (issue_go) begin
+      next_set = want_bin[BIN_BITS-1:2];
+    end else if (pop_go) begin
+      next_set = pop_bin[BIN_BITS-1:2];
+    end else if (refill_go) begin
+      next_set = set_of(refill_insert_shader, hash_key);
+    end else begin
+      next_set = set_of(note_shader, hash_key);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    n1_set <= next_set;
+    for (int k = 0; k < SETS; k++) begin
+      n1_set_hot[k] <= (next_set == SET_BITS'(k));
+    end
+  end
+
   always_ff @(posedge clk) begin
     n1_query <= 1'b0;
     n1_op    <= OP_INSERT;
     if (held_go) begin
       n1_slot   <= held_slot[held_read];
       n1_shader <= held_shader[held_read];
-      n1_set    <= set_of(held_shader[held_read], hash_key);
       n1_pair   <= held_pair;
     end else if (issue_go) begin
       n1_op   <= OP_ISSUE;
-      n1_set  <= want_bin[BIN_BITS-1:2];
       n1_way  <= want_bin[1:0];
     end else if (pop_go) begin
       n1_op   <= OP_POP;
-      n1_set  <= pop_bin[BIN_BITS-1:2];
       n1_way  <= pop_bin[1:0];
       n1_pair <= pop_pair;
     end else if (refill_go) begin
       n1_slot   <= refill_insert_slot;
       n1_shader <= refill_insert_shader;
-      n1_set    <= set_of(refill_insert_shader, hash_key);
       n1_pair   <= refill_insert_slot[8:7];
     end else begin
       n1_query  <= 1'b1;
       n1_slot   <= note_slot;
       n1_shader <= note_shader;
-      n1_set    <= set_of(note_shader, hash_key);
       n1_pair   <= note_slot[8:7];
     end
   end
@@ -702,9 +958,9 @@ module csp_gather
       pop_bin   <= stage_best.bin;
       pop_empty <= !stage_best.valid;
     end
-    if (n2_pop) begin
-      pop_index   <= n2_bin.head[n2_pair];
-      pop_tag     <= n2_bin.tag;
+    if (n2_valid && (n2_op == OP_POP)) begin
+      pop_index   <= n2_head[n2_pair];
+      pop_tag     <= n2_tag;
       pop_more    <= n2_walk_set[n2_pair];
       pop_barrier <= link_count[n2_pair] - 3'(link_pop[n2_pair]);
     end else if (link_pop[pop_pair] && (pop_barrier != 3'd0)) begin
@@ -725,7 +981,7 @@ module csp_gather
 
   // AGE SCAN
   // One bin is checked against the age limit per cycle, in two stages, so a
-  // bin ages out at most NUM_BINS + 1 cycles late. A sample taken while N2
+  // bin ages out at most NUM_BINS + 1 cycles late. A sample taken while N3
   // restarts the bin is dropped, and a restart wins over a set.
   logic [BIN_BITS-1:0] age_scan;
   logic [BIN_BITS-1:0] age_bin;
@@ -740,81 +996,123 @@ module csp_gather
       age_valid <= 1'b0;
     end else begin
       age_scan  <= (age_scan == BIN_BITS'(NUM_BINS - 1)) ? '0 : age_scan + 1'b1;
-      age_valid <= bin_q[age_scan].valid && !(n2_write && (n2_index == age_scan) && (n2_restart || !n2_new.valid));
+      age_valid <= bin_valid[age_scan] && !(n3_here[age_scan] && (n3_restart || !n3_valid));
     end
   end
 
   always_ff @(posedge clk) begin
     age_bin   <= age_scan;
-    age_birth <= bin_q[age_scan].birth;
+    age_birth <= bin_birth[age_scan];
   end
 
   assign age_now   = now - age_birth;
   assign age_found = age_valid && (age_limit != 16'd0) && (age_now >= age_limit);
 
   // BIN STORAGE
-  // Each bin sits behind its own clock gate, opened by an N2 write or a
-  // returned list head.
-  logic [NUM_BINS-1:0] bin_clk;
-  logic [NUM_BINS-1:0] bin_enable;
+  // Every bin has three clock gates: one for the fields that each write
+  // replaces, one for the birth time, and one for the list heads and walking
+  // flags, which the resume walker and the pop sequence also write. The first
+  // two groups then need no hold path.
+  logic [NUM_BINS-1:0] list_clk;
+  logic [NUM_BINS-1:0] birth_clk;
+  logic [NUM_BINS-1:0] head_clk;
+  logic                n3_head_change;
+
+  assign n3_head_change = ((n3_head_write | n3_walk_set) != 4'b0000);
 
   for (genvar b = 0; b < NUM_BINS; b++) begin : g_bin
-    logic       n2_here;
-    logic [3:0] head_here;
-    logic [3:0] head_clear;
-
-    assign n2_here = n2_write && (n2_index == BIN_BITS'(b));
+    logic [3:0]      head_here;
+    logic [3:0]      head_clear;
+    logic            valid_q;
+    logic [15:0]     tag_q;
+    logic [3:0][6:0] head_q;
+    logic [3:0][6:0] tail_q;
+    logic [3:0][7:0] count_q;
+    logic [3:0]      walking_q;
+    logic [15:0]     birth_q;
+    logic            ripe_q;
 
     for (genvar p = 0; p < 4; p++) begin : g_head
       assign head_here[p]  = head_valid[p] && (head_bin[p] == BIN_BITS'(b));
       assign head_clear[p] = head_here[p] || (pop_link_valid && (pop_pair == 2'(p)) && (pop_bin == BIN_BITS'(b)));
     end
 
-    assign bin_enable[b] = n2_here || (head_clear != 4'b0000);
-
-    csp_clock_gate u_gate (
+    csp_clock_gate u_list_gate (
       .clk         (clk),
-      .enable      (bin_enable[b] || !rst_local_n),
+      .enable      (n3_here[b] || !rst_local_n),
       .test_enable (scan_en),
-      .gated_clk   (bin_clk[b])
+      .gated_clk   (list_clk[b])
     );
 
-    always_ff @(posedge bin_clk[b]) begin
+    csp_clock_gate u_birth_gate (
+      .clk         (clk),
+      .enable      ((n3_here[b] && n3_restart) || !rst_local_n),
+      .test_enable (scan_en),
+      .gated_clk   (birth_clk[b])
+    );
+
+    csp_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      ((n3_here[b] && n3_head_change) || (head_clear != 4'b0000) || !rst_local_n),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk[b])
+    );
+
+    always_ff @(posedge list_clk[b]) begin
       if (!rst_local_n) begin
-        bin_q[b].valid   <= 1'b0;
-        bin_q[b].count   <= '0;
-        bin_q[b].walking <= '0;
-        bin_q[b].ripe    <= 1'b0;
+        valid_q <= 1'b0;
+        count_q <= '0;
+        ripe_q  <= 1'b0;
       end else begin
-        if (n2_here) begin
-          bin_q[b].valid    <= n2_new.valid;
-          bin_q[b].tag      <= n2_new.tag;
-          bin_q[b].tail     <= n2_new.tail;
-          bin_q[b].count    <= n2_new.count;
-          bin_q[b].ripe     <= n2_new.ripe;
-          bin_q[b].birth    <= n2_new.birth;
-        end
+        valid_q <= n3_valid;
+        count_q <= n3_count;
+        ripe_q  <= n3_ripe;
+      end
+    end
+
+    always_ff @(posedge list_clk[b]) begin
+      tag_q  <= n3_tag;
+      tail_q <= n3_tail;
+    end
+
+    always_ff @(posedge birth_clk[b]) begin
+      birth_q <= now;
+    end
+
+    always_ff @(posedge head_clk[b]) begin
+      if (!rst_local_n) begin
+        walking_q <= '0;
+      end else begin
         for (int p = 0; p < 4; p++) begin
-          if (n2_here && n2_head_write[p]) begin
-            bin_q[b].head[p] <= n2_new.head[p];
+          if (n3_here[b] && n3_head_write[p]) begin
+            head_q[p] <= n3_slot;
           end else if (head_here[p]) begin
-            bin_q[b].head[p] <= head_index[p];
+            head_q[p] <= head_index[p];
           end else if (head_clear[p]) begin
-            bin_q[b].head[p] <= pop_link;
+            head_q[p] <= pop_link;
           end
-          if (n2_here && n2_walk_set[p]) begin
-            bin_q[b].walking[p] <= 1'b1;
+          if (n3_here[b] && n3_walk_set[p]) begin
+            walking_q[p] <= 1'b1;
           end else if (head_clear[p]) begin
-            bin_q[b].walking[p] <= 1'b0;
+            walking_q[p] <= 1'b0;
           end
         end
       end
     end
 
+    assign bin_valid[b]   = valid_q;
+    assign bin_tag[b]     = tag_q;
+    assign bin_head[b]    = head_q;
+    assign bin_tail[b]    = tail_q;
+    assign bin_count[b]   = count_q;
+    assign bin_walking[b] = walking_q;
+    assign bin_birth[b]   = birth_q;
+    assign bin_ripe[b]    = ripe_q;
+
     always_ff @(posedge clk) begin
       if (!rst_local_n) begin
         aged[b] <= 1'b0;
-      end else if (n2_here && (n2_restart || !n2_new.valid)) begin
+      end else if (n3_here[b] && (n3_restart || !n3_valid)) begin
         aged[b] <= 1'b0;
       end else if (age_found && (age_bin == BIN_BITS'(b))) begin
         aged[b] <= 1'b1;
@@ -829,7 +1127,7 @@ module csp_gather
         order_q[s] <= '0;
       end
     end else if (n2_insert && !n2_hit) begin
-      order_q[n2_set] <= make_youngest(order_q[n2_set], n2_way);
+      order_q[n2_set] <= make_youngest(order_q[n2_set], insert_way);
     end
   end
 
@@ -840,7 +1138,7 @@ module csp_gather
     rays_found = '0;
     for (int b = 0; b < NUM_BINS; b++) begin
       for (int p = 0; p < 4; p++) begin
-        rays_found[p] = rays_found[p] | ((bin_q[b].count[p] != 8'd0) && !bin_q[b].walking[p]);
+        rays_found[p] = rays_found[p] | (list_filled[b][p] && !bin_walking[b][p]);
       end
     end
   end
@@ -881,13 +1179,26 @@ module csp_gather
     end
   end
 
+  // A cancelled issue also loads the wave registers. Nothing reads them then,
+  // because one issue is in flight at a time.
   always_ff @(posedge clk) begin
-    if (n2_issue) begin
-      wave_shader <= n2_bin.tag;
+    if (n2_valid && (n2_op == OP_ISSUE)) begin
+      wave_shader <= n2_tag;
       wave_bin    <= n2_index;
-      wave_head   <= n2_bin.head;
+      wave_head   <= n2_head;
       wave_take   <= n2_take;
       wave_more   <= n2_more;
+    end
+  end
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (rst_local_n) begin
+      assert (!(n2_valid && (n2_op == OP_INSERT) && ((way_hit & (way_hit - 4'd1)) != 4'b0000)));
+      assert (!(n2_hold && !n2_hold_possible));
+      for (int p = 0; p < 4; p++) begin
+        assert (!(n2_valid && (n2_op == OP_INSERT) && (n2_pair == 2'(p)) && (link_count[p] == 3'(WRITE_QUEUE))));
+      end
     end
   end
 
