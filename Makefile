@@ -28,7 +28,7 @@ LOGS        := $(BUILD)/logs
 RTL_INPUTS  := $(if $(RTL_FILES),$(RTL_FILES) --value "rtl $(RTL_FILES)",--json-files design.json)
 STAGE_TCL   := $(FLOW_LIB)/common.tcl $(BLOCK_DIR)/setup.tcl --value "threads $(NUM_THREADS)"
 
-.PHONY: all setup synth scan floorplan pdn global_place place flow-ci clean FORCE
+.PHONY: all setup synth scan floorplan pdn global_place place flow-ci check-floorplan check-floorplan-fault scan-sim scan-sim-fault clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -120,12 +120,83 @@ $(BUILD)/place.odb: $(H)/place
 
 # CONTINUOUS INTEGRATION
 # Setup through global placement, then the checks: unconstrained endpoints,
-# constraints that match nothing, illegal macros and unconnected supplies.
+# constraints that match nothing, illegal macros and unconnected supplies, and
+# the floorplan and scan targets.
 flow-ci: $(BUILD)/global_place.odb
 	$(call run,ci_checks,$(OPENROAD) $(FLOW_LIB)/ci_checks.tcl)
+	$(call check_floorplan,$(BUILD)/global_place.odb)
+
+# FLOORPLAN AND SCAN TARGETS
+# flow-ci gives the check the global placement, on which it stitches the
+# chains in memory with the flow's own script.
+FAULT_DIR   := build/check_fail
+
+define check_floorplan
+	$(call run,check_floorplan,env CHECK_DB=$(1) $(OPENROAD) scripts/check_floorplan.tcl)
+	@cat $(BUILD)/reports/check_floorplan.txt
+endef
+
+# $(call expect_failure,NAME,CHECK,EDIT) applies EDIT to a copy of the placed
+# database and passes only if the check fails on it, at CHECK.
+define expect_failure
+	@mkdir -p $(FAULT_DIR)
+	@echo 'read_db $(BUILD)/place.odb; $(3); write_db $(FAULT_DIR)/$(1).odb' | \
+		openroad -no_init -no_splash > $(FAULT_DIR)/$(1)_edit.log 2>&1
+	@if env CHECK_DB=$(FAULT_DIR)/$(1).odb CHECK_REPORT=$(FAULT_DIR)/$(1).txt \
+		$(OPENROAD) scripts/check_floorplan.tcl > $(FAULT_DIR)/$(1).log 2>&1; then \
+		echo "check-floorplan-fault: $(1) passed the check"; exit 1; \
+	fi
+	@grep '^FAIL $(2) ' $(FAULT_DIR)/$(1).txt || { echo "check-floorplan-fault: $(1) did not fail $(2)"; exit 1; }
+endef
+
+check-floorplan: $(BUILD)/place.odb
+	$(call check_floorplan,$(BUILD)/place.odb)
+
+check-floorplan-fault: $(BUILD)/place.odb
+	$(call expect_failure,rotated_macro,macros,foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] getName] eq "fakeram_256x128"} { $$inst setPlacementStatus PLACED; $$inst setOrient R90; $$inst setPlacementStatus FIRM; break } })
+	$(call expect_failure,moved_pin,pins,place_pin -pin_name sus_valid -layer M5 -location {100 0} -force_to_die_boundary)
+
+# SCAN SHIFT SIMULATION
+# The placed netlist shifts a pattern through every chain, and scan-sim-fault
+# expects the same run to fail with one scan input cut.
+SIM_DIR     := build/scan_sim
+
+scan-sim: $(BUILD)/place.odb
+	$(call run,scan_sim,scripts/scan_shift_sim.sh $(BUILD)/place.odb $(BUILD)/scan_chains.json $(SIM_DIR)/shift)
+	@grep -E '^SCAN SHIFT' $(SIM_DIR)/shift/sim.log
+
+scan-sim-fault: $(BUILD)/place.odb
+	@mkdir -p $(FAULT_DIR)
+	@echo 'read_db $(BUILD)/place.odb; foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] findMTerm SI] ne "NULL"} { [$$inst findITerm SI] disconnect; puts "cut [$$inst getName]/SI"; break } }; write_db $(FAULT_DIR)/cut_scan_input.odb' | \
+		openroad -no_init -no_splash > $(FAULT_DIR)/cut_scan_input_edit.log 2>&1
+	@if scripts/scan_shift_sim.sh $(FAULT_DIR)/cut_scan_input.odb $(BUILD)/scan_chains.json $(SIM_DIR)/cut_scan_input; then \
+		echo "scan-sim-fault: a cut scan input passed"; exit 1; \
+	fi
+	@grep '^SCAN SHIFT FAIL' $(SIM_DIR)/cut_scan_input/sim.log || { echo "scan-sim-fault: the simulation did not run"; exit 1; }
 
 # HOUSEKEEPING
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# SIGN-OFF AND CI
+# signoff empties its --out folder, so every run has its own.
+SIGNOFF        := signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
+FUNCTION_CHECKS := lock,design,bench
+
+.PHONY: lock bench early model ci
+
+lock:
+	signoff lock
+
+bench:
+	$(SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+early: $(BUILD)/global_place.odb
+	$(SIGNOFF) --early $(BUILD)/global_place.odb --out build/signoff/early
+
+model:
+	scripts/run_models.sh
+
+ci: lock bench flow-ci early
