@@ -493,17 +493,17 @@ or for an evicted bin to drain (see Gather).
 Gather
 ------
 
-The gather unit keeps ``NUM_BINS`` bins (32) in ``NUM_BINS``/4 sets of four
-ways. A bin is tagged with one shader and keeps one FIFO list of ready rays for
-each pair.
+The gather unit keeps ``NUM_BINS`` bins (16) in ``NUM_BINS``/4 sets (4) of
+four ways. A bin is tagged with one shader and keeps one FIFO list of ready
+rays for each pair.
 
 - The set of a shader s is ``((s ^ key)[7:0] ^ (s ^ key)[15:8]) mod
   (NUM_BINS/4)``, with the hash key register as ``key``.
 - An insert (a taken notification or a refilled ray) goes to the way of its set
   whose tag is the shader. Failing that, it takes a free way and tags it. A way
   is free after reset and whenever its four lists are empty.
-- When all four ways are in use by other shaders, the way with the largest age
-  is evicted. It issues as many waves as it needs to empty its four lists, and
+- When all four ways are in use by other shaders, the way that was tagged
+  first is evicted. It issues as many waves as it needs to empty its four lists, and
   only then is it tagged with the new shader. The insert waits meanwhile
   (``ntf_ready`` low, or the refill held). Spill pops go on.
 - A bin's age counts core cycles from the insert that made it non-empty, and
@@ -518,8 +518,9 @@ A bin issues a wave when any of these holds:
 
 A wave takes the oldest min(count, 8) rays of each pair list, so it holds at
 most 32 rays and at most 8 from any pair. When several bins can issue, the
-order between them is free. A wave is issued only when the wave queue has a
-free entry. The queue empties only as the SM takes waves and beats, so a full
+order between them is free, but a bin that can issue is passed over by at
+most one wave of each other bin. A wave is issued only when the wave queue has
+a free entry. The queue empties only as the SM takes waves and beats, so a full
 queue holds inserts back, but never spill pops.
 
 
@@ -661,10 +662,12 @@ Free slots are counted per pair.
   being walked for a wave.
 - The slot of a spilled ray is freed only when the memory side has handshaked
   all three write beats.
-- A ray is refilled when no suspend beat is waiting, every pair has more than
-  32 free slots and the ring holds a ray that can be read. It takes a slot in
-  the pair with the most free slots and is inserted into its shader's bin as a
-  ready ray, so it can issue like a notified one.
+- A ray is refilled when no quad is held back for lack of free slots
+  (``sus_ready`` low because a pair is below its reserve), every pair has more
+  than 32 free slots and the ring holds a ray that can be read, even while
+  suspend beats arrive at full rate. It takes a slot in the pair with the most
+  free slots and is inserted into its shader's bin as a ready ray, so it can
+  issue like a notified one.
 - A spill or refill bank access that has waited 32 core cycles takes the bank
   next.
 
@@ -711,7 +714,7 @@ Where requests meet
    * - Notification for a free, ready or spilled slot
      - Dropped, as in Notification
    * - Two bins that can issue in one cycle
-     - The order is free.
+     - The order is free, within the bound given in Gather.
    * - Slot freed by resume and reused by suspend
      - The new owner's writes follow the old owner's last read.
    * - Spill write and refill read of one entry

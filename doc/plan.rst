@@ -165,10 +165,15 @@ then the pair's write queue. ``sus_ready`` is registered, so the skid buffer
 takes the two beats that can still arrive after it falls.
 
 The crossbar sends a beat only when every pair with a lane in it has a credit.
-The credit loop runs from the crossbar's output register through a transport
-register to the far pairs and back as a registered credit pulse, about four
-cycles, so a write queue of four entries per pair keeps one beat a cycle. Its
-head is the write that waits when it loses a bank.
+A credit spent in one cycle can be spent again four cycles later (the
+crossbar's output register, the queue entry, the registered credit return and
+the crossbar's counter), so four entries keep one beat a cycle. The head of
+the queue is the write that waits when it loses a bank to an all-live resume
+read, and a fifth entry covers it, so each pair has a write queue of five
+entries. After such a loss the queue stays one entry longer, and each gap in
+the resume stream would add another. The entry behind the head therefore
+takes the other bank whenever nothing else wants it, which brings the queue
+back in the next gap.
 
 Notification and gather
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,10 +198,12 @@ spill pop or an age or eviction issue. N2 forwards its bin update and header
 writes to N1 for any two operations in a row. A same-slot hazard that the
 forward cannot serve stalls N1 for one cycle. An operation that may issue
 enters N1 only with a wave-queue credit, and pops never wait for the resume
-side. The walk of a wave's lists runs at issue, and pops and further waves on
-those lists wait until it returns the new head. The Murphi models of this
-pipeline and of the spill protocol, and what they leave out, are described in
-*Protocol models*.
+side. Bins that can issue are taken in turn, starting after the last bin that
+issued, so a full bin is never starved by lower bins that stay full. The walk
+of a wave's lists runs at issue, and pops and further waves on those lists
+wait until it returns the new head. The Murphi models of this pipeline and of
+the spill protocol, and what they leave out, are described in *Protocol
+models*.
 
 Resume latency
 ~~~~~~~~~~~~~~
@@ -397,7 +404,8 @@ Clock gates are ``csp_clock_gate`` around the kit's ``ICGx1`` cell. They gate
 the bins, the pairs' write queues and the FIFO storage. Their enables are
 forced on while the unit's reset is asserted, so gated registers are reset
 too, and their test enable is ``scan_en``. The SRAM clock pins join the
-register tree rather than a separate macro tree.
+register tree rather than a separate macro tree. Port registers are never
+gated, so they stay on the balanced branch of the tree.
 
 
 Power grid
@@ -467,7 +475,8 @@ Size
    * - Total at synthesis
      - about 48,000
 
-``NUM_BINS`` scales the gather, in multiples of 4 from 16 to 48. After the
-first synthesis it is set to come nearest 50,000 cells on the synthesised
-netlist. Hold buffers on the SRAM inputs, the clock tree and repair come on
-top, and the routed count is reported beside it.
+``NUM_BINS`` scales the gather, in multiples of 4 from 16 to 48, and is set
+to come nearest 50,000 cells on the synthesised netlist. The first synthesis
+counted about 110,000 cells at 32 bins, so ``NUM_BINS`` is 16, in four sets.
+Hold buffers on the SRAM inputs, the clock tree and repair come on top, and
+the routed count is reported beside it.

@@ -2,7 +2,7 @@
 module csp_gather
   import csp_pkg::*;
 #(
-  parameter int NUM_BINS = 32
+  parameter int NUM_BINS = 16
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -616,6 +616,10 @@ module csp_gather
 
   // ISSUE REQUESTS
   logic [NUM_BINS-1:0] want;
+  logic [NUM_BINS-1:0] want_after;
+  logic [NUM_BINS-1:0] issue_after;                // bins above the last one issued
+  logic [BIN_BITS-1:0] first_want;
+  logic [BIN_BITS-1:0] first_after;
   logic [BIN_BITS-1:0] want_bin;
   logic [1:0]          credits;
   logic                held_go;
@@ -645,13 +649,27 @@ module csp_gather
       want[b] = valid && (walking == 4'b0000)
                 && (ripe || expired || (evict_active && (evict_bin == BIN_BITS'(b))));
     end
-    want_bin = '0;
+  end
+
+  // Bins are served in turn, starting after the last bin issued. With a
+  // fixed priority the low bins took every credit while the pool stayed full,
+  // and a full bin in the last set waited for thousands of cycles.
+  assign want_after = want & issue_after;
+
+  always_comb begin
+    first_want  = '0;
+    first_after = '0;
     for (int b = NUM_BINS - 1; b >= 0; b--) begin
       if (want[b]) begin
-        want_bin = BIN_BITS'(b);
+        first_want = BIN_BITS'(b);
+      end
+      if (want_after[b]) begin
+        first_after = BIN_BITS'(b);
       end
     end
   end
+
+  assign want_bin = (want_after != '0) ? first_after : first_want;
 
   // One issue is in flight at a time, which keeps the wave output register
   // free and lets a bin's wanted flag settle before it is looked at again.
@@ -663,6 +681,16 @@ module csp_gather
       credits <= 2'(WAVE_QUEUE);
     end else begin
       credits <= credits - 2'(issue_go && !held_go) + 2'(wave_credit) + 2'(n2_cancel);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      issue_after <= '0;
+    end else if (issue_go && !held_go) begin
+      for (int b = 0; b < NUM_BINS; b++) begin
+        issue_after[b] <= (BIN_BITS'(b) > want_bin);
+      end
     end
   end
 

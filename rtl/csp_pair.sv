@@ -12,7 +12,7 @@ module csp_pair
   input  logic [7:0]   wr_word,
   input  logic [127:0] wr_data,
   input  logic         wr_quad_last,
-  output logic         wr_credit,
+  output logic [1:0]   wr_credit,
   output logic         quad_done,
 
   // REFILL WRITES
@@ -39,15 +39,23 @@ module csp_pair
   output logic [127:0] srd_data
 );
 
-  localparam int WRITE_QUEUE  = 4;
+  localparam int WRITE_QUEUE  = 5;
   localparam int RESUME_READS = 8;
   localparam int AGE_BITS     = $clog2(AGED_CYCLES) + 1;
 
   typedef struct packed {
     logic [7:0]   word;
     logic [127:0] data;
-    logic         quad_last;
   } write_t;
+
+  function automatic logic [2:0] queue_step(input logic [2:0] index, input logic [1:0] count);
+    logic [3:0] sum;
+    sum = 4'(index) + 4'(count);
+    if (sum >= 4'(WRITE_QUEUE)) begin
+      sum = sum - 4'(WRITE_QUEUE);
+    end
+    return 3'(sum);
+  endfunction
 
   logic rst_local_n;
 
@@ -58,22 +66,29 @@ module csp_pair
   // WRITE QUEUE
   // Entries sit behind their own clock gates, so they need no load mux. The xbar
   // sends a write only with a credit, so a write never meets a full queue.
-  logic [1:0]             write_head;
-  logic [1:0]             write_tail;
+  // Five entries: a credit spent by the xbar in cycle t can be spent again in
+  // cycle t+4 (wr_valid register, queue entry, wr_credit register, xbar
+  // counter), so four keep one beat a cycle and the fifth covers the one
+  // held write.
+  logic [2:0]             write_head;
+  logic [2:0]             write_tail;
   logic [2:0]             write_count;
   logic [WRITE_QUEUE-1:0] write_load;
   logic [WRITE_QUEUE-1:0] write_clk;
   write_t                 write_entry [WRITE_QUEUE];
   write_t                 write_next;
   logic                   write_pending;
+  logic                   second_pending;
   logic                   grant_write;
+  logic                   grant_second;
+  logic [1:0]             write_grants;
+  logic [3:0][2:0]        position;                // entries from the head on
 
-  assign write_next.word      = wr_word;
-  assign write_next.data      = wr_data;
-  assign write_next.quad_last = wr_quad_last;
+  assign write_next.word = wr_word;
+  assign write_next.data = wr_data;
 
   for (genvar i = 0; i < WRITE_QUEUE; i++) begin : g_write_entry
-    assign write_load[i] = wr_valid && (write_tail == 2'(i));
+    assign write_load[i] = wr_valid && (write_tail == 3'(i));
 
     csp_clock_gate u_gate (
       .clk         (clk),
@@ -91,6 +106,8 @@ module csp_pair
     assign write_entry[i] = entry;
   end
 
+  assign write_grants = 2'(grant_write) + 2'(grant_second);
+
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
       write_head  <= '0;
@@ -98,40 +115,56 @@ module csp_pair
       write_count <= '0;
     end else begin
       if (wr_valid) begin
-        write_tail <= write_tail + 2'd1;
+        write_tail <= queue_step(write_tail, 2'd1);
       end
-      if (grant_write) begin
-        write_head <= write_head + 2'd1;
-      end
-      write_count <= write_count + 3'(wr_valid) - 3'(grant_write);
+      write_head  <= position[write_grants];
+      write_count <= write_count + 3'(wr_valid) - 3'(write_grants);
     end
   end
 
-  assign write_pending = (write_count != 3'd0);
+  assign write_pending  = (write_count != 3'd0);
+  assign second_pending = (write_count >= 3'd2);
 
   write_t write_first;
+  write_t write_second;
 
-  assign write_first = write_entry[write_head];
+  assign write_first  = write_entry[write_head];
+  assign write_second = write_entry[position[1]];
 
-  // The head's bank steers arbitration, so it is kept in its own register
-  // instead of coming through the wide head mux.
+  // Bank and quad-last flags of the first two entries steer arbitration, so
+  // they are kept in their own registers instead of coming through the wide
+  // entry muxes. The flags of the next four positions are looked up while
+  // arbitration runs, and the grant count only picks among them.
   logic [WRITE_QUEUE-1:0] write_banks;
-  logic [1:0]             head_next;
+  logic [WRITE_QUEUE-1:0] write_lasts;
+  logic [3:0]             position_bank;
+  logic [3:0]             position_last;
   logic                   head_bank;
+  logic                   head_last;
+  logic                   second_bank;
+  logic                   second_last;
 
-  assign head_next = write_head + 2'(grant_write);
+  for (genvar k = 0; k < 4; k++) begin : g_position
+    logic arriving;
+
+    assign position[k] = queue_step(write_head, 2'(k));
+    assign arriving    = wr_valid && (write_tail == position[k]);
+
+    assign position_bank[k] = arriving ? wr_bank : write_banks[position[k]];
+    assign position_last[k] = arriving ? wr_quad_last : write_lasts[position[k]];
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WRITE_QUEUE; i++) begin
       if (write_load[i]) begin
         write_banks[i] <= wr_bank;
+        write_lasts[i] <= wr_quad_last;
       end
     end
-    if (wr_valid && (write_tail == head_next)) begin
-      head_bank <= wr_bank;
-    end else begin
-      head_bank <= write_banks[head_next];
-    end
+    head_bank   <= position_bank[write_grants];
+    head_last   <= position_last[write_grants];
+    second_bank <= position_bank[write_grants + 2'd1];
+    second_last <= position_last[write_grants + 2'd1];
   end
 
   // RESUME READ QUEUE
@@ -264,12 +297,16 @@ module csp_pair
   // Resume and spill reads share one capture path, so at most one of them
   // is granted in a cycle. The resume read beats the held write only while
   // the resume wave is all-live; the held write then finds the other bank
-  // free on the next cycle.
+  // free on the next cycle, but the queue is one entry longer from then on.
+  // The second entry therefore takes a bank that nothing else wants (in a
+  // gap of the resume stream), so the queue catches up. It is skipped when
+  // both entries end a quad, to keep one quad_done per cycle.
   logic [1:0] bank_taken;
 
   always_comb begin
     bank_taken   = 2'b00;
     grant_write  = 1'b0;
+    grant_second = 1'b0;
     grant_read   = 1'b0;
     grant_refill = 1'b0;
     grant_spill  = 1'b0;
@@ -311,6 +348,10 @@ module csp_pair
       grant_spill            = 1'b1;
       bank_taken[spill_bank] = 1'b1;
     end
+    if (grant_write && second_pending && !(head_last && second_last) && !bank_taken[second_bank]) begin
+      grant_second            = 1'b1;
+      bank_taken[second_bank] = 1'b1;
+    end
   end
 
   // BANKS
@@ -323,21 +364,30 @@ module csp_pair
 
   for (genvar b = 0; b < 2; b++) begin : g_bank_port
     logic use_write;
+    logic use_second;
     logic use_read;
     logic use_refill;
     logic use_spill;
 
     assign use_write  = grant_write && (head_bank == b[0]);
+    assign use_second = grant_second && (second_bank == b[0]);
     assign use_read   = grant_read && (read_bank[0] == b[0]);
     assign use_refill = grant_refill && (refill_bank == b[0]);
     assign use_spill  = grant_spill && (spill_bank == b[0]);
 
-    assign bank_ce[b]    = use_write || use_read || use_refill || use_spill;
-    assign bank_we[b]    = use_write || use_refill;
-    assign bank_wdata[b] = use_refill ? refill_data : write_first.data;
+    assign bank_ce[b] = use_write || use_second || use_read || use_refill || use_spill;
+    assign bank_we[b] = use_write || use_second || use_refill;
+
+    // The write entry is picked by the head's bank alone, because a second
+    // write only ever goes to the bank that the head does not use. This keeps
+    // the late grant off the wide data select.
+    write_t write_bank;
+
+    assign write_bank    = (head_bank == b[0]) ? write_first : write_second;
+    assign bank_wdata[b] = use_refill ? refill_data : write_bank.data;
 
     always_comb begin
-      bank_addr[b] = write_first.word;
+      bank_addr[b] = write_bank.word;
       if (use_read) begin
         bank_addr[b] = read_word[0];
       end else if (use_refill) begin
@@ -369,11 +419,11 @@ module csp_pair
   // WRITE COMPLETION
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
-      wr_credit <= 1'b0;
+      wr_credit <= 2'b00;
       quad_done <= 1'b0;
     end else begin
-      wr_credit <= grant_write;
-      quad_done <= grant_write && write_first.quad_last;
+      wr_credit <= write_grants;
+      quad_done <= (grant_write && head_last) || (grant_second && second_last);
     end
   end
 
@@ -419,6 +469,7 @@ module csp_pair
   always_ff @(posedge clk) begin
     if (rst_local_n) begin
       assert (!(wr_valid && (write_count == 3'(WRITE_QUEUE))));
+      assert (!(grant_second && head_last && second_last));
       assert (!(rr_valid && (read_count == 4'(RESUME_READS))));
       assert (!(grant_read && grant_spill));
     end

@@ -2,7 +2,7 @@
 module csp_resume
   import csp_pkg::*;
 #(
-  parameter int NUM_BINS = 32
+  parameter int NUM_BINS = 16
 ) (
   input  logic                             clk,
   input  logic                             rst_n,

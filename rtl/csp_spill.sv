@@ -8,9 +8,7 @@ module csp_spill
 
   // CONFIGURATION AND POOL STATE
   input  logic [31:7]        spill_base,
-  input  logic               spill_base_pending,
   output logic               ring_idle,
-  input  logic               suspend_idle,
   input  logic [3:0][7:0]    free_count,
   input  logic [3:0]         ready_rays,
 
@@ -135,8 +133,8 @@ module csp_spill
     end
   end
 
-  assign pop_start = !link_flush && !spill_base_pending && !pop_req_valid && !pop_busy
-                     && !ring_full && !queue_full && spill_want != 4'b0000;
+  assign pop_start = !link_flush && !pop_req_valid && !pop_busy && !ring_full && !queue_full
+                     && spill_want != 4'b0000;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -387,9 +385,10 @@ module csp_spill
   end
 
   // REFILL STATE
-  // One entry is refilled at a time: three reads (header first), a slot from
-  // the allocator, the live groups written to the banks, the header written,
-  // then the insert into the gather.
+  // One entry is refilled at a time: a slot from the allocator, three reads
+  // in ring order, all four groups written to the banks, the header written,
+  // then the insert into the gather. The live mask only arrives with the last
+  // beat, so dead groups are written too rather than buffering the registers.
   logic                refill_active;
   logic                refill_abandon;
   logic                refill_start;
@@ -406,7 +405,6 @@ module csp_spill
   logic                header_step;
   logic                data_step;
   logic [1:0]          data_group;
-  logic                data_live;
   logic                rfw_take;
   logic                rfw_load;
   logic                hrw_take;
@@ -420,16 +418,17 @@ module csp_spill
     end
   end
 
-  assign refill_start   = !refill_active && !link_flush && suspend_idle && pairs_above == 4'b1111 && read != retire;
+  // Every pair above HIGH_WATER also means that no quad is held back for lack
+  // of slots, since sus_ready only falls for slots far below it.
+  assign refill_start   = !refill_active && !link_flush && pairs_above == 4'b1111 && read != retire;
   assign refill_groups  = group_mask(refill_ray[HDR_LINK_LSB-1:HDR_MASK_LSB]);
 
-  assign data_group  = {responses == 2'd2, refill_half};
-  assign data_live   = refill_groups[data_group];
+  assign data_group  = {responses == 2'd1, refill_half};
   assign rfw_take    = (rfw_valid & rfw_ready) != 4'b0000;
-  assign header_step = refill_active && !refill_abandon && link_rsp_valid && responses == 2'd0;
   assign data_step   = refill_active && !refill_abandon && link_rsp_valid && slot_valid
-                       && (responses == 2'd1 || responses == 2'd2) && (!data_live || rfw_valid == 4'b0000);
-  assign rfw_load    = data_step && data_live;
+                       && !responses[1] && rfw_valid == 4'b0000;
+  assign header_step = refill_active && !refill_abandon && link_rsp_valid && responses == 2'd2;
+  assign rfw_load    = data_step;
 
   assign link_rsp_ready = header_step || (data_step && refill_half);
 
@@ -476,7 +475,7 @@ module csp_spill
       end
 
       if (header_step) begin
-        responses <= 2'd1;
+        responses <= 2'd3;
       end
 
       if (data_step) begin
@@ -618,7 +617,7 @@ module csp_spill
   assign link_req_valid  = !link_flush && (refill_reading || send_state == SEND_BEATS);
   assign link_req_write  = !refill_reading;
   assign link_req_header = !refill_reading && spill_last_beat;
-  assign link_req_addr   = refill_reading ? {refill_line, reads_left == 2'd3, reads_left == 2'd1} : {spill_line, spill_beat};
+  assign link_req_addr   = refill_reading ? {refill_line, reads_left == 2'd1, reads_left == 2'd2} : {spill_line, spill_beat};
 
   always_comb begin
     case (spill_beat)

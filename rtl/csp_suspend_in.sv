@@ -4,7 +4,6 @@ module csp_suspend_in
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
 
   // SUSPEND PORT
   input  logic         sus_valid,
@@ -31,11 +30,10 @@ module csp_suspend_in
   output logic [15:0]  beat_mask,
   output logic [511:0] beat_data,
 
-  // CONFIGURATION AND STATUS
+  // CONFIGURATION
   output logic         config_valid,
   output logic [1:0]   config_select,
-  output logic [31:0]  config_value,
-  output logic         suspend_idle
+  output logic [31:0]  config_value
 );
 
   typedef struct packed {
@@ -61,7 +59,6 @@ module csp_suspend_in
   port_beat_t port_beat;
   port_beat_t entry [2];
   port_beat_t head;
-  logic [1:0] entry_clk;
   logic       write_pointer;
   logic       read_pointer;
   logic [1:0] count;
@@ -80,18 +77,18 @@ module csp_suspend_in
 
   assign push = sus_valid && sus_ready;
 
+  // The port registers take the ungated clock, so they hang on the balanced
+  // branch with the other port registers. They load on sus_ready, not on
+  // sus_valid, to keep the late input off the enable of 1,092 flops. The entry
+  // at write_pointer is free whenever sus_ready is high, so a load without a
+  // beat is never seen.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     port_beat_t stored;
 
-    csp_clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((push && (write_pointer == 1'(i))) || !rst_local_n),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk[i])
-    );
-
-    always_ff @(posedge entry_clk[i]) begin
-      stored <= port_beat;
+    always_ff @(posedge clk) begin
+      if (sus_ready && (write_pointer == 1'(i))) begin
+        stored <= port_beat;
+      end
     end
 
     assign entry[i] = stored;
@@ -106,7 +103,6 @@ module csp_suspend_in
       read_pointer  <= 1'b0;
       count         <= '0;
       sus_ready     <= 1'b0;
-      suspend_idle  <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= !write_pointer;
@@ -114,9 +110,8 @@ module csp_suspend_in
       if (pop) begin
         read_pointer <= !read_pointer;
       end
-      count        <= count_next;
-      sus_ready    <= accept_ok && (count_next <= 2'd1);
-      suspend_idle <= (count_next == 2'd0) && !sus_valid;
+      count     <= count_next;
+      sus_ready <= accept_ok && (count_next <= 2'd1);
     end
   end
 
@@ -187,6 +182,7 @@ module csp_suspend_in
   always_ff @(posedge clk) begin
     if (rst_local_n) begin
       assert (!(push && (count == 2'd2)));
+      assert (!(sus_ready && (count == 2'd2)));
       assert (!(beat_valid && (candidates == 4'b0000)));
     end
   end

@@ -21,10 +21,10 @@ module csp_suspend_xbar
   output logic [3:0][7:0]   wr_word,
   output logic [3:0][127:0] wr_data,
   output logic [3:0]        wr_quad_last,
-  input  logic [3:0]        wr_credit
+  input  logic [3:0][1:0]   wr_credit                // entries freed by each pair
 );
 
-  localparam int WRITE_QUEUE = 4;                  // entries of each pair's write queue
+  localparam int WRITE_QUEUE = 5;                  // entries of each pair's write queue
 
   logic rst_local_n;
 

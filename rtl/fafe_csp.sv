@@ -2,7 +2,7 @@
 module fafe_csp
   import csp_pkg::*;
 #(
-  parameter int NUM_BINS = 32
+  parameter int NUM_BINS = 16
 ) (
   // CLOCKS AND RESETS
   input  logic          clk_core,
@@ -106,7 +106,6 @@ module fafe_csp
   logic [15:0]          beat_mask;
   logic [511:0]         beat_data;
   logic                 accept_ok;
-  logic                 suspend_idle;
 
   // SLOTTED BEATS
   logic                 slotted_valid;
@@ -124,7 +123,7 @@ module fafe_csp
   logic [3:0][7:0]      wr_word;
   logic [3:0][127:0]    wr_data;
   logic [3:0]           wr_quad_last;
-  logic [3:0]           wr_credit;
+  logic [3:0][1:0]      wr_credit;
   logic [3:0]           quad_done;
 
   logic [3:0]           rfw_valid;
@@ -241,7 +240,6 @@ module fafe_csp
   csp_suspend_in u_suspend_in (
     .clk              (clk_core),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
     .sus_valid        (sus_valid),
     .sus_ready        (sus_ready),
     .sus_data         (sus_data),
@@ -265,8 +263,7 @@ module fafe_csp
     .beat_data        (beat_data),
     .config_valid     (config_valid),
     .config_select    (config_select),
-    .config_value     (config_value),
-    .suspend_idle     (suspend_idle)
+    .config_value     (config_value)
   );
 
   csp_config u_config (
@@ -519,9 +516,7 @@ module fafe_csp
     .rst_n                (rst_n),
     .scan_en              (scan_en),
     .spill_base           (spill_base),
-    .spill_base_pending   (spill_base_pending),
     .ring_idle            (ring_idle),
-    .suspend_idle         (suspend_idle),
     .free_count           (free_count),
     .ready_rays           (ready_rays),
     .pop_req_valid        (pop_req_valid),

@@ -3,7 +3,7 @@ package csp_ref_model_pkg;
   // SIZES
   localparam int PAIRS         = 4;
   localparam int SLOTS         = 512;
-  localparam int SETS          = 8;
+  localparam int SETS          = 4;
   localparam int RING_ENTRIES  = 1024;
   localparam int ENTRY_BYTES   = 128;
   localparam int RING_BYTES    = RING_ENTRIES * ENTRY_BYTES;

@@ -351,6 +351,8 @@ module fafe_csp_tb;
   ntf_policy_e  ntf_policy = NTF_NONE;
   bit [15:0]    ntf_shaders [$];
   int           ntf_shader_next = 0;
+  bit           ntf_even = 0;       // NTF_RANDOM gives each ray the shader with the fewest rays
+  int           ntf_turn = 0;
 
   always @(posedge clk_core) begin
     if (ntf_epoch != core_epoch) begin
@@ -403,6 +405,24 @@ module fafe_csp_tb;
     return shader;
   endfunction
 
+  // Rays in the bin of each shader, counting notifications still queued.
+  // Ties go round the shaders in turn.
+  function automatic bit [15:0] emptiest_shader();
+    int load [int];
+    int best;
+    foreach (ntf_shaders[i]) load[int'(ntf_shaders[i])] = 0;
+    foreach (ntf_q[i]) if (load.exists(int'(ntf_q[i][24:9]))) load[int'(ntf_q[i][24:9])]++;
+    foreach (load[shader]) for (int p = 0; p < 4; p++) if (model.lists.exists(4 * shader + p)) load[shader] += model.lists[4 * shader + p].size();
+    ntf_turn++;
+    best = ntf_turn % ntf_shaders.size();
+    for (int k = 0; k < ntf_shaders.size(); k++) begin
+      int i;
+      i = (ntf_turn + k) % ntf_shaders.size();
+      if (load[int'(ntf_shaders[i])] < load[int'(ntf_shaders[best])]) best = i;
+    end
+    return ntf_shaders[best];
+  endfunction
+
   // Notify counts[p] waiting rays of pair p for one shader, pairs interleaved at random.
   function automatic void notify_counts(bit [15:0] shader, int c0, int c1, int c2, int c3, output int slots [$]);
     int left [4];
@@ -452,7 +472,8 @@ module fafe_csp_tb;
         int id;
         p = $urandom_range(3);
         id = take_waiting(p);
-        if (id >= 0) notify_slot(model.rays[id].slot, ntf_shaders[$urandom_range(ntf_shaders.size() - 1)]);
+        if (id >= 0 && ntf_even) notify_slot(model.rays[id].slot, emptiest_shader());
+        else if (id >= 0) notify_slot(model.rays[id].slot, ntf_shaders[$urandom_range(ntf_shaders.size() - 1)]);
       end
     end
   end
@@ -763,13 +784,19 @@ module fafe_csp_tb;
     // search upwards from 0x100 + 8 * way, so that different ways give different shaders
     bit [15:0] shader;
     for (int s = 16'h0100 + 8 * way; s < 16'hffff; s++) begin
-      if (set_of(16'(s), key) == set) begin
+      if (set_of(16'(s), key) == set % SETS) begin
         shader = 16'(s);
         if (way-- == 0) return shader;
       end
     end
     return 16'hffff;
   endfunction
+
+  // SHADER SPREAD
+  // Phases that are not about set conflicts keep at most four live shaders in
+  // a set, so that no insert evicts a bin.
+  localparam int WAYS = 4;
+  localparam int NUM_BINS = WAYS * SETS;
 
   function automatic void use_shaders(int n, int first_set = 0);
     ntf_shaders.delete();
@@ -1072,11 +1099,14 @@ module fafe_csp_tb;
   // Fill the pool with ready rays and no age-out, so that only spilling
   // makes room. A stall of the suspend port ends the run, since the
   // configuration packet that could turn age-out on waits behind it.
+  // With one shader per bin and each ray given to the emptiest bin, no bin
+  // reaches 32 rays before a pair falls below its spill threshold.
   task automatic pool_full_of_ready(int waves);
     int accepted;
     int still;
     cfg(2, 32'd0);
-    use_shaders(24);
+    use_shaders(NUM_BINS);
+    ntf_even = 1;
     ntf_policy = NTF_RANDOM;
     for (int w = 0; w < waves; w++) begin
       still = 0;
@@ -1198,7 +1228,7 @@ module fafe_csp_tb;
     spilled = model.stat_spilled;
     waves_before = model.stat_waves;
     pair0_rays = 0;
-    use_shaders(16);
+    use_shaders(NUM_BINS);
     ntf_policy = NTF_RANDOM;
     for (int w = 0; w < 20; w++) begin
       sus_room(24);
@@ -1262,7 +1292,8 @@ module fafe_csp_tb;
   task automatic test_backpressure();
     int spilled;
     cfg(2, 32'd0);
-    use_shaders(24);
+    // one way of each set stays free for shader 0e00 below
+    use_shaders(NUM_BINS - SETS);
     ntf_policy = NTF_RANDOM;
 
     // waves and beats both held: pops go on
@@ -1398,7 +1429,7 @@ module fafe_csp_tb;
     l1_latency_max = 40;
     res_ready_pct = 80;
     for (int round = 0; round < 4; round++) begin
-      use_shaders(24);
+      use_shaders(NUM_BINS);
       fork
         busy_traffic(400);
       join_none
@@ -1416,7 +1447,7 @@ module fafe_csp_tb;
 
   task automatic test_reset_core();
     core_reset_rounds(0, "reset_core");
-    use_shaders(24);
+    use_shaders(NUM_BINS);
     fork
       busy_traffic(20);
     join_none
@@ -1430,7 +1461,7 @@ module fafe_csp_tb;
     l1_rsp_pct = 50;
     l1_latency_min = 4;
     l1_latency_max = 30;
-    use_shaders(24);
+    use_shaders(NUM_BINS);
     fork
       busy_traffic(1000);
     join_none
@@ -1456,7 +1487,7 @@ module fafe_csp_tb;
     pulse_reset(0, 1);
     pulse_reset(1, 0);
     while (traffic_running > 0) @(posedge clk_core);
-    use_shaders(24);
+    use_shaders(NUM_BINS);
     fork
       busy_traffic(20);
     join_none
@@ -1470,7 +1501,9 @@ module fafe_csp_tb;
     l1_rsp_pct = 70;
     l1_latency_min = 2;
     l1_latency_max = 8;
-    use_shaders(24);
+    use_shaders(NUM_BINS);
+    // the sweeps wait for spill writes with age-out off
+    ntf_even = 1;
 
     // memory reset after a spill write, one mem cycle later each time
     cfg(2, 32'd0);
@@ -1541,7 +1574,7 @@ module fafe_csp_tb;
       pulse_reset(1, 0);
       while (traffic_running > 0) @(posedge clk_core);
     end
-    use_shaders(24);
+    use_shaders(NUM_BINS);
     busy_traffic(16);
     drain(40000);
   endtask
@@ -1882,7 +1915,7 @@ module fafe_csp_tb;
     // spill_reset_flush_order: resets swept over the clk_mem phases of a beat crossing
     case_start("spill_reset_flush_order");
     l1_req_ready_pct = 50;
-    use_shaders(24);
+    use_shaders(NUM_BINS);
     for (int k = 0; k < 12; k++) begin
       longint seen;
       int limit = 0;
