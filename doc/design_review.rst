@@ -241,7 +241,19 @@ Changes after the plan
        see in the same cycle that a pair's one held write is stuck. A beat
        already on its way would overwrite it.
      - serious
-     - A write queue of four entries per pair, with a credit per entry. The
+     - A write queue of five entries per pair, with a credit per entry. The
        crossbar sends a beat only when every pair in it has a credit.
      - ``test=workload`` (all-live suspend beside all-live resume),
        ``test=directed``
+   * - A3
+     - A resume wave that followed the one before with a gap of one cycle
+       met the head write on one bank with its first read and won. From then on
+       the queue held one more entry, the four credits ran out and the
+       crossbar stalled one beat. That stall delayed the next resume wave by
+       a cycle, so the pattern repeated and every suspend wave took 33 cycles
+       (``test=workload`` seed 4).
+     - serious
+     - A fifth queue entry covers the held write. The entry behind the head
+       takes the other bank when nothing else wants it, so a gap in the
+       resume stream brings the queue back to one entry.
+     - ``test=workload`` (seeds 1 to 20)
