@@ -183,7 +183,7 @@ FORCE:
 # SIGN-OFF AND CI
 # signoff empties its --out folder, so every run has its own.
 SIGNOFF        := signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS := lock,design,bench,mutants
 
 .PHONY: lock bench early model ci
 
