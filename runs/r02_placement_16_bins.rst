@@ -51,5 +51,18 @@ unused. Timing is met at placement all the same, but the
 transport registers of pairs 2 and 3 should be fenced into their channels
 before the clock tree is built.
 
-Not run: clock tree, routing, and timing at the fast corner or in the
-shift and capture modes.
+The same placed database read with each mode's constraints in a session
+of its own (SS, ideal clocks, placement parasitics):
+
+=======  =========  =========  ==========
+mode     WNS (ps)   TNS (ps)   hold (ps)
+=======  =========  =========  ==========
+func     -0.2       -0.2       +30.8
+shift    +542.5     0.0        +30.8
+capture  -0.2       -0.2       +30.8
+=======  =========  =========  ==========
+
+In shift the worst path is a bounded crossing, not a 10 ns register path.
+Hold with ideal clocks says little; it is judged after the clock tree.
+
+Not run: clock tree, routing, and timing at the fast corner.
