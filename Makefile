@@ -40,6 +40,14 @@ floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+global_route: $(BUILD)/global_route.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+.PHONY: cts global_route route eco finish gds check-stack check-stack-fault
 
 # STAGE RUNNER
 # $(call run,STAGE,COMMAND) logs to $(LOGS)/STAGE.log and records the time.
@@ -92,6 +100,38 @@ $(H)/place: $(BUILD)/global_place.odb FORCE
 		$(FLOW_LIB)/place.tcl $(wildcard $(BLOCK_DIR)/scan_chains.tcl) $(STAGE_TCL) \
 		--settings $(SETTINGS) place --settings $(SETTINGS) synth
 
+# From the clock tree on, every stage times both corners through corners.tcl.
+POST_PLACE_TCL := $(FLOW_LIB)/corners.tcl $(STAGE_TCL)
+
+$(H)/cts: $(BUILD)/place.odb $(SDC_FILE) FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/place.odb $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl $(FLOW_LIB)/cts.tcl \
+		$(BLOCK_DIR)/clock.tcl $(POST_PLACE_TCL) --settings $(SETTINGS) cts \
+		--settings $(SETTINGS) place --settings $(SETTINGS) synth
+
+$(H)/global_route: $(BUILD)/cts.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/cts.odb $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl $(FLOW_LIB)/global_route.tcl \
+		$(POST_PLACE_TCL) --settings $(SETTINGS) grt --settings $(SETTINGS) cts \
+		--settings $(SETTINGS) place --settings $(SETTINGS) synth
+
+$(H)/route: $(BUILD)/global_route.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/global_route.odb $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl $(FLOW_LIB)/route.tcl \
+		$(PLATFORM)/rcx_patterns.rules $(POST_PLACE_TCL) --settings $(SETTINGS) route --settings $(SETTINGS) grt \
+		--settings $(SETTINGS) cts --settings $(SETTINGS) place --settings $(SETTINGS) synth
+
+$(H)/eco: $(BUILD)/route.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/route.odb $(BUILD)/route.spef $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl \
+		$(FLOW_LIB)/eco.tcl $(BLOCK_DIR)/eco.tcl $(PLATFORM)/rcx_patterns.rules $(POST_PLACE_TCL) \
+		--settings $(SETTINGS) eco --settings $(SETTINGS) route --settings $(SETTINGS) grt \
+		--settings $(SETTINGS) cts --settings $(SETTINGS) place --settings $(SETTINGS) synth
+
+$(H)/finish: $(BUILD)/eco.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/eco.odb $(FLOW_LIB)/finish.tcl $(STAGE_TCL) --settings $(SETTINGS) finish
+
+$(H)/gds: $(BUILD)/final.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/final.def $(BUILD)/stack/stack.txt $(BUILD)/stack/tech.lef $(FLOW_LIB)/gds.tcl \
+		$(BLOCK_DIR)/setup.tcl $(PLATFORM)/KLayout/asap7.lyt $(PLATFORM)/KLayout/asap7.lyp \
+		$(wildcard $(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds) --settings $(SETTINGS) finish
+
 # STAGES
 $(BUILD)/stack/tech.lef: $(H)/setup
 	$(call run,setup,tclsh scripts/derive_stack.tcl $(PLATFORM) $(TOP_LAYER) $(BUILD)/stack)
@@ -118,13 +158,53 @@ $(BUILD)/global_place.odb: $(H)/global_place
 $(BUILD)/place.odb: $(H)/place
 	$(call run,place,$(OPENROAD) $(FLOW_LIB)/place.tcl)
 
+$(BUILD)/cts.odb: $(H)/cts
+	$(call run,cts,$(OPENROAD) $(FLOW_LIB)/cts.tcl)
+
+# The stage stops with an error unless the global route has no overflow.
+$(BUILD)/global_route.odb: $(H)/global_route
+	$(call run,global_route,$(OPENROAD) $(FLOW_LIB)/global_route.tcl)
+
+# Also writes route.def, route.spef and route.png.
+$(BUILD)/route.odb: $(H)/route
+	$(call run,route,$(OPENROAD) $(FLOW_LIB)/route.tcl)
+
+$(BUILD)/eco.odb: $(H)/eco
+	$(call run,eco,$(OPENROAD) $(FLOW_LIB)/eco.tcl)
+
+# Also writes final.def and final.v.
+$(BUILD)/final.odb: $(H)/finish
+	$(call run,finish,$(OPENROAD) $(FLOW_LIB)/finish.tcl)
+
+$(BUILD)/final.gds: $(H)/gds
+	$(call run,gds,tclsh $(FLOW_LIB)/gds.tcl)
+
+# STACK CHECK
+# check-stack-fault plants one M8 square in a copy of the GDS and passes only
+# when the check fails on that shape.
+STACK_FAULT := build/check_fail/final_m8.gds
+
+check-stack: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/check_no_upper_metal.py $(BUILD)/final.gds
+
+check-stack-fault: $(BUILD)/final.gds
+	@mkdir -p $(dir $(STACK_FAULT))
+	$(PYTHON_EXE) scripts/plant_m8_shape.py $(BUILD)/final.gds $(STACK_FAULT)
+	@if $(PYTHON_EXE) scripts/check_no_upper_metal.py $(STACK_FAULT) > $(STACK_FAULT:.gds=.log) 2>&1; then \
+		cat $(STACK_FAULT:.gds=.log); echo "check-stack-fault: the check passed a GDS with an M8 shape"; exit 1; \
+	fi
+	@cat $(STACK_FAULT:.gds=.log)
+	@grep -q 'shapes above M7' $(STACK_FAULT:.gds=.log) || { echo "check-stack-fault: the check failed for another reason"; exit 1; }
+	@echo "check-stack-fault: the check failed on the planted M8 shape"
+
 # CONTINUOUS INTEGRATION
 # Setup through global placement, then the checks: unconstrained endpoints,
-# constraints that match nothing, illegal macros and unconnected supplies, and
-# the floorplan and scan targets.
-flow-ci: $(BUILD)/global_place.odb
+# constraints that match nothing, illegal macros and unconnected supplies.
+# The floorplan and scan targets are held on the legalised placement, since
+# the global placer may leave port buffers across the notch's edge.
+flow-ci: $(BUILD)/global_place.odb $(BUILD)/place.odb
 	$(call run,ci_checks,$(OPENROAD) $(FLOW_LIB)/ci_checks.tcl)
-	$(call check_floorplan,$(BUILD)/global_place.odb)
+	$(call check_floorplan,$(BUILD)/place.odb)
 
 # FLOORPLAN AND SCAN TARGETS
 # flow-ci gives the check the global placement, on which it stitches the
@@ -193,8 +273,8 @@ lock:
 bench:
 	$(SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
-early: $(BUILD)/global_place.odb
-	$(SIGNOFF) --early $(BUILD)/global_place.odb --out build/signoff/early
+early: $(BUILD)/place.odb
+	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/early
 
 model:
 	scripts/run_models.sh

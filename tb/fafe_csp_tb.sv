@@ -1140,6 +1140,32 @@ module fafe_csp_tb;
     wait_waves();
   endtask
 
+  // STALE SLOT STATE AFTER A CORE RESET (DR14)
+  // Every slot is free after a core reset, whatever it held before, so a
+  // notification for any slot must be dropped. The slots of one wave are left
+  // waiting when the reset comes, so that the slots picked first after it
+  // carry a stale state.
+  int wave_handshakes = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && res_wave_valid && res_wave_ready) wave_handshakes++;
+  end
+
+  task automatic notify_after_reset();
+    int waves_before;
+    void'(send_wave(32'hffff_ffff, 16'h00ff));
+    wait_responses();
+    pulse_reset(1, 0);
+    waves_before = wave_handshakes;
+    for (int slot = 0; slot < 512; slot++) notify_slot(slot, 16'h0e0e);
+    cfg(2, 32'd64);
+    while (ntf_q.size() > 0) @(posedge clk_core);
+    cycles(400);
+    if (wave_handshakes != waves_before)
+      model.error($sformatf("%0d waves issued after notifications for free slots only, right after a core reset", wave_handshakes - waves_before));
+    cfg(2, 32'd1024);
+  endtask
+
   task automatic test_spill();
     longint duplex_start;
     int reads_before;
@@ -1284,6 +1310,9 @@ module fafe_csp_tb;
     cfg(2, 32'd300);
     wait_responses(20000);
     drain(60000);
+
+    $display("spill: phase notifications after a core reset at core cycle %0d", core_cycle);
+    notify_after_reset();
   endtask
 
   //--------------------------------------------------------------------------

@@ -60,3 +60,52 @@ set place(density) 0.60
 set place(pad_global) 0
 set place(pad_detail) 0
 set place(image_width) 1100
+
+# CLOCK TREE
+set cts(wire_layer) M5                          ;# kit estimate 51 ohm/um, M5 has 19
+set cts(buffers) {BUFx12_ASAP7_75t_L}
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(cluster_size) 20
+set cts(cluster_diameter) 30                    ;# um
+set cts(gate_cluster_size) 4
+set cts(macro_clock_pins) {clk rclk wclk}
+set cts(sram_lead_ps) 40                        ;# SRAM clock ahead of the register mean
+set cts(sram_buffer_ps) 30                      ;# one BUFx12 stage at SS
+set cts(sram_wire_ps) 0.4                       ;# per um of M5 at SS
+set cts(sram_segment) 25                        ;# um between SRAM clock buffers
+set cts(sram_tap_reach) 100                     ;# um
+set cts(sram_early_ps) 15
+set cts(sram_added) 4
+set cts(sram_extra_ps) 15
+set cts(sizes) {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set cts(max_slew_ps) 60
+set cts(slew_margin_ps) 8
+set cts(test_ports) {scan_en test_mode}
+set cts(setup_margin) 10
+set cts(hold_margin) 5
+set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set cts(hold_buffer_pct) 30
+set cts(repair_tns) 100
+
+# GLOBAL ROUTE
+set grt(signal_layers) M2-M7
+set grt(clock_layers) M4-M7
+set grt(layer_adjustments) {M2 0.30 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set grt(congestion_iterations) 100
+set grt(setup_margin) 5
+set grt(hold_margin) 5
+
+# DETAILED ROUTE
+set route(end_iteration) 64
+set route(antenna_iterations) 3
+set route(rc_rules) rcx_patterns.rules
+set route(image_width) 1100
+
+# ECO
+set eco(setup_margin) 0
+set eco(hold_margin) 2
+set eco(max_rounds) 1
+
+# FINISH
+set finish(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set finish(gds_allow_empty) {fake.*}            ;# the kit ships no layout for its SRAM models

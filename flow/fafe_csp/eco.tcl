@@ -1,0 +1,73 @@
+# LEFTOVERS
+# Slew, capacitance, setup and hold misses that the extracted parasitics show
+# are repaired on the routed database. Buffers are never removed here, so that
+# every net that loses or gains a pin is one of a new or resized cell.
+set masters_before [dict create]
+foreach inst [[block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffer_removal
+unset_dont_use $cts(hold_cells)
+repair_timing -hold -hold_margin $eco(hold_margin) -skip_buffer_removal -max_buffer_percent $cts(hold_buffer_pct)
+set_dont_use $cts(hold_cells)
+
+set changed {}
+set changed_names [dict create]
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        dict set changed_names $name 1
+    }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+# PLACEMENT
+# Cells that were there before are locked, so that only new and resized
+# cells move.
+if {[llength $changed]} {
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_connect
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {[catch {check_placement -verbose} message]} {
+        utl::error FLW 90 "check_placement: $message"
+    }
+}
+
+# ROUTING
+# Every net on a pin of a changed cell loses its wires and is routed again.
+set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
+global_route -end_incremental
+if {[llength $changed]} {
+    detailed_route {*}$route_args
+    set eco_changed 1
+}
+puts "eco: $rerouted nets routed again"
+set channel [open $reports_dir/eco.txt w]
+puts $channel "changed_cells [llength $changed]"
+puts $channel "rerouted_nets $rerouted"
+puts $channel "drc_violations [expr {$eco_changed ? [drt::detailed_route_num_drvs] : "unchanged"}]"
+close $channel

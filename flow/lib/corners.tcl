@@ -1,0 +1,172 @@
+# STAGES AFTER PLACEMENT
+# From the clock tree on, every session times the slow and the fast corner
+# together, so that repair sees setup at SS and hold at FF. The macros have a
+# typical view only, which both corners read; the SDC derates it.
+proc load_corners {name} {
+    suppress_message STA 1212
+    suppress_message STA 1140
+    define_corners slow fast
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::fast_libs $::macro_libs] {
+        read_liberty -corner fast $lib
+    }
+    read_db $::build_dir/$name.odb
+}
+
+# The kit estimates clock wires at 51 ohm/um, far above the layer that
+# carries the tree. set_rc.tcl, which read_constraints sources, sets that
+# value again, so this follows every read of the SDC.
+proc set_clock_wire_rc {} {
+    set_wire_rc -clock -layer $::cts(wire_layer)
+}
+
+proc read_stage_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_clock_wire_rc
+}
+
+# HOLD REPAIR
+# The kit's hold buffers are barred with every *xp* cell. They are freed for
+# hold repair alone: each gives two to four times the delay of a BUFx2 at
+# FF, so that the scan paths between branches of the tree take a third of
+# the cells.
+proc repair_hold {margin} {
+    unset_dont_use $::cts(hold_cells)
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::cts(hold_buffer_pct)
+    set_dont_use $::cts(hold_cells)
+}
+
+# REPORTS
+proc ps {value} {
+    return [format %.1f $value]
+}
+
+# Setup and hold at both corners, with the SDC's derates.
+proc report_corner_timing {stage} {
+    set channel [open $::reports_dir/${stage}_timing.txt w]
+    foreach corner {slow fast} {
+        puts $channel "setup_wns_ps_$corner [ps [sta::worst_slack -corner $corner -max]]"
+        puts $channel "setup_tns_ps_$corner [ps [sta::total_negative_slack -corner $corner -max]]"
+        puts $channel "hold_wns_ps_$corner [ps [sta::worst_slack -corner $corner -min]]"
+        puts $channel "hold_tns_ps_$corner [ps [sta::total_negative_slack -corner $corner -min]]"
+    }
+    close $channel
+    set channel [open $::reports_dir/${stage}_timing.txt r]
+    puts "$stage timing:\n[string trim [read $channel]]"
+    close $channel
+    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap input_pins fanout} \
+        -digits 1 > $::reports_dir/${stage}_setup_paths.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap input_pins fanout} \
+        -digits 1 > $::reports_dir/${stage}_hold_paths.rpt
+}
+
+# Registers behind the functional ports, whose arrivals set the port budgets.
+proc port_register_pins {} {
+    set ports [get_ports {sus_* res_* ntf_* spl_*}]
+    set cells [concat \
+        [get_fanout -from [get_ports -filter "direction == input" $ports] -flat -endpoints_only -only_cells -trace_arcs enabled] \
+        [get_fanin -to [get_ports -filter "direction == output" $ports] -flat -startpoints_only -only_cells -trace_arcs enabled]]
+    set names {}
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {$name ne ""} {
+            lappend names $name
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# Latency, skew and slew of each tree, measured as the SDC measures the mean
+# arrival: at every register clock pin, midway between early and late.
+proc report_clock_tree {stage} {
+    set port_cells [port_register_pins]
+    set channel [open $::reports_dir/${stage}_clock.txt w]
+    foreach clock {clk_core clk_mem} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {![dict size $means]} {
+            utl::error FLW 60 "$clock has no propagated latency"
+        }
+        foreach corner [dict keys $means] {
+            set times {}
+            set port_offsets {}
+            dict for {pin corners} $pins {
+                if {![dict exists $corners $corner]} continue
+                set time [expr {1e12 * [dict get $corners $corner]}]
+                lappend times $time
+                if {[get_full_name [$pin instance]] in $port_cells} {
+                    lappend port_offsets [expr {abs($time - 1e12 * [dict get $means $corner])}]
+                }
+            }
+            set mean [expr {1e12 * [dict get $means $corner]}]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            puts $channel "${clock}_${corner}_sinks [llength $times]"
+            puts $channel "${clock}_${corner}_latency_mean_ps [ps $mean]"
+            puts $channel "${clock}_${corner}_latency_min_ps [ps $low]"
+            puts $channel "${clock}_${corner}_latency_max_ps [ps $high]"
+            puts $channel "${clock}_${corner}_skew_ps [ps [expr {$high - $low}]]"
+            if {[llength $port_offsets]} {
+                puts $channel "${clock}_${corner}_port_registers [llength $port_offsets]"
+                puts $channel "${clock}_${corner}_port_offset_max_ps [ps [tcl::mathfunc::max {*}$port_offsets]]"
+            }
+        }
+    }
+
+    # Slew at every clock pin of a register or macro, worst of both corners.
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
+        if {[get_property $pin direction] ne "input"} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $::cts(max_slew_ps)} {
+            if {$over < 20} {
+                puts $channel "clock_pin_over [get_full_name $pin] [ps $slew]"
+            }
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts $channel "clock_pin_slew_max_ps [ps $worst] $worst_pin"
+    puts $channel "clock_pins_over_[format %.0f $::cts(max_slew_ps)]ps $over"
+
+    set buffers 0
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] in [concat $::cts(buffers) $::cts(root_buffer)]} {
+            incr buffers
+        }
+    }
+    puts $channel "clock_buffers $buffers"
+    close $channel
+    set channel [open $::reports_dir/${stage}_clock.txt r]
+    puts "$stage clock trees:\n[string trim [read $channel]]"
+    close $channel
+}
+
+# Cell count, area and SLVT share, without fill and taps.
+proc report_stage_cells {stage} {
+    set cells 0
+    set slvt 0
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set channel [open $::reports_dir/${stage}_cells.txt w]
+    puts $channel "cells $cells"
+    puts $channel "cell_area_um2 [format %.1f $area]"
+    puts $channel "slvt_pct [format %.1f [expr {100.0 * $slvt / max(1, $cells)}]]"
+    close $channel
+    puts "$stage: $cells cells, [format %.1f $area] um2, [format %.1f [expr {100.0 * $slvt / max(1, $cells)}]]% SLVT"
+}

@@ -1,0 +1,56 @@
+source $::env(FLOW_LIB_DIR)/common.tcl
+source $::env(FLOW_LIB_DIR)/corners.tcl
+
+load_corners place
+read_constraints
+set_flow_dont_use
+set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+
+# TEST CONTROLS
+# buffer_ports and repair_design leave scan_en and test_mode alone, since the
+# SDC holds them by case analysis, yet they switch on the tester and each
+# reaches every scan flop or every reset bypass. Each gets a port buffer, and
+# repair_design builds their fanout trees with the case analysis lifted.
+foreach port $cts(test_ports) {
+    set net [[[block] findBTerm $port] getNet]
+    set loads [llength [$net getITerms]]
+    if {$loads > 1} {
+        insert_buffer -net $port -buffer_cell $place(port_buffer) -buffer_name ${port}_port_buffer
+    }
+    puts "test controls: $port had $loads loads"
+}
+unset_case_analysis [get_ports $cts(test_ports)]
+estimate_parasitics -placement
+repair_design
+global_connect
+detailed_placement
+
+# CLOCK TREES
+source $::env(FLOW_BLOCK_DIR)/clock.tcl
+
+# PORT BUDGETS
+# The SDC counts port delays from the registers' mean arrival once the tree
+# is built, so it is read again.
+read_stage_constraints
+estimate_parasitics -placement
+report_corner_timing cts_tree
+report_clock_tree cts_tree
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns $cts(repair_tns)
+repair_hold $cts(hold_margin)
+global_connect
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} {
+    utl::error FLW 63 "check_placement: $message"
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_corner_timing cts
+report_clock_tree cts
+report_stage_cells cts
+check_supplies
+write_stage cts

@@ -1,0 +1,37 @@
+source $::env(FLOW_LIB_DIR)/common.tcl
+source $::env(FLOW_LIB_DIR)/corners.tcl
+
+load_corners route
+read_stage_constraints
+set_flow_dont_use
+set_routing_layers -signal $grt(signal_layers) -clock $grt(clock_layers)
+read_spef -corner slow $build_dir/route.spef
+read_spef -corner fast $build_dir/route.spef
+report_corner_timing eco_initial
+
+# The block's ECO script edits the routed database and sets eco_changed when
+# any wire was routed again.
+set eco_changed 0
+set route_args [list -output_drc $reports_dir/eco_drc.rpt -droute_end_iter $route(end_iteration) \
+    -bottom_routing_layer [lindex [split $grt(signal_layers) -] 0] \
+    -top_routing_layer [lindex [split $grt(signal_layers) -] 1] -verbose 1]
+source $::env(FLOW_BLOCK_DIR)/eco.tcl
+
+check_supplies
+write_stage eco
+
+# PARASITICS
+if {$eco_changed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/$route(rc_rules)
+    write_spef $build_dir/eco.spef
+    read_spef -corner slow $build_dir/eco.spef
+    read_spef -corner fast $build_dir/eco.spef
+} else {
+    file copy -force $build_dir/route.spef $build_dir/eco.spef
+}
+
+# REPORTS
+report_corner_timing eco
+report_clock_tree eco
+report_stage_cells eco
