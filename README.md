@@ -56,6 +56,9 @@ Other targets: `make place` (the flow through detailed placement),
 `make check-floorplan`, `make scan-sim` (shift simulation through all 16
 chains of the placed netlist), `make model` (Murphi models, outside CI) and
 `make bench`. Every stage reruns only when the content of its inputs changes.
+The stages after placement (`cts`, `global_route`, `route`, `eco`, `finish`,
+`gds`) and `make check-stack` (no shape above M7 in the GDS) are in the flow,
+but only the clock tree and global route have been run so far (run r03).
 
 ## Tools
 
