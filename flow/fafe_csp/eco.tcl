@@ -9,7 +9,7 @@ foreach inst [[block] getInsts] {
 
 global_route -start_incremental
 protect_clock_gates
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffer_removal
 unset_dont_use $cts(hold_cells)
 repair_timing -hold -hold_margin $eco(hold_margin) -skip_buffer_removal -max_buffer_percent $cts(hold_buffer_pct)
@@ -28,8 +28,13 @@ puts "eco: [llength $changed] new or resized cells"
 
 # PLACEMENT
 # Cells that were there before are locked, so that only new and resized
-# cells move.
+# cells move. A new cell keeps one site free on each side: in run r04, 273
+# hold buffers abutting locked flops took the access points of their scan
+# pins (DRT-1231) and the routing ended with 46 violations.
 if {[llength $changed]} {
+    foreach inst $changed {
+        dpl::set_padding_inst $inst $eco(pad_sites) $eco(pad_sites)
+    }
     set locked {}
     foreach inst [[block] getInsts] {
         if {![dict exists $changed_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -41,6 +46,9 @@ if {[llength $changed]} {
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $changed {
+        dpl::set_padding_inst $inst 0 0
     }
     if {[catch {check_placement -verbose} message]} {
         utl::error FLW 90 "check_placement: $message"

@@ -61,6 +61,10 @@ set place(pad_global) 0
 set place(pad_detail) 0
 set place(image_width) 1100
 
+# ELECTRICAL REPAIR (placement, clock tree, global route, ECO)
+set repair(slew_margin_pct) 20                  ;# r04 lost up to 67 ps of slew from global to detailed route
+set repair(cap_margin_pct) 20
+
 # CLOCK TREE
 set cts(wire_layer) M5                          ;# kit estimate 51 ohm/um, M5 has 19
 set cts(buffers) {BUFx12_ASAP7_75t_L}
@@ -92,8 +96,8 @@ set grt(signal_layers) M2-M7
 set grt(clock_layers) M4-M7
 set grt(layer_adjustments) {M2 0.30 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set grt(congestion_iterations) 100
-set grt(setup_margin) 5
-set grt(hold_margin) 5
+set grt(setup_margin) 20                        ;# r04: -16.6 ps at global route, -33.2 after detailed route
+set grt(hold_margin) 5                          ;# 12 ps kept hold repair at 4,792 endpoints for over 100 minutes (r05)
 
 # DETAILED ROUTE
 set route(end_iteration) 64
@@ -106,6 +110,7 @@ set eco(setup_margin) 0
 set eco(hold_margin) 2
 set eco(max_rounds) 1
 set eco(access_retries) 10
+set eco(pad_sites) 1                            ;# free sites each side of a new cell
 
 # FINISH
 set finish(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

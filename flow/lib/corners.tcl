@@ -1,3 +1,5 @@
+source $::env(FLOW_LIB_DIR)/repair.tcl
+
 # STAGES AFTER PLACEMENT
 # From the clock tree on, every session times the slow and the fast corner
 # together, so that repair sees setup at SS and hold at FF. The macros have a

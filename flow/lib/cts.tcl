@@ -21,7 +21,7 @@ foreach port $cts(test_ports) {
 }
 unset_case_analysis [get_ports $cts(test_ports)]
 estimate_parasitics -placement
-repair_design
+repair_electrical
 global_connect
 detailed_placement
 
@@ -38,7 +38,7 @@ report_clock_tree cts_tree
 
 # TIMING REPAIR
 protect_clock_gates
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns $cts(repair_tns)
 repair_hold $cts(hold_margin)
 global_connect

@@ -45,7 +45,7 @@ report_corner_timing global_route_initial
 # incremental router wrapped an edge's usage to 65535 (GRT-0228) after the
 # clock drivers were resized, so the second route is a full one.
 protect_clock_gates
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $grt(setup_margin)
 repair_hold $grt(hold_margin)
 estimate_parasitics -global_routing

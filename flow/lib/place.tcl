@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB_DIR)/common.tcl
+source $::env(FLOW_LIB_DIR)/repair.tcl
 
 load_stage global_place
 read_constraints
@@ -21,7 +22,7 @@ puts "scan chains: $chain_note"
 
 # REPAIR AND LEGALISATION
 estimate_parasitics -placement
-repair_design
+repair_electrical
 global_connect
 set_placement_padding -global -left $place(pad_detail) -right $place(pad_detail)
 detailed_placement
