@@ -31,7 +31,18 @@ hierarchy -check -top $design_name
 # Flattening keeps the instance path in each name, as in
 # g_pair[0].u_pair.u_bank_even.u_ram. Adders take the Kogge-Stone map and no
 # full-adder cells, and ABC runs once, on the mapped netlist below.
+# Registers are held as they are written during the generic passes, since
+# merging equal registers (the copies of each local reset, the spill mask
+# bits) left the final netlist with 297 RTL registers that had no partner
+# and 12,211 next states that the RTL comparison could not match. Dead
+# registers are removed once the hold is lifted.
+yosys proc
+yosys flatten
+setattr -set keep 1 t:\$dff t:\$adff t:\$sdff t:\$dffe t:\$sdffe t:\$sdffce t:\$adffe
 synth -top $design_name -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+setattr -unset keep t:\$*dff* t:\$_*DFF*
+opt_dff
+opt_clean
 chformal -remove
 delete t:\$print
 opt -purge
