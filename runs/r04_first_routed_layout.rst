@@ -106,6 +106,29 @@ endpoints that the rejected ECO repaired. The structure and crossings
 results come from a run of those two checks alone on the same files
 (``build/signoff/cross_r04``), after the configuration change.
 
+The whole run was stopped after the slack check. The checks
+that it had not reported ran afterwards on the same files, alone
+(``--only`` with routing, ir, clocks, sdc, constrained, exceptions, goals,
+faults and levels, 5 threads, into ``build/signoff/rest_r04``, 2 h 15 min):
+
+=============  ======================================================
+check          result
+=============  ======================================================
+routing        pass
+ir             pass, 1.99% (12.5 mV) static, ideal supplies on the 28 M7
+               pin shapes of each rail
+sdc            pass
+constrained    pass
+exceptions     pass (26 exceptions over 2,922 endpoints)
+clocks         open: port registers of clk_core at SS in func and
+               capture lie up to 49.1 ps from the mean arrival, against
+               45.45 ps (4 of 1,901, in the spill request FIFO words)
+goals          not judged: the bench's figures come only from a run
+               that includes the bench
+faults         not applicable (no fault is planted)
+levels         not applicable (no hardened block)
+=============  ======================================================
+
 The project's own checks on the same files (``make signoff-own`` with
 ``BUILD=build/fafe_csp_r04``) all passed: ``reset-x`` (7 control outputs
 known for 2,000 core cycles, 110 s of simulation), ``slvt-share`` (0.52%),

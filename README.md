@@ -18,10 +18,17 @@ memory's notch at the northeast, pairs 0 and 1 in the west arm, pairs 2 and
 
 The design is **not signed off**. Run r04 took the full-size block from
 synthesis through scan, clock trees, global and detailed routing to a
-seven-layer GDS, and the whole `signoff run` read that layout in every mode
-at both corners. What failed stands in `signoff/pending` with its figure.
-The figures below come from run r04 (RTL of commit fd5cc55, flow of commit
-2c1db4d) and its sign-off run `build/signoff/full_r04`.
+seven-layer GDS, and `signoff run` judged that layout with every check in
+every mode at both corners (the whole run `build/signoff/full_r04`, and the
+checks it had not reached when it stopped, run alone in
+`build/signoff/rest_r04`). What failed stands in `signoff/pending` with its
+figure. The figures below come from run r04 (RTL of commit fd5cc55, flow of
+commit 2c1db4d).
+
+Two later changes have not yet run to a layout. The flow of commit 5903987
+repairs slew and load with margins, repairs setup at global route with a
+20 ps margin and spreads the ECO's new cells. The synthesis of commit
+0f89cc7 keeps equal registers apart, which the RTL comparison needs.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -33,7 +40,7 @@ The figures below come from run r04 (RTL of commit fd5cc55, flow of commit
 | resume latency | at most 9 cycles | 8 cycles | bench `test=workload` |
 | starting utilisation | 46% | 45.1% over the L | r04 placement |
 | SLVT share | at most 25% | 0.52% (685 of 131,074 cells) | r04, `make slvt-share` |
-| static IR drop | at most 3% per rail | not yet judged in run full_r04 | r04 sign-off |
+| static IR drop | at most 3% per rail | 1.99% (12.5 mV) | r04 sign-off (`rest_r04`) |
 | size | about 50,000 cells | 111,876 at synthesis, 131,073 routed | r04 |
 | coverage | 90% of lines and branches | 99.87% and 99.34% | bench, all runs |
 
