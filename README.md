@@ -8,9 +8,9 @@ spills rays to the L1 when its 512 slots run short. It is one flat block in
 ASAP7 on a seven-layer stack (M1 to M7) with a 1.1 GHz core clock, eight
 256x128 register banks and four 128x64 header macros.
 
-![Routed layout, run r04](runs/r04_route.png)
+![Routed layout, run r06](runs/r06_route.png)
 
-Routed layout of run r04 (wires on M2 to M7): the L outline with the stack
+Routed layout of run r06 (wires on M2 to M7): the L outline with the stack
 memory's notch at the northeast, pairs 0 and 1 in the west arm, pairs 2 and
 3 in the south arm and the header macros at the elbow.
 
@@ -25,10 +25,14 @@ checks it had not reached when it stopped, run alone in
 figure. The figures below come from run r04 (RTL of commit fd5cc55, flow of
 commit 2c1db4d).
 
-Two later changes have not yet run to a layout. The flow of commit 5903987
-repairs slew and load with margins, repairs setup at global route with a
-20 ps margin and spreads the ECO's new cells. The synthesis of commit
-0f89cc7 keeps equal registers apart, which the RTL comparison needs.
+Run r06 (commit 0f89cc7) took two later changes to a routed layout and
+GDS. The flow repairs slew and load with margins, repairs setup at global
+route with a 20 ps margin and spreads the ECO's new cells, and synthesis
+keeps equal registers apart, which the RTL comparison needs. Its detailed
+route ended with no violation at -7.5 ps of setup at SS (one endpoint) and
+-17.1 ps of hold at FF and -27.5 ps at SS, in the flow's own timing. Its ECO was rejected with
+651 routing violations, so those misses stand. Only part of `signoff run`
+has read the r06 layout so far (`build/signoff/core_r06`).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
