@@ -18,8 +18,13 @@ Run r04 left three kinds of miss, and this run carries a fix for each.
 
 The synthesis also changed. Equal registers are no longer merged in the
 generic passes, because the merged ones had no partner in the RTL
-comparison (see the pending list). The flop count is unchanged at 24,474,
-and synthesis gives 112,140 cells against 111,876.
+comparison. The flop count is unchanged at 24,474, and synthesis gives
+112,140 cells against 111,876. Read alone, without scan or layout, this
+synthesised netlist matched every output and macro input of the RTL and
+left 62 register next states unmatched, against 12,211 for r04's. On the
+final netlist of this run the comparison still reports 12,214
+(``build/signoff/core_r06``). Why the two readings differ is not yet
+found.
 
 Two attempts came before this run and were stopped. A fanout limit of 32
 in the flow made ``repair_design`` chain fanout buffers in series (-348 ps
@@ -74,5 +79,16 @@ with violations that it no longer works on, in r04 (46) as in this run
 (651). The next change is to remove the wires of every net on a pin
 within a few sites of a new cell before the first detailed route, so that
 no restart is needed.
+
+Sign-off
+--------
+
+A run of some checks on the final files (``build/signoff/core_r06``, 11
+threads) passed structure, equiv and crossings. rtl is open, as described
+above. Its routing and timing checks had not finished when this record was
+written. The project's own checks (``make signoff-own``) all passed:
+``reset-x`` (7 control outputs known for 2,000 core cycles), ``slvt-share``
+(0.74%), ``check-stack``, ``scan-sim-final`` (16 chains, 1,933 shifts) and
+``check-floorplan`` (45.1% over the L).
 
 Route picture: ``r06_route.png`` (M2 to M7 wires and the macros).

@@ -28,7 +28,8 @@ commit 2c1db4d).
 Run r06 (commit 0f89cc7) took two later changes to a routed layout and
 GDS. The flow repairs slew and load with margins, repairs setup at global
 route with a 20 ps margin and spreads the ECO's new cells, and synthesis
-keeps equal registers apart, which the RTL comparison needs. Its detailed
+keeps equal registers apart (the RTL comparison then matched the
+synthesised netlist but still not the final one, see `signoff/pending`). Its detailed
 route ended with no violation at -7.5 ps of setup at SS (one endpoint) and
 -17.1 ps of hold at FF and -27.5 ps at SS, in the flow's own timing. Its ECO was rejected with
 651 routing violations, so those misses stand. Only part of `signoff run`
