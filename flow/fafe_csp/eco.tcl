@@ -56,11 +56,27 @@ if {[llength $changed]} {
 }
 
 # ROUTING
-# Every net on a pin of a changed cell loses its wires and is routed again.
+# With eco(reroute) "changed", every net on a pin of a changed cell loses its
+# wires. In run r06 two untouched scan-enable pins beside new cells then lost
+# their access points (DRT-1231), and after their nets were routed again the
+# router stalled at 651 violations. With eco(reroute) "all", every signal and
+# clock wire is removed and routed again along the incremental global route,
+# so that pin access is computed afresh for every pin.
 set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
+if {[llength $changed]} {
+    if {$eco(reroute) eq "all"} {
+        set nets [[block] getNets]
+    } elseif {$eco(reroute) eq "changed"} {
+        set nets {}
+        foreach inst $changed {
+            foreach iterm [$inst getITerms] {
+                lappend nets [$iterm getNet]
+            }
+        }
+    } else {
+        utl::error FLW 93 "eco(reroute) is $eco(reroute), not all or changed"
+    }
+    foreach net $nets {
         if {$net eq "NULL" || [$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {

@@ -60,6 +60,28 @@ set overflow [routed_overflow {
         -congestion_report_file $reports_dir/global_route_congestion_repair.rpt
 }]
 
+# SECOND REPAIR ROUND
+# Parasitics change with the full route above. In run r06, hold repaired to
+# +5 ps on the first route's parasitics read -9.9 ps at FF after the second
+# route and -17.1 ps after detailed routing. Setup and hold are repaired once
+# more on the second route's parasitics, and a third full route follows.
+for {set round 2} {$round <= $grt(repair_rounds)} {incr round} {
+    estimate_parasitics -global_routing
+    report_corner_timing global_route_round$round
+    repair_electrical
+    repair_timing -setup -setup_margin $grt(setup_margin)
+    repair_hold $grt(hold_margin)
+    global_connect
+    detailed_placement
+    if {[catch {check_placement -verbose} message]} {
+        utl::error FLW 74 "check_placement: $message"
+    }
+    set overflow [routed_overflow {
+        global_route -congestion_iterations $grt(congestion_iterations) -allow_congestion -verbose \
+            -congestion_report_file $reports_dir/global_route_congestion_round$round.rpt
+    }]
+}
+
 # REPORTS
 estimate_parasitics -global_routing
 report_corner_timing global_route

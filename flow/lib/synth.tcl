@@ -31,18 +31,27 @@ hierarchy -check -top $design_name
 # Flattening keeps the instance path in each name, as in
 # g_pair[0].u_pair.u_bank_even.u_ram. Adders take the Kogge-Stone map and no
 # full-adder cells, and ABC runs once, on the mapped netlist below.
-# Registers are held as they are written during the generic passes, since
-# merging equal registers (the copies of each local reset, the spill mask
-# bits) left the final netlist with 297 RTL registers that had no partner
-# and 12,211 next states that the RTL comparison could not match. Dead
-# registers are removed once the hold is lifted.
+# Registers are held as they are written, bit by bit, until ABC has mapped
+# the logic, state machines keep their encoding, and no register moves into
+# a memory's read port (-nordff). The RTL comparison pairs the final
+# netlist's registers with the RTL's; with equal registers merged (the copies
+# of each local reset, the spill mask bits) it found no partner for 299 of
+# them, and 12,214 next states that read them did not match on run r06. The
+# head pointer of the allocator's quad queue, moved into the queue's read
+# port, left 1,137. With all three holds, the netlist after scan insertion
+# matched the RTL in every output, register and macro input. Dead registers
+# are removed once the hold is lifted.
 yosys proc
 yosys flatten
 setattr -set keep 1 t:\$dff t:\$adff t:\$sdff t:\$dffe t:\$sdffe t:\$sdffce t:\$adffe
-synth -top $design_name -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-setattr -unset keep t:\$*dff* t:\$_*DFF*
-opt_dff
-opt_clean
+synth -top $design_name -flatten -noabc -nofsm -nordff -run :fine
+opt -fast -full
+memory_map
+opt -full
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+setattr -set keep 1 t:\$_*DFF*
+opt -fast
+synth -top $design_name -run check:
 chformal -remove
 delete t:\$print
 opt -purge
@@ -69,6 +78,7 @@ close $channel
 abc -script $::env(FLOW_HOME)/scripts/$synth(abc_script) {*}$liberty_args {*}$dont_use_args \
     -constr $constraint_file -D $synth(clock_period_ps)
 splitnets
+setattr -unset keep t:*DFF*
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf $buffer_cell A Y
