@@ -55,6 +55,12 @@ detailed_placement
 if {[catch {check_placement -verbose} message]} {
     utl::error FLW 72 "check_placement: $message"
 }
+# Pin access follows the cells that detailed placement moved. With the
+# access points of the first route, the estimate after the second route
+# found no route to the pins of moved cells (EST-0026), and the next repair
+# stopped on the nets left without parasitics (EST-0104, first attempt of
+# run r07).
+pin_access
 set overflow [routed_overflow {
     global_route -congestion_iterations $grt(congestion_iterations) -allow_congestion -verbose \
         -congestion_report_file $reports_dir/global_route_congestion_repair.rpt
@@ -76,6 +82,7 @@ for {set round 2} {$round <= $grt(repair_rounds)} {incr round} {
     if {[catch {check_placement -verbose} message]} {
         utl::error FLW 74 "check_placement: $message"
     }
+    pin_access
     set overflow [routed_overflow {
         global_route -congestion_iterations $grt(congestion_iterations) -allow_congestion -verbose \
             -congestion_report_file $reports_dir/global_route_congestion_round$round.rpt
