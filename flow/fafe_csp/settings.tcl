@@ -98,7 +98,7 @@ set grt(layer_adjustments) {M2 0.30 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set grt(congestion_iterations) 100
 set grt(setup_margin) 20                        ;# r04: -16.6 ps at global route, -33.2 after detailed route
 set grt(hold_margin) 5                          ;# 12 ps kept hold repair at 4,792 endpoints for over 100 minutes (r05)
-set grt(repair_rounds) 2                        ;# r06: hold +5 ps before the second route, -9.9 after it
+set grt(repair_rounds) 1                        ;# a second round stopped on EST-0104 at its first repair (two attempts of r07); r06: hold +5 ps before the second route, -9.9 after it
 
 # DETAILED ROUTE
 set route(end_iteration) 64

@@ -57,9 +57,9 @@ if {[catch {check_placement -verbose} message]} {
 }
 # Pin access follows the cells that detailed placement moved. With the
 # access points of the first route, the estimate after the second route
-# found no route to the pins of moved cells (EST-0026), and the next repair
-# stopped on the nets left without parasitics (EST-0104, first attempt of
-# run r07).
+# found no route to the pins of new and moved cells (EST-0026, runs r06 and
+# r07). A repair on that estimate stopped on EST-0104 with or without fresh
+# pin access, so grt(repair_rounds) stays at 1.
 pin_access
 set overflow [routed_overflow {
     global_route -congestion_iterations $grt(congestion_iterations) -allow_congestion -verbose \
