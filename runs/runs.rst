@@ -25,3 +25,7 @@ Run r05 was two attempts with the flow of r06 on the synthesis of r04,
 stopped at placement and at global route; record r06 gives their findings.
 Run r06's GDS holds the routed database, because its ECO was rejected, and
 its timing is the flow's own after detailed routing.
+
+``signoff.csv`` holds the main figures of the last ``signoff run --record``,
+which writes it; the record check compares each later run with it. It
+comes from the whole run on the routed database of r06 (``whole_r06``).

@@ -16,37 +16,36 @@ memory's notch at the northeast, pairs 0 and 1 in the west arm, pairs 2 and
 
 ## Status
 
-The design is **not signed off**. Run r04 took the full-size block from
-synthesis through scan, clock trees, global and detailed routing to a
-seven-layer GDS, and `signoff run` judged that layout with every check in
-every mode at both corners (the whole run `build/signoff/full_r04`, and the
-checks it had not reached when it stopped, run alone in
-`build/signoff/rest_r04`). What failed stands in `signoff/pending` with its
-figure. The figures below come from run r04 (RTL of commit fd5cc55, flow of
-commit 2c1db4d).
+The design is **not signed off**. Run r06 (flow of commit 0f89cc7, RTL of
+fd5cc55) took the full-size block from synthesis through scan, clock
+trees, global and detailed routing to a seven-layer GDS, and the whole
+`signoff run --record` judged that layout with every check in every mode
+at every corner (`build/signoff/whole_r06`, 7 jobs, 2 h 35 min). It
+wrote `runs/signoff.csv`. With the pending list of this commit its
+verdict is SIGNOFF OPEN: mutants, rtl and slack are open, and what fails
+under them stands in `signoff/pending` with its figure. Every other check
+passed or had nothing to judge.
 
-Run r06 (commit 0f89cc7) took two later changes to a routed layout and
-GDS. The flow repairs slew and load with margins, repairs setup at global
-route with a 20 ps margin and spreads the ECO's new cells, and synthesis
-keeps equal registers apart (the RTL comparison then matched the
-synthesised netlist but still not the final one, see `signoff/pending`). Its detailed
-route ended with no violation at -7.5 ps of setup at SS (one endpoint) and
--17.1 ps of hold at FF and -27.5 ps at SS, in the flow's own timing. Its ECO was rejected with
-651 routing violations, so those misses stand. Only part of `signoff run`
-has read the r06 layout so far (`build/signoff/core_r06`).
+The flow has changed since r06 (commits c31080e to 3778a0b): synthesis
+keeps every register bit, its encoding and its place, which made the RTL
+comparison match the netlist after scan insertion, and the ECO routes
+every wire again. No layout of that flow has been judged yet.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 909 ps (1.1 GHz) | setup -33.2 ps at SS in func and capture (5 endpoints), +180.8 ps at FF | r04 sign-off |
-| hold | met | -6.9 ps at FF in func and shift, +9.7 ps at SS | r04 sign-off |
+| core clock | 909 ps (1.1 GHz) | setup -7.5 ps at SS in func and capture (1 of 50,770 endpoints), +133.4 ps at TT, +182.0 ps at FF | r06 sign-off |
+| hold | met | -27.5 ps at SS, -15.9 ps at TT, -17.1 ps at FF, in every mode | r06 sign-off |
+| port skew (clk_core) | at most 45.45 ps | 29.9 ps at SS | r06 sign-off |
+| clock-pin slew | at most 60 ps | 42.5 ps at TT | r06 sign-off |
 | suspend wave, 32 rays all live | 32 cycles | 32 cycles | bench `test=workload` |
 | resume wave, 32 rays all live | 32 cycles | 32 cycles | bench `test=workload` |
 | suspend and resume throughput | 563 Gb/s each | 563 Gb/s each (16384 / (32 x 0.909 ns)) | bench |
 | resume latency | at most 9 cycles | 8 cycles | bench `test=workload` |
-| starting utilisation | 46% | 45.1% over the L | r04 placement |
-| SLVT share | at most 25% | 0.52% (685 of 131,074 cells) | r04, `make slvt-share` |
-| static IR drop | at most 3% per rail | 1.99% (12.5 mV) | r04 sign-off (`rest_r04`) |
-| size | about 50,000 cells | 111,876 at synthesis, 131,073 routed | r04 |
+| starting utilisation | 46% | 45.1% over the L | r06 placement |
+| SLVT share | at most 25% | 0.74% | r06, `make slvt-share` |
+| static IR drop | at most 3% per rail | 1.99% (12.5 mV, VSS) | r06 sign-off |
+| power | no limit set | 130.6 mW at SS on the workload test (macros 78.1 mW) | r06 sign-off |
+| size | about 50,000 cells | 112,140 at synthesis, 130,781 routed | r06 |
 | coverage | 90% of lines and branches | 99.87% and 99.34% | bench, all runs |
 
 The size misses the requirements by about a factor of two. The specification's
@@ -55,7 +54,7 @@ is listed in `signoff/pending`. Run r01 explains where the cells are.
 
 ## RTL freeze
 
-The RTL is frozen as of commit fd5cc55 (run r04). A later RTL change needs a
+The RTL is frozen as of commit fd5cc55 (runs r04 and r06). A later RTL change needs a
 reason from a report, a review or a failing test. The outline is frozen with
 it:
 
