@@ -12,19 +12,22 @@ r01    9d4ee50   synthesis         n/a        n/a        n/a     n/a       n/a  
 r02    0f84d70   detailed place    -0.2       -0.2       n/a     n/a       n/a    29,232 (cells 16,873)
 r03    32 bins   global route      -80.3      -8,381     +6.3    0         n/a    32,167 (cells 19,808)
 r04    fd5cc55   GDS, sign-off     -33.2      -268.0     -7.8    0         0      31,548 (cells 19,189)
-r06    0f89cc7   GDS               -7.5       -7.5       -17.1   0         0      31,501 (cells 19,142)
+r06    0f89cc7   GDS, sign-off     -7.5       -7.5       -17.1   0         0      31,501 (cells 19,142)
+r07    3778a0b   GDS after ECO     -0.8       -0.8       -0.9    0         0      31,704 (cells 19,345)
 =====  ========  ================  =========  =========  ======  ========  =====  ===================
 
 Records: *First synthesis at full size* (r01), *Placement at NUM_BINS = 16*
 (r02), *Clock tree and global route, first attempt* (r03), *First routed
-layout* (r04), *Repair margins and registers kept apart* (r06). Run r04
+layout* (r04), *Repair margins and registers kept apart* (r06), *Registers
+kept whole, ECO routed again* (r07). Run r04
 gives the RTL's commit; its flow is that of commit ea0e5be, and its timing
 is that of the whole sign-off run on the routed database.
 Run r03 started from a placed database of the 32-bin RTL, not a commit.
 Run r05 was two attempts with the flow of r06 on the synthesis of r04,
 stopped at placement and at global route; record r06 gives their findings.
 Run r06's GDS holds the routed database, because its ECO was rejected, and
-its timing is the flow's own after detailed routing.
+its timing is the flow's own after detailed routing. Run r07's timing is
+the flow's own after its ECO.
 
 ``signoff.csv`` holds the main figures of the last ``signoff run --record``,
 which writes it; the record check compares each later run with it. It
