@@ -91,4 +91,9 @@ files: ``reset-x`` (7 control outputs known for 2,000 core cycles),
 the checks that the layout or the netlist can change. The checks of the
 RTL and the bench alone (lock, design, bench, coverage, mutants) did not
 change since the whole run on r06. In ``r07_logic``, size, structure,
-equiv, crossings and gatesim passed.
+equiv, crossings and gatesim passed, and rtl matched every output,
+register and macro input of the RTL (456 of 77,651 compare points rest on
+20,000 random cycles rather than a proof, as the check notes), so its
+pending row is removed. goals stopped with an error in that run, since its
+figures come from the bench, which it did not run; the whole run on r06
+passed them.

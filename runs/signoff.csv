@@ -14,6 +14,6 @@ fafe_csp,power_mw,130.616
 fafe_csp,resume_gbps,563.256
 fafe_csp,setup_slack_ns,-0.007534
 fafe_csp,suspend_gbps,563.256
-fafe_csp,synth_cells,112140
+fafe_csp,synth_cells,112420
 fafe_csp,timed_endpoints,155267
 fafe_csp,wire_length_um,979064
