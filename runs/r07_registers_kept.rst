@@ -69,7 +69,8 @@ the incremental global route. Detailed routing ended with no violation in
 47 minutes, with no DRT-1231, and the stage took the ECO. On the ECO's
 own extraction, setup misses by 0.8 ps at SS at one endpoint and hold by
 0.9 ps at FF (1.3 ps in all); hold at SS meets by 8.5 ps. The stage runs
-one round (``eco(max_rounds)``), so these stand.
+one round of repair, so these stand. (The setting ``eco(max_rounds)`` is
+read by no script.)
 
 The clk_core tree ends with a mean latency of 440 ps at SS and 105 ps of
 skew; port registers lie within 27.7 ps of the mean in the flow's measure.

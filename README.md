@@ -8,9 +8,9 @@ spills rays to the L1 when its 512 slots run short. It is one flat block in
 ASAP7 on a seven-layer stack (M1 to M7) with a 1.1 GHz core clock, eight
 256x128 register banks and four 128x64 header macros.
 
-![Routed layout, run r06](runs/r06_route.png)
+![Routed layout, run r07](runs/r07_route.png)
 
-Routed layout of run r06 (wires on M2 to M7): the L outline with the stack
+Routed layout of run r07 before its ECO (wires on M2 to M7): the L outline with the stack
 memory's notch at the northeast, pairs 0 and 1 in the west arm, pairs 2 and
 3 in the south arm and the header macros at the elbow.
 
@@ -26,10 +26,15 @@ verdict is SIGNOFF OPEN: mutants, rtl and slack are open, and what fails
 under them stands in `signoff/pending` with its figure. Every other check
 passed or had nothing to judge.
 
-The flow has changed since r06 (commits c31080e to 3778a0b): synthesis
-keeps every register bit, its encoding and its place, which made the RTL
-comparison match the netlist after scan insertion, and the ECO routes
-every wire again. No layout of that flow has been judged yet.
+Run r07 (commit 3778a0b, same RTL) is the latest layout. Its synthesis
+keeps every register bit, its encoding and its place, and its ECO routes
+every wire again: the ECO's 232 hold buffers routed with no violation, and
+the flow's own timing after it is -0.8 ps of setup at SS (one endpoint)
+and -0.9 ps of hold at FF. The checks that its netlist and layout can
+change were run on it (`build/signoff/r07_*`, record
+`runs/r07_registers_kept.rst`); there the RTL comparison passed, and its
+pending row is gone. The table below gives r07 figures where those runs
+have given them, and r06 figures otherwise.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -41,11 +46,11 @@ every wire again. No layout of that flow has been judged yet.
 | resume wave, 32 rays all live | 32 cycles | 32 cycles | bench `test=workload` |
 | suspend and resume throughput | 563 Gb/s each | 563 Gb/s each (16384 / (32 x 0.909 ns)) | bench |
 | resume latency | at most 9 cycles | 8 cycles | bench `test=workload` |
-| starting utilisation | 46% | 45.1% over the L | r06 placement |
-| SLVT share | at most 25% | 0.74% | r06, `make slvt-share` |
+| starting utilisation | 46% | 45.1% over the L | r07 placement |
+| SLVT share | at most 25% | 0.83% (1,097 of 132,317 cells) | r07, `make slvt-share` |
 | static IR drop | at most 3% per rail | 1.99% (12.5 mV, VSS) | r06 sign-off |
 | power | no limit set | 130.6 mW at SS on the workload test (macros 78.1 mW) | r06 sign-off |
-| size | about 50,000 cells | 112,140 at synthesis, 130,781 routed | r06 |
+| size | about 50,000 cells | 112,420 at synthesis, 132,316 after the ECO | r07 |
 | coverage | 90% of lines and branches | 99.87% and 99.34% | bench, all runs |
 
 The size misses the requirements by about a factor of two. The specification's
