@@ -7,12 +7,12 @@ fafe_csp,core_area_um2,81370.9
 fafe_csp,die_area_um2,82620
 fafe_csp,excepted_endpoints,2922
 fafe_csp,exceptions,26
-fafe_csp,hold_slack_ns,-0.027452
+fafe_csp,hold_slack_ns,-0.000914
 fafe_csp,max_delays_ns,0.909
 fafe_csp,period_ns,0.909
 fafe_csp,power_mw,130.616
 fafe_csp,resume_gbps,563.256
-fafe_csp,setup_slack_ns,-0.007534
+fafe_csp,setup_slack_ns,-0.090096
 fafe_csp,suspend_gbps,563.256
 fafe_csp,synth_cells,112420
 fafe_csp,timed_endpoints,155267
