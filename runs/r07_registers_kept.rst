@@ -98,3 +98,21 @@ register and macro input of the RTL (456 of 77,651 compare points rest on
 pending row is removed. goals stopped with an error in that run, since its
 figures come from the bench, which it did not run; the whole run on r06
 passed them.
+
+In ``r07_timing``, electrical (no pin over its slew or load limit),
+corners and parasitics passed and slack is open:
+
+- func: setup -0.8 ps at SS (one of 50,838 endpoints, the resume lane
+  select into ``res_data[94]``), +107.6 ps at TT, +148.1 ps at FF; hold
+  -0.9 ps at FF (two endpoints, 1.3 ps in all), +3.3 ps at TT, +8.5 ps at
+  SS.
+- shift and capture: setup -90.1 ps at SS (9 and 10 endpoints). The five
+  worst reported in each mode run from ``rst_core_n`` through the
+  test-mode reset bypass to local reset registers, under the 909 ps
+  maximum delay. Synthesis now keeps each module's local reset register,
+  where r06 had one shared flop (+149.6 ps there), and the flow's timing
+  repair after the tree reads the func constraints, where ``test_mode``
+  holds the bypass off. Nothing repaired these paths.
+
+In ``r07_layout``, placement, grid, lvs, power, macros, ir and routing
+passed (antenna has no rules in this kit).
