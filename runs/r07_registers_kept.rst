@@ -114,5 +114,6 @@ corners and parasitics passed and slack is open:
   repair after the tree reads the func constraints, where ``test_mode``
   holds the bypass off. Nothing repaired these paths.
 
-In ``r07_layout``, placement, grid, lvs, power, macros, ir and routing
-passed (antenna has no rules in this kit).
+In ``r07_layout``, placement, grid, lvs, power (131.0 mW at SS on the
+workload test), macros, ir (1.99%, 12.5 mV on VSS), routing (979,594 um
+of wire, no violation) and drc passed; antenna has no rules in this kit.

@@ -48,8 +48,8 @@ have given them, and r06 figures otherwise.
 | resume latency | at most 9 cycles | 8 cycles | bench `test=workload` |
 | starting utilisation | 46% | 45.1% over the L | r07 placement |
 | SLVT share | at most 25% | 0.83% (1,097 of 132,317 cells) | r07, `make slvt-share` |
-| static IR drop | at most 3% per rail | 1.99% (12.5 mV, VSS) | r06 sign-off |
-| power | no limit set | 130.6 mW at SS on the workload test (macros 78.1 mW) | r06 sign-off |
+| static IR drop | at most 3% per rail | 1.99% (12.5 mV, VSS) | r07 sign-off |
+| power | no limit set | 131.0 mW at SS on the workload test (macros 78.1 mW) | r07 sign-off |
 | size | about 50,000 cells | 112,420 at synthesis, 132,316 after the ECO | r07 |
 | coverage | 90% of lines and branches | 99.87% and 99.34% | bench, all runs |
 
