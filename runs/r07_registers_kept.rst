@@ -117,3 +117,11 @@ corners and parasitics passed and slack is open:
 In ``r07_layout``, placement, grid, lvs, power (131.0 mW at SS on the
 workload test), macros, ir (1.99%, 12.5 mV on VSS), routing (979,594 um
 of wire, no violation) and drc passed; antenna has no rules in this kit.
+
+In ``r07_clocks``, clocks (clk_core port registers within 30.2 ps of the
+mean at SS against 45.45 ps, clock-pin slew at most 52.7 ps at TT), sdc,
+constrained and exceptions passed. The run took 93 minutes, most of it in
+one audit of each mode at SS.
+
+Of the checks that the layout or netlist can change, slack is the only one
+open on r07; goals ran without the bench and stopped on that.

@@ -40,8 +40,8 @@ have given them, and r06 figures otherwise.
 | --- | --- | --- | --- |
 | core clock | 909 ps (1.1 GHz) | setup -0.8 ps at SS in func (1 of 50,838 endpoints), +107.6 ps at TT, +148.1 ps at FF; -90.1 ps at SS in shift and capture on the test-mode reset bypass | r07 sign-off |
 | hold | met | -0.9 ps at FF in every mode (2 endpoints), +3.3 ps at TT, +8.5 ps at SS | r07 sign-off |
-| port skew (clk_core) | at most 45.45 ps | 29.9 ps at SS | r06 sign-off |
-| clock-pin slew | at most 60 ps | 42.5 ps at TT | r06 sign-off |
+| port skew (clk_core) | at most 45.45 ps | 30.2 ps at SS | r07 sign-off |
+| clock-pin slew | at most 60 ps | 52.7 ps at TT | r07 sign-off |
 | suspend wave, 32 rays all live | 32 cycles | 32 cycles | bench `test=workload` |
 | resume wave, 32 rays all live | 32 cycles | 32 cycles | bench `test=workload` |
 | suspend and resume throughput | 563 Gb/s each | 563 Gb/s each (16384 / (32 x 0.909 ns)) | bench |
