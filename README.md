@@ -21,10 +21,9 @@ fd5cc55) took the full-size block from synthesis through scan, clock
 trees, global and detailed routing to a seven-layer GDS, and the whole
 `signoff run --record` judged that layout with every check in every mode
 at every corner (`build/signoff/whole_r06`, 7 jobs, 2 h 35 min). It
-wrote `runs/signoff.csv`. With the pending list of this commit its
-verdict is SIGNOFF OPEN: mutants, rtl and slack are open, and what fails
-under them stands in `signoff/pending` with its figure. Every other check
-passed or had nothing to judge.
+wrote `runs/signoff.csv`. Only mutants, rtl and slack failed there, each
+under a row of `signoff/pending`; every other check passed or had nothing
+to judge, once three pending rows under which nothing failed were removed.
 
 Run r07 (commit 3778a0b, same RTL) is the latest layout. Its synthesis
 keeps every register bit, its encoding and its place, and its ECO routes
@@ -33,8 +32,14 @@ the flow's own timing after it is -0.8 ps of setup at SS (one endpoint)
 and -0.9 ps of hold at FF. The checks that its netlist and layout can
 change were run on it (`build/signoff/r07_*`, record
 `runs/r07_registers_kept.rst`); there the RTL comparison passed, and its
-pending row is gone. The table below gives r07 figures where those runs
-have given them, and r06 figures otherwise.
+pending row is gone. Of those checks only slack is open on r07: besides
+the sub-picosecond misses in func, the test-mode reset bypass misses setup
+by 90.1 ps at SS in shift and capture, because synthesis now keeps each
+module's local reset register and the flow's timing repair does not time
+the bypass. `signoff/pending` now lists mutants, slack and the size
+against the requirements. No whole run has read r07 yet;
+`runs/signoff.csv` holds r07's figures, with the bench figures of the
+whole run on r06. The table below gives r07 figures.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
