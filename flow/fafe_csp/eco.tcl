@@ -10,9 +10,25 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 protect_clock_gates
 repair_electrical
+
+# TEST-MODE RESET BYPASS
+# In shift and capture, test_mode passes rst_core_n and rst_mem_n around the
+# reset synchronisers to the 15 local reset registers, under the crossing
+# bound from the ports. The flow's constraints hold test_mode at 0, so no
+# stage before this one times that bypass: run r07 missed it by 90.1 ps at SS
+# in shift and capture. The setup repair runs once with test_mode at 1, as
+# capture has it. scan_en stays at 0, and shift times the same reset paths.
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffer_removal
+set_case_analysis 0 [get_ports test_mode]
+
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffer_removal
 unset_dont_use $cts(hold_cells)
-repair_timing -hold -hold_margin $eco(hold_margin) -skip_buffer_removal -max_buffer_percent $cts(hold_buffer_pct)
+# Hold buffers keep eco(hold_setup_margin) of setup slack on their paths. In
+# run r07 two of them went onto the path to res_data[94], which the routed
+# ECO then read at -0.8 ps of setup.
+repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(hold_setup_margin) -skip_buffer_removal \
+    -max_buffer_percent $cts(hold_buffer_pct)
 set_dont_use $cts(hold_cells)
 
 set changed {}

@@ -107,9 +107,9 @@ set route(rc_rules) rcx_patterns.rules
 set route(image_width) 1100
 
 # ECO
-set eco(setup_margin) 0
-set eco(hold_margin) 2
-set eco(max_rounds) 1
+set eco(setup_margin) 10                        ;# r07: 0 read -0.8 ps at SS once routed again
+set eco(hold_margin) 5                          ;# r07: 2 read -0.9 ps at FF once routed again
+set eco(hold_setup_margin) 10                   ;# setup slack that hold buffers leave on their paths
 set eco(access_retries) 10
 set eco(pad_sites) 1                            ;# free sites each side of a new cell
 set eco(reroute) all                            ;# r06: "changed" stalled at 651 violations after DRT-1231

@@ -43,5 +43,12 @@ if {$eco_changed} {
 
 # REPORTS
 report_corner_timing eco
+# Shift and capture time the test-mode reset bypass, which func holds off.
+# With test_mode at 1, as capture has it, the same report shows that bypass.
+if {[llength [get_ports -quiet test_mode]]} {
+    set_case_analysis 1 [get_ports test_mode]
+    report_corner_timing eco_test_mode
+    set_case_analysis 0 [get_ports test_mode]
+}
 report_clock_tree eco
 report_stage_cells eco
