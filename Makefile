@@ -44,10 +44,11 @@ cts: $(BUILD)/cts.odb
 global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+eco_vt: $(BUILD)/eco_vt.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-.PHONY: cts global_route route eco finish gds check-stack check-stack-fault
+.PHONY: cts global_route route eco eco_vt finish gds check-stack check-stack-fault
 
 # STAGE RUNNER
 # $(call run,STAGE,COMMAND) logs to $(LOGS)/STAGE.log and records the time.
@@ -124,8 +125,13 @@ $(H)/eco: $(BUILD)/route.odb FORCE
 		--settings $(SETTINGS) eco --settings $(SETTINGS) route --settings $(SETTINGS) grt \
 		--settings $(SETTINGS) cts --settings $(SETTINGS) place --settings $(SETTINGS) synth
 
-$(H)/finish: $(BUILD)/eco.odb FORCE
-	@$(HASH) $@ $(H)/kit $(BUILD)/eco.odb $(FLOW_LIB)/finish.tcl $(STAGE_TCL) --settings $(SETTINGS) finish
+$(H)/eco_vt: $(BUILD)/eco.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/eco.odb $(BUILD)/eco.spef $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl \
+		$(FLOW_LIB)/eco_vt.tcl $(POST_PLACE_TCL) --settings $(SETTINGS) eco_vt --settings $(SETTINGS) grt \
+		--settings $(SETTINGS) cts --settings $(SETTINGS) place --settings $(SETTINGS) synth
+
+$(H)/finish: $(BUILD)/eco_vt.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/eco_vt.odb $(FLOW_LIB)/finish.tcl $(STAGE_TCL) --settings $(SETTINGS) finish
 
 $(H)/gds: $(BUILD)/final.odb FORCE
 	@$(HASH) $@ $(H)/kit $(BUILD)/final.def $(BUILD)/stack/stack.txt $(BUILD)/stack/tech.lef $(FLOW_LIB)/gds.tcl \
@@ -171,6 +177,10 @@ $(BUILD)/route.odb: $(H)/route
 
 $(BUILD)/eco.odb: $(H)/eco
 	$(call run,eco,$(OPENROAD) $(FLOW_LIB)/eco.tcl)
+
+# Threshold swaps only: the ECO's wires and parasitics stand.
+$(BUILD)/eco_vt.odb: $(H)/eco_vt
+	$(call run,eco_vt,$(OPENROAD) $(FLOW_LIB)/eco_vt.tcl)
 
 # Also writes final.def and final.v.
 $(BUILD)/final.odb: $(H)/finish
@@ -282,3 +292,4 @@ model:
 ci: lock bench flow-ci early
 
 include signoff.mk
+include handoff.mk

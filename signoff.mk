@@ -5,9 +5,9 @@ CHECK_DIR   := build/checks
 FINAL_DB    := $(BUILD)/final.odb
 FINAL_GDS   := $(BUILD)/final.gds
 
-OWN_CHECKS   := reset-x slvt-share check-stack scan-sim-final check-floorplan
-OWN_FAULTS   := reset-x-fault slvt-share-fault check-stack-fault scan-sim-fault check-floorplan-fault
-FLOW_OUTPUTS := $(FINAL_DB) $(FINAL_GDS) $(BUILD)/place.odb
+OWN_CHECKS   := reset-x slvt-share check-stack scan-sim-final check-floorplan handoff-check
+OWN_FAULTS   := reset-x-fault slvt-share-fault check-stack-fault scan-sim-fault check-floorplan-fault handoff-check-fault
+FLOW_OUTPUTS := $(FINAL_DB) $(FINAL_GDS) $(BUILD)/place.odb $(BUILD)/eco.odb
 
 .PHONY: reset-x reset-x-fault slvt-share slvt-share-fault scan-sim-final signoff-own signoff-own-fault signoff
 

@@ -114,6 +114,9 @@ set eco(access_retries) 10
 set eco(pad_sites) 1                            ;# free sites each side of a new cell
 set eco(reroute) all                            ;# r06: "changed" stalled at 651 violations after DRT-1231
 
+# THRESHOLD SWAPS AFTER THE ECO
+set eco_vt(setup_margin) 5
+
 # FINISH
 set finish(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set finish(gds_allow_empty) {fake.*}            ;# the kit ships no layout for its SRAM models

@@ -1,6 +1,6 @@
 source $::env(FLOW_LIB_DIR)/common.tcl
 
-load_stage eco
+load_stage eco_vt
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to

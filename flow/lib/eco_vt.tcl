@@ -1,0 +1,69 @@
+source $::env(FLOW_LIB_DIR)/common.tcl
+source $::env(FLOW_LIB_DIR)/corners.tcl
+
+load_corners eco
+read_stage_constraints
+set_flow_dont_use
+set_routing_layers -signal $grt(signal_layers) -clock $grt(clock_layers)
+read_spef -corner slow $build_dir/eco.spef
+read_spef -corner fast $build_dir/eco.spef
+report_corner_timing eco_vt_initial
+
+# THRESHOLD SWAPS
+# Routing every net again moves setup by more than the ECO's margin: run r08
+# read -15.0 ps at SS where the ECO had kept 10 ps. A cell that changes only
+# its threshold voltage keeps its outline and pins, so the wires and their
+# extraction stand. Setup misses on the extracted parasitics are repaired here
+# by such swaps alone, in func and with test_mode at 1. repair_timing needs
+# the incremental global route open, or swapMaster crashes in the router's
+# callback.
+set masters_before [dict create]
+foreach inst [[block] getInsts] {
+    dict set masters_before [$inst getName] [$inst getMaster]
+}
+
+global_route -start_incremental
+protect_clock_gates
+set test_mode [get_ports -quiet test_mode]
+foreach case [expr {[llength $test_mode] ? {1 0} : {0}}] {
+    if {[llength $test_mode]} {
+        set_case_analysis $case $test_mode
+    }
+    repair_timing -setup -setup_margin $eco_vt(setup_margin) -sequence vt_swap -skip_buffer_removal
+}
+
+set swapped 0
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        utl::error FLW 130 "$name was added by the threshold swaps"
+    }
+    set before [dict get $masters_before $name]
+    set after [$inst getMaster]
+    if {[$before getName] eq [$after getName]} {
+        continue
+    }
+    if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
+        utl::error FLW 131 "$name went from [$before getName] to [$after getName], another outline"
+    }
+    puts "eco_vt: $name [$before getName] -> [$after getName]"
+    incr swapped
+}
+if {[llength [[block] getInsts]] != [dict size $masters_before]} {
+    utl::error FLW 132 "the threshold swaps removed cells"
+}
+set channel [open $reports_dir/eco_vt.txt w]
+puts $channel "swapped_cells $swapped"
+close $channel
+puts "eco_vt: $swapped cells swapped"
+
+write_stage eco_vt
+
+# REPORTS
+report_corner_timing eco_vt
+if {[llength $test_mode]} {
+    set_case_analysis 1 $test_mode
+    report_corner_timing eco_vt_test_mode
+    set_case_analysis 0 $test_mode
+}
+report_stage_cells eco_vt

@@ -1,0 +1,77 @@
+# HAND-OFF VIEWS
+# Every OpenROAD session loads the whole block, several GB, so the views are
+# built one at a time, also under make -j.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_RUN     := $(HANDOFF)/run
+HANDOFF_MODES   := func shift capture
+HANDOFF_CORNERS := slow fast
+HANDOFF_SDC     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+HANDOFF_LIB     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef .spef) $(HANDOFF_SDC) $(HANDOFF_LIB)
+HANDOFF_MODEL_SDC := $(HANDOFF_RUN)/$(DESIGN)_func_model.sdc
+HANDOFF_SCRIPTS := $(FLOW_LIB)/handoff.tcl $(FLOW_LIB)/common.tcl $(BLOCK_DIR)/setup.tcl $(SETTINGS)
+HANDOFF_SESSION  = env HANDOFF_VIEW=$(1) HANDOFF_OUT=$@.part $(OPENROAD) $(FLOW_LIB)/handoff.tcl
+
+.PHONY: handoff handoff-check handoff-check-fault
+.NOTPARALLEL: handoff handoff-check handoff-check-fault
+
+handoff: $(HANDOFF_VIEWS)
+
+# Written by the ECO stage together with eco.odb
+$(BUILD)/eco.spef: $(BUILD)/eco.odb ;
+
+# $(call handoff_view,NAME,COMMAND) runs COMMAND, which writes $@.part, and
+# keeps the file only when it is there and not empty.
+define handoff_view
+	@mkdir -p $(HANDOFF_RUN)
+	@rm -f $@.part
+	$(call run,handoff_$(1),$(2))
+	@test -s $@.part || { rm -f $@.part; echo "$@: not written or empty, see $(LOGS)/handoff_$(1).log"; exit 1; }
+	@mv -f $@.part $@
+endef
+
+# LAYOUT AND PARASITICS
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	$(call handoff_view,gds,cp $< $@.part)
+
+$(HANDOFF)/$(DESIGN).spef: $(BUILD)/eco.spef
+	$(call handoff_view,spef,cp $< $@.part)
+
+# NETLIST
+# final.v carries the tap cells (fill is left out by the finish stage). They
+# have no pins, so each is one line, and none may be left.
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.v
+	$(call handoff_view,netlist,sh -c "grep -v -E '^ *TAPCELL_ASAP7_75t_[A-Z]+ [^ ]+ \(\);' $< > $@.part")
+	@if grep -q -E 'TAPCELL|FILLER' $@; then echo "$@: tap or fill cells left"; rm -f $@; exit 1; fi
+
+# ABSTRACT
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb $(HANDOFF_SCRIPTS)
+	$(call handoff_view,lef,$(call HANDOFF_SESSION,lef))
+
+# MODE CONSTRAINTS
+$(HANDOFF_SDC): $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(wildcard constraints/*.tcl) \
+		$(BUILD)/final.odb $(BUILD)/eco.spef $(HANDOFF_SCRIPTS) $(FLOW_LIB)/corners.tcl
+	$(call handoff_view,sdc_$*,env FLOW_SDC=$< $(call HANDOFF_SESSION,sdc))
+
+# TIMING MODELS
+$(HANDOFF_MODEL_SDC): constraints/$(DESIGN)_func.sdc $(wildcard constraints/*.tcl) scripts/handoff_sdc.tcl
+	tclsh scripts/handoff_sdc.tcl $< $@
+
+$(HANDOFF_LIB): $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_MODEL_SDC) $(BUILD)/final.odb $(BUILD)/eco.spef $(HANDOFF_SCRIPTS)
+	$(call handoff_view,liberty_$*,env FLOW_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_CORNER=$* $(call HANDOFF_SESSION,liberty))
+
+# PIN CHECK
+# The abstract's signal pins must be the netlist's ports and every model's
+# pins, by name and direction. The fault renames one LEF pin in a copy.
+HANDOFF_CHECK  = tclsh scripts/handoff_check.tcl $(DESIGN) $(HANDOFF)/$(DESIGN).v $(1) $(HANDOFF_LIB)
+HANDOFF_FAULT := $(HANDOFF_RUN)/$(DESIGN)_wrong_pin.lef
+
+handoff-check: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LIB)
+	$(call own_check,$(HANDOFF_RUN)/handoff_check.log,$(call HANDOFF_CHECK,$(HANDOFF)/$(DESIGN).lef),pins|mismatch|HANDOFF PINS,^HANDOFF PINS PASS)
+
+handoff-check-fault: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LIB)
+	@mkdir -p $(HANDOFF_RUN)
+	sed -e 's/^\( *\)PIN ntf_valid$$/\1PIN ntf_valid_planted/' -e 's/^\( *\)END ntf_valid$$/\1END ntf_valid_planted/' \
+		$(HANDOFF)/$(DESIGN).lef > $(HANDOFF_FAULT)
+	@grep -q 'PIN ntf_valid_planted$$' $(HANDOFF_FAULT) || { echo "$@: no pin ntf_valid in the abstract to rename"; exit 1; }
+	$(call own_fault,$(HANDOFF_RUN)/handoff_check_fault.log,$(call HANDOFF_CHECK,$(HANDOFF_FAULT)),^mismatch: .* has ntf_valid_planted)

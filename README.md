@@ -90,7 +90,7 @@ the placed database. It takes about 25 minutes on 8 threads.
 
 `make signoff` runs outside CI. It builds every stage from a clean checkout to
 the GDS (`synth`, `scan`, `floorplan`, `pdn`, `global_place`, `place`, `cts`,
-`global_route`, `route`, `eco`, `finish`, `gds`), runs the whole `signoff run`
+`global_route`, `route`, `eco`, `eco_vt`, `finish`, `gds`), runs the whole `signoff run`
 into `build/signoff/full`, and then the project's own checks
 (`make signoff-own`):
 
@@ -104,12 +104,18 @@ into `build/signoff/full`, and then the project's own checks
   database.
 - `check-floorplan`: outline, utilisation over the L, keep-outs, macros,
   pins, layers and scan chains of the placed database.
+- `handoff-check`: the abstract's signal pins against the netlist's ports
+  and each timing model's pins. It builds the hand-off views first.
 
 `make signoff-own-fault` runs each of these checks on a bad input and passes
 only when each fails for the intended reason. The constraints set no slew
 limit on clock paths, so the project measures no clock-path slew of its own;
 `signoff` judges clock-pin slew in its clocks check. The block has one flat
 level, so flat timing across a hierarchy does not apply.
+
+`make handoff` writes the views for the chip level into
+`build/fafe_csp/handoff/`: GDS, abstract LEF, netlist, SPEF, an SDC for each
+mode and Liberty models at SS and FF (see the integration notes).
 
 Other targets: `make place`, `make check-floorplan`, `make scan-sim`
 (the placed netlist), `make model` (Murphi models, outside CI) and
