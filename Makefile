@@ -48,7 +48,7 @@ eco_vt: $(BUILD)/eco_vt.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-.PHONY: cts global_route route eco eco_vt finish gds check-stack check-stack-fault
+.PHONY: cts global_route route eco eco_vt finish gds picture check-stack check-stack-fault
 
 # STAGE RUNNER
 # $(call run,STAGE,COMMAND) logs to $(LOGS)/STAGE.log and records the time.
@@ -188,6 +188,16 @@ $(BUILD)/final.odb: $(H)/finish
 
 $(BUILD)/final.gds: $(H)/gds
 	$(call run,gds,tclsh $(FLOW_LIB)/gds.tcl)
+
+# LAYOUT PICTURE
+# The route stage's picture script drawn again on the final DEF, after the
+# ECO has routed every net again.
+picture: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/route.odb
+	sed -e 's|/route\.def|/final.def|' -e 's|/route\.png|/final.png|' $(BUILD)/route_image.py > $(BUILD)/final_image.py
+	klayout -zz -r $(BUILD)/final_image.py
+	@test -s $@ || { echo "$@: not written"; exit 1; }
 
 # STACK CHECK
 # check-stack-fault plants one M8 square in a copy of the GDS and passes only
