@@ -127,11 +127,13 @@ $(H)/eco: $(BUILD)/route.odb FORCE
 
 $(H)/eco_vt: $(BUILD)/eco.odb FORCE
 	@$(HASH) $@ $(H)/kit $(BUILD)/eco.odb $(BUILD)/eco.spef $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl \
-		$(FLOW_LIB)/eco_vt.tcl $(POST_PLACE_TCL) --settings $(SETTINGS) eco_vt --settings $(SETTINGS) grt \
+		$(FLOW_LIB)/eco_vt.tcl $(FLOW_LIB)/eco_vt_apply.tcl $(FLOW_LIB)/wires.tcl $(POST_PLACE_TCL) \
+		--settings $(SETTINGS) eco_vt --settings $(SETTINGS) grt \
 		--settings $(SETTINGS) cts --settings $(SETTINGS) place --settings $(SETTINGS) synth
 
 $(H)/finish: $(BUILD)/eco_vt.odb FORCE
-	@$(HASH) $@ $(H)/kit $(BUILD)/eco_vt.odb $(FLOW_LIB)/finish.tcl $(STAGE_TCL) --settings $(SETTINGS) finish
+	@$(HASH) $@ $(H)/kit $(BUILD)/eco_vt.odb $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/wires.tcl $(STAGE_TCL) \
+		--settings $(SETTINGS) finish
 
 $(H)/gds: $(BUILD)/final.odb FORCE
 	@$(HASH) $@ $(H)/kit $(BUILD)/final.def $(BUILD)/stack/stack.txt $(BUILD)/stack/tech.lef $(FLOW_LIB)/gds.tcl \
@@ -178,9 +180,11 @@ $(BUILD)/route.odb: $(H)/route
 $(BUILD)/eco.odb: $(H)/eco
 	$(call run,eco,$(OPENROAD) $(FLOW_LIB)/eco.tcl)
 
-# Threshold swaps only: the ECO's wires and parasitics stand.
+# Threshold swaps only: the ECO's wires and parasitics stand. The first
+# session picks the swaps, the second makes them on the ECO's database.
 $(BUILD)/eco_vt.odb: $(H)/eco_vt
 	$(call run,eco_vt,$(OPENROAD) $(FLOW_LIB)/eco_vt.tcl)
+	$(call run,eco_vt_apply,$(OPENROAD) $(FLOW_LIB)/eco_vt_apply.tcl)
 
 # Also writes final.def and final.v.
 $(BUILD)/final.odb: $(H)/finish

@@ -16,7 +16,9 @@ report_corner_timing eco_vt_initial
 # extraction stand. Setup misses on the extracted parasitics are repaired here
 # by such swaps alone, in func and with test_mode at 1. repair_timing needs
 # the incremental global route open, or swapMaster crashes in the router's
-# callback.
+# callback. That callback also removes the wires of every net on a swapped
+# cell (run r08 lost three so, and its GDS had them open), so this session
+# only picks the swaps and eco_vt_apply.tcl makes them on the ECO's database.
 set masters_before [dict create]
 foreach inst [[block] getInsts] {
     dict set masters_before [$inst getName] [$inst getMaster]
@@ -33,6 +35,7 @@ foreach case [expr {[llength $test_mode] ? {1 0} : {0}}] {
 }
 
 set swapped 0
+set swaps {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {![dict exists $masters_before $name]} {
@@ -47,6 +50,7 @@ foreach inst [[block] getInsts] {
         utl::error FLW 131 "$name went from [$before getName] to [$after getName], another outline"
     }
     puts "eco_vt: $name [$before getName] -> [$after getName]"
+    lappend swaps "$name [$after getName]"
     incr swapped
 }
 if {[llength [[block] getInsts]] != [dict size $masters_before]} {
@@ -57,7 +61,10 @@ puts $channel "swapped_cells $swapped"
 close $channel
 puts "eco_vt: $swapped cells swapped"
 
-write_stage eco_vt
+set channel [open $build_dir/eco_vt_swaps.txt.part w]
+puts -nonewline $channel [join [concat $swaps {""}] \n]
+close $channel
+file rename -force $build_dir/eco_vt_swaps.txt.part $build_dir/eco_vt_swaps.txt
 
 # REPORTS
 report_corner_timing eco_vt

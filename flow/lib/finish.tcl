@@ -1,4 +1,5 @@
 source $::env(FLOW_LIB_DIR)/common.tcl
+source $::env(FLOW_LIB_DIR)/wires.tcl
 
 load_stage eco_vt
 
@@ -11,6 +12,7 @@ if {[catch {check_placement -verbose} message]} {
     utl::error FLW 100 "check_placement: $message"
 }
 check_supplies
+check_wires final
 
 # VIEWS
 write_stage final
