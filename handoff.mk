@@ -20,6 +20,15 @@ handoff: $(HANDOFF_VIEWS)
 # Written by the ECO stage together with eco.odb
 $(BUILD)/eco.spef: $(BUILD)/eco.odb ;
 
+# FLOW OUTPUTS
+# The views follow the content of the final layout. The own checks hold the
+# flow's outputs with make -o, which would also keep views built from an
+# earlier layout, so the views depend on this hash instead of the files.
+HANDOFF_INPUTS := $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/eco.spef
+
+$(H)/handoff: $(HANDOFF_INPUTS) FORCE
+	@$(HASH) $@ $(HANDOFF_INPUTS)
+
 # $(call handoff_view,NAME,COMMAND) runs COMMAND, which writes $@.part, and
 # keeps the file only when it is there and not empty.
 define handoff_view
@@ -31,33 +40,33 @@ define handoff_view
 endef
 
 # LAYOUT AND PARASITICS
-$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
-	$(call handoff_view,gds,cp $< $@.part)
+$(HANDOFF)/$(DESIGN).gds: $(H)/handoff
+	$(call handoff_view,gds,cp $(BUILD)/final.gds $@.part)
 
-$(HANDOFF)/$(DESIGN).spef: $(BUILD)/eco.spef
-	$(call handoff_view,spef,cp $< $@.part)
+$(HANDOFF)/$(DESIGN).spef: $(H)/handoff
+	$(call handoff_view,spef,cp $(BUILD)/eco.spef $@.part)
 
 # NETLIST
 # final.v carries the tap cells (fill is left out by the finish stage). They
 # have no pins, so each is one line, and none may be left.
-$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.v
-	$(call handoff_view,netlist,sh -c "grep -v -E '^ *TAPCELL_ASAP7_75t_[A-Z]+ [^ ]+ \(\);' $< > $@.part")
+$(HANDOFF)/$(DESIGN).v: $(H)/handoff
+	$(call handoff_view,netlist,sh -c "grep -v -E '^ *TAPCELL_ASAP7_75t_[A-Z]+ [^ ]+ \(\);' $(BUILD)/final.v > $@.part")
 	@if grep -q -E 'TAPCELL|FILLER' $@; then echo "$@: tap or fill cells left"; rm -f $@; exit 1; fi
 
 # ABSTRACT
-$(HANDOFF)/$(DESIGN).lef: $(BUILD)/final.odb $(HANDOFF_SCRIPTS)
+$(HANDOFF)/$(DESIGN).lef: $(H)/handoff $(HANDOFF_SCRIPTS)
 	$(call handoff_view,lef,$(call HANDOFF_SESSION,lef))
 
 # MODE CONSTRAINTS
 $(HANDOFF_SDC): $(HANDOFF)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(wildcard constraints/*.tcl) \
-		$(BUILD)/final.odb $(BUILD)/eco.spef $(HANDOFF_SCRIPTS) $(FLOW_LIB)/corners.tcl
+		$(H)/handoff $(HANDOFF_SCRIPTS) $(FLOW_LIB)/corners.tcl
 	$(call handoff_view,sdc_$*,env FLOW_SDC=$< $(call HANDOFF_SESSION,sdc))
 
 # TIMING MODELS
 $(HANDOFF_MODEL_SDC): constraints/$(DESIGN)_func.sdc $(wildcard constraints/*.tcl) scripts/handoff_sdc.tcl
 	tclsh scripts/handoff_sdc.tcl $< $@
 
-$(HANDOFF_LIB): $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_MODEL_SDC) $(BUILD)/final.odb $(BUILD)/eco.spef $(HANDOFF_SCRIPTS)
+$(HANDOFF_LIB): $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_MODEL_SDC) $(H)/handoff $(HANDOFF_SCRIPTS)
 	$(call handoff_view,liberty_$*,env FLOW_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_CORNER=$* $(call HANDOFF_SESSION,liberty))
 
 # PIN CHECK
