@@ -8,55 +8,52 @@ spills rays to the L1 when its 512 slots run short. It is one flat block in
 ASAP7 on a seven-layer stack (M1 to M7) with a 1.1 GHz core clock, eight
 256x128 register banks and four 128x64 header macros.
 
-![Routed layout, run r07](runs/r07_route.png)
+![Routed layout, run r08](runs/r08_final.png)
 
-Routed layout of run r07 before its ECO (wires on M2 to M7): the L outline with the stack
+Final layout of run r08 (wires on M2 to M7): the L outline with the stack
 memory's notch at the northeast, pairs 0 and 1 in the west arm, pairs 2 and
 3 in the south arm and the header macros at the elbow.
 
 ## Status
 
-The design is **not signed off**. Run r06 (flow of commit 0f89cc7, RTL of
-fd5cc55) took the full-size block from synthesis through scan, clock
-trees, global and detailed routing to a seven-layer GDS, and the whole
-`signoff run --record` judged that layout with every check in every mode
-at every corner (`build/signoff/whole_r06`, 7 jobs, 2 h 35 min). It
-wrote `runs/signoff.csv`. Only mutants, rtl and slack failed there, each
-under a row of `signoff/pending`; every other check passed or had nothing
-to judge, once three pending rows under which nothing failed were removed.
+The design is **not signed off**, because the mutants check stays open: the
+testbench catches 24 of the 30 drawn mutants, against a bar of 85%, and each
+survivor changes no output or only what the specification leaves free
+(`signoff/pending`). Every other check of the whole `signoff run` passes on
+run r08 or has nothing to judge.
 
-Run r07 (commit 3778a0b, same RTL) is the latest layout. Its synthesis
-keeps every register bit, its encoding and its place, and its ECO routes
-every wire again: the ECO's 232 hold buffers routed with no violation, and
-the flow's own timing after it is -0.8 ps of setup at SS (one endpoint)
-and -0.9 ps of hold at FF. The checks that its netlist and layout can
-change were run on it (`build/signoff/r07_*`, record
-`runs/r07_registers_kept.rst`); there the RTL comparison passed, and its
-pending row is gone. Of those checks only slack is open on r07: besides
-the sub-picosecond misses in func, the test-mode reset bypass misses setup
-by 90.1 ps at SS in shift and capture, because synthesis now keeps each
-module's local reset register and the flow's timing repair does not time
-the bypass. `signoff/pending` now lists mutants, slack and the size
-against the requirements. No whole run has read r07 yet;
-`runs/signoff.csv` holds r07's figures, with the bench figures of the
-whole run on r06. The table below gives r07 figures.
+Run r08 (flow of commit d6432a7, RTL of fd5cc55) is the latest layout.
+`make signoff` built it on 8 threads from a clean checkout with an empty
+build folder, from synthesis through scan, clock trees, global and detailed
+routing, the ECO and its threshold swaps to a seven-layer GDS, in 2 h 33 min.
+The first whole run found three nets open in LVS, which the threshold-swap
+stage had left without wires. That stage now makes its swaps on the ECO's
+database in a session of its own, and `eco_vt` and `finish` stop on any net
+without a wire. Inside `make signoff`, the whole `signoff run
+--record` on the new GDS (`build/signoff/full`, 2 h 1 min on 12 cores)
+passed every check but two. Mutants is open under its pending row. Slack
+met in every mode at every corner, and failed only because its pending row
+from r07 had no miss left under it, so that row is now removed. The run
+wrote `runs/signoff.csv`. The project's own checks passed on the
+same files, and each failed on its bad input. The table below gives r08
+figures.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 909 ps (1.1 GHz) | setup -0.8 ps at SS in func (1 of 50,838 endpoints), +107.6 ps at TT, +148.1 ps at FF; -90.1 ps at SS in shift and capture on the test-mode reset bypass | r07 sign-off |
-| hold | met | -0.9 ps at FF in every mode (2 endpoints), +3.3 ps at TT, +8.5 ps at SS | r07 sign-off |
-| port skew (clk_core) | at most 45.45 ps | 30.2 ps at SS | r07 sign-off |
-| clock-pin slew | at most 60 ps | 52.7 ps at TT | r07 sign-off |
+| core clock | 909 ps (1.1 GHz) | setup +7.8 ps at SS in func and capture, +10.8 ps in shift; +103.1 ps at TT, +145.3 ps at FF | r08 sign-off |
+| hold | met | +1.9 ps at FF in every mode, +7.6 ps at TT, +11.2 ps at SS | r08 sign-off |
+| port skew (clk_core) | at most 45.45 ps | 31.0 ps at SS | r08 sign-off |
+| clock-pin slew | at most 60 ps | 52.6 ps at TT | r08 sign-off |
 | suspend wave, 32 rays all live | 32 cycles | 32 cycles | bench `test=workload` |
 | resume wave, 32 rays all live | 32 cycles | 32 cycles | bench `test=workload` |
 | suspend and resume throughput | 563 Gb/s each | 563 Gb/s each (16384 / (32 x 0.909 ns)) | bench |
 | resume latency | at most 9 cycles | 8 cycles | bench `test=workload` |
-| starting utilisation | 46% | 45.1% over the L | r07 placement |
-| SLVT share | at most 25% | 0.83% (1,097 of 132,317 cells) | r07, `make slvt-share` |
-| static IR drop | at most 3% per rail | 1.99% (12.5 mV, VSS) | r07 sign-off |
-| power | no limit set | 131.0 mW at SS on the workload test (macros 78.1 mW) | r07 sign-off |
-| size | about 50,000 cells | 112,420 at synthesis, 132,316 after the ECO | r07 |
-| coverage | 90% of lines and branches | 99.87% and 99.34% | bench, all runs |
+| starting utilisation | 46% | 45.1% over the L | r08 placement |
+| SLVT share | at most 25% | 0.83% (1,104 of 132,898 cells) | r08, `make slvt-share` |
+| static IR drop | at most 3% per rail | 1.99% (12.5 mV) | r08 sign-off |
+| power | no limit set | 131.0 mW at SS on the workload test (macros 78.1 mW) | r08 sign-off |
+| size | about 50,000 cells | 112,420 at synthesis, 132,897 after the ECO | r08 |
+| coverage | 90% of lines and branches | 99.87% and 99.34% | bench, r08 sign-off |
 
 The size misses the requirements by about a factor of two. The specification's
 limits plan 100,000 cells, so the size check itself passes, but the difference
