@@ -125,8 +125,9 @@ Hand-off views
 ``build/fafe_csp/handoff/``. They come from the flow's final database,
 netlist and GDS, and from the parasitics that the ECO stage extracted. Each
 view is its own make target, and an OpenROAD session loads the whole block,
-so the views are written one at a time. On run r07 this took 11 minutes at
-4 threads.
+so the views are written one at a time. They are built again whenever the
+content of the final GDS, database, netlist or parasitics changes. On run
+r07 this took 11 minutes at 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +227,7 @@ Pin check
 ~~~~~~~~~
 
 ``make handoff-check`` compares the abstract's signal pins with the
-netlist's ports and with each model's pins, by name and direction. On run
-r07 all 1,854 agree in the four views. ``make handoff-check-fault`` renames
+netlist's ports and with each model's pins, by name and direction. On runs
+r07 and r08 all 1,854 agree in the four views. ``make handoff-check-fault`` renames
 ``ntf_valid`` in a copy of the abstract and passes only when the check
 fails on that pin.
