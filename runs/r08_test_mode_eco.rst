@@ -129,6 +129,10 @@ check passed or had nothing to judge, except two:
 - slack met in every mode at every corner, but failed because its pending
   row from r07 had no miss left under it (``nothing fails under the
   pending row fafe_csp:slack: remove the row``). The row is removed.
+  A second whole run with the row removed (``whole_r08``) passed slack,
+  54 of 54 items. It also passed every other check that it reported in
+  its first 80 minutes, with mutants open as above. It was stopped before
+  its routing check ended.
 
 Worst slack from the run, in ps (setup / hold):
 

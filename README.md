@@ -34,7 +34,12 @@ without a wire. Inside `make signoff`, the whole `signoff run
 passed every check but two. Mutants is open under its pending row. Slack
 met in every mode at every corner, and failed only because its pending row
 from r07 had no miss left under it, so that row is now removed. The run
-wrote `runs/signoff.csv`. The project's own checks passed on the
+wrote `runs/signoff.csv`. A second whole run with the row removed
+(`build/signoff/whole_r08`) passed slack and every other check that it
+had reported within 80 minutes but mutants (lock, the function and logic
+checks, placement, grid, drc, lvs, power, parasitics, electrical and
+corners). It was stopped before its
+routing check ended, so no single whole run has yet given SIGNOFF OPEN. The project's own checks passed on the
 same files, and each failed on its bad input. The table below gives r08
 figures.
 
