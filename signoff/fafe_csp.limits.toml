@@ -100,3 +100,8 @@ min = 563
 figure = "resume_gbps"
 value = "16384 / (bench_resume_wave_cycles * period_ns)"
 min = 563
+
+# Outline frozen at RTL freeze: the L's bounding box, 306 x 270 um.
+[[goal]]
+figure = "die_area_um2"
+max = 82620
