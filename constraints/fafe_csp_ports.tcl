@@ -1,5 +1,9 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The chip's clock tree drives both clock ports, so they take the block's own
+# root buffer as their driver. With a BUFx4, run r08 read 152 ps at the
+# clk_core port and 190 ps at its root buffer at SS, over the clock-slew limit.
+set_driving_cell -lib_cell BUFx16f_ASAP7_75t_R -pin Y [get_ports {clk_core clk_mem}]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
@@ -38,7 +42,7 @@ constrain_ports $mem_clock $spill_delay spl_*
 
 # TEST
 # Chains 14 and 15 hold the clk_mem flops. scan_en and test_mode are timed on clk_core, which has the other 14
-# chains, and every mode holds both of them by case analysis.
+# chains. Every mode holds test_mode by case analysis, and func and capture hold scan_en too.
 set core_chains {}
 set mem_chains {}
 for {set chain 0} {$chain < 16} {incr chain} {

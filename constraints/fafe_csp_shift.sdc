@@ -4,8 +4,8 @@ set mem_period 10000
 source constraints/fafe_csp_clocks.tcl
 
 # CASE ANALYSIS
-# Shift: the scan muxes take scan_in and each chain's previous flop.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that its network to every scan mux and clock gate
+# test enable is timed against the shift clocks like any other input.
 # Test mode: the reset synchronisers are bypassed, so the tester drives both resets directly.
 set_case_analysis 1 [get_ports test_mode]
 

@@ -7,7 +7,9 @@ Fafe-CSP is the ray-continuation state pool of one streaming multiprocessor
 ray finishes traversal, its shader's hit or miss callback runs later in a new
 wave, and the pool holds the ray's registers until then. We build it as one
 flat block, ``fafe_csp``, in ASAP7 on a seven-layer stack (M1 to M7) at
-1.1 GHz, with about 50,000 cells and 12 SRAM macros.
+1.1 GHz, with 12 SRAM macros. The requirements estimate about 50,000 cells.
+The synthesised netlist has 112,420 (run r08), and section Size shows where
+they are.
 
 The ports, encodings and every rule that verification needs are in
 *Interface specification*. This plan gives the structure behind them and
@@ -318,21 +320,45 @@ Outline
 The outline is an L, a bounding box W x H whose northeast W/2 x 0.4H is the
 traversal unit's stack memory, so the block's area is 0.8 W H.
 
-The first estimate is 9,000 um2 of standard cells and 12,360 um2 of macros
-(8 x 16.72 x 84 = 11,236 um2 of banks and 4 x 8.36 x 33.6 = 1,124 um2 of
-header macros). At 46% utilisation that is (9,000 + 12,360) / 0.46 = 46,400
-um2 of L, for example W = 232 um and H = 250 um (0.8 x 232 x 250 = 46,400).
-The notch is then 116 um x 100 um. The first synthesis replaces the estimate,
-and the outline is fixed at RTL freeze.
+The outline follows from the measured cells, not from the requirements'
+estimate of about 50,000. Run r08's synthesis has 16,500 um2 of standard
+cells (112,420 cells) and 12,359 um2 of macros (8 x 16.72 x 84 = 11,236 um2
+of banks and 4 x 8.36 x 33.6 = 1,124 um2 of header macros). Placement adds
+taps, port buffers and repair buffers, which brings the cells to 120,507 and
+16,905 um2, so 29,265 um2 must be placed. At the starting utilisation of 46%
+that needs 29,265 / 0.46 = 63,620 um2 of core.
+
+The outline was frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Bounding box (W x H)
+     - 306 x 270 um
+   * - Notch at the northeast (W/2 x 0.4H)
+     - 153 x 108 um
+   * - Die area (the L), 0.8 x 306 x 270
+     - 66,096 um2
+   * - Core area, 1.08 um inside the L, rows on the site grid
+     - 64,849 um2
+   * - Utilisation at placement (run r08), 29,265 / 64,849
+     - 45.1%
+
+The core is 2% larger than needed, so placement starts at 45.1%, inside the
+44% to 48% that the floorplan check allows. Each 153 um arm holds its four
+upright banks and two channels (see Regions).
 
 Regions
 ~~~~~~~
 
-- **West arm** (northwest, 116 x 100 um): pairs 0 and 1. Their resume lanes
+- **West arm** (northwest, 153 x 108 um): pairs 0 and 1. Their resume lanes
   (lanes 0 and 1) have their pins on the upper west edge, beside them.
-- **South arm** (east half of the lower 0.6H, 116 x 150 um): pairs 2 and 3,
+- **South arm** (east half of the lower 0.6H, 153 x 162 um): pairs 2 and 3,
   the far arm. Their resume lanes run west to the lower west edge.
-- **Hub** (southwest, 116 x 150 um): suspend input and crossbar at the middle
+- **Hub** (southwest, 153 x 162 um): suspend input and crossbar at the middle
   of the west edge, allocator, resume assembly, and the spill engine and
   ``clk_mem`` logic along the south edge beside the ``spl_`` pins.
 - **Elbow** (around the notch's inner corner): gather unit and the four header
@@ -345,8 +371,9 @@ horizontally, so every bank stands upright (84 um tall). The two banks of a
 pair face each other across a channel that holds the pair's logic. The bank
 west of the channel is mirrored so that its pins face east. In the west arm
 the channels open south into the hub. In the south arm they open north into
-the corridor. Four banks take 4 x 16.72 = 67 um of each arm's 116 um width,
-which leaves about 49 um for the two channels and their halos.
+the corridor. Four banks take 4 x 16.72 = 67 um of each arm's 153 um width,
+and the two 24 um channels and the 1 um halos another 56 um, which leaves
+about 30 um of rows in each arm beside its pairs.
 
 Pins
 ~~~~
@@ -363,23 +390,25 @@ Pins
      - ``sus_``, ``sus_slot_``, ``res_wave_``, ``res_``, ``clk_core``,
        ``rst_core_n``
      - 1,203
-     - M4 and M6 in turn
+     - M4 and M6 in turn, 266 um / 1,203 = 0.221 um a pin
    * - South
      - ``spl_``, ``clk_mem``, ``rst_mem_n``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``
      - 617
-     - M5, 232 um / 617 = 0.38 um a pin (about eight tracks)
+     - M5 and M7 in turn, from 2 to 190 um, 188 um / 617 = 0.305 um a pin
    * - Notch, inner edges
      - ``ntf_``
      - 34
      - M4 on the vertical edge, M5 on the horizontal edge
 
-The west edge is the densest. Resume lanes 0 and 1 with their origin fields
-(282 pins) take the upper 100 um. The lower 150 um holds the other 921 pins,
-one every 0.16 um. On two layers in turn that is a pin every 0.33 um on each,
-about seven M4 tracks or five M6 tracks, which leaves room between pins for
-the routes that fan out. ``clk_core`` enters at the middle of the west edge
-and ``clk_mem`` on the south edge.
+The west edge is the densest. Its pins keep 2 um from each corner and are
+spread at one pitch: resume lanes 3 and 2 at the bottom, the suspend port
+and the rest of the resume port in the middle, and resume lanes 0 and 1
+with their origin fields (282 pins) in the upper 62 um, beside the west
+arm. On two layers in turn that is a pin every 0.44 um on each, about nine
+M4 tracks or seven M6 tracks, which leaves room between pins for the routes
+that fan out. ``clk_core`` enters at the middle of the
+west edge and ``clk_mem`` among the ``spl_`` pins on the south edge.
 
 
 Clocking
@@ -406,6 +435,37 @@ forced on while the unit's reset is asserted, so gated registers are reset
 too, and their test enable is ``scan_en``. The SRAM clock pins join the
 register tree rather than a separate macro tree. Port registers are never
 gated, so they stay on the balanced branch of the tree.
+
+The clock-slew limit is 160 ps at every pin of both trees, from the port to
+the register and SRAM clock pins, in every mode and at every corner. It
+follows from the cells' characterisation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Characterised input slew
+   * - Flip-flops and scan flip-flops (``CLK``)
+     - 5 to 320 ps, points at 80, 160 and 320 ps
+   * - Clock gates ``ICGx1`` (``CLK``)
+     - 5 to 320 ps, as the flip-flops
+   * - Buffers of the tree (``A``)
+     - 5 to 320 ps, as the flip-flops
+   * - ``fakeram_256x128`` and ``fakeregfile_128x64`` (``clk``)
+     - 9 to 227 ps
+
+A slew above 227 ps would leave the SRAM views' range, and one above 160 ps
+would be read from the widest interval of the cells' tables. We therefore take
+160 ps, the last characterised point below the SRAMs' limit. The SDC sets it
+with ``set_max_transition -clock_path`` in every mode, so the hand-off
+constraints give the chip the same budget at the clock ports. The tree is
+built to meet it at SS. On run r08 the worst pin at SS read 138 ps, the output
+of a write-queue clock gate in pair 2, and the clock ports, driven by a
+``BUFx16f`` for the chip's tree, read 41 ps (``clk_core``) and 28 ps
+(``clk_mem``). The sign-off bar of 60 ps at TT applies on top of this limit at
+the register and SRAM clock pins. ``make clock-slew`` reads every pin of the
+tree at each corner and mode on the final layout and fails on a pin over the
+limit.
 
 
 Power grid
@@ -454,29 +514,158 @@ a check on the final GDS fails on any M8 or M9 shape.
 Size
 ----
 
+The requirements estimate about 50,000 cells. The synthesised netlist has
+more than twice that. We cut nothing from the function to reach the
+estimate and added no logic, so the measured count stands beside it:
+
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 60 20 20
 
-   * - Part
-     - Cells (estimate)
-   * - Port registers, skid buffers
-     - 6,000
-   * - Allocator and crossbar
-     - 5,000
-   * - Four pairs
-     - 7,000
-   * - Gather, 32 bins
-     - 17,000
-   * - Resume sequencer and walkers
-     - 4,000
-   * - Spill engine, FIFOs, link
-     - 9,000
-   * - Total at synthesis
-     - about 48,000
+   * - Count
+     - Cells
+     - Source
+   * - Estimate
+     - about 50,000
+     - requirements
+   * - Synthesis, ``NUM_BINS`` = 32
+     - 111,196
+     - run r01
+   * - Synthesis, ``NUM_BINS`` = 16
+     - 112,420
+     - run r08
+   * - Placement, with taps and buffers
+     - 120,507
+     - run r08
+   * - After the ECO
+     - 132,897
+     - run r08
+
+Our estimate before synthesis gave the gather 17,000 of 48,000 cells and
+took the datapath for small. The first synthesis showed the opposite. The
+flip-flops sit mostly in the wide datapath, not in the bins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Flip-flops, r01 (32 bins)
+     - Flip-flops, r08 (16 bins)
+   * - ``u_resume``
+     - 5,809
+     - 5,808
+   * - ``g_pair[*].u_pair`` (four)
+     - 4,981
+     - 5,584
+   * - ``u_gather``
+     - 5,343
+     - 3,142
+   * - ``u_spill_link``
+     - 2,512
+     - 2,517
+   * - ``u_allocator``
+     - 2,192
+     - 2,193
+   * - ``g_pair[*].u_header`` (four)
+     - 1,616
+     - 1,619
+   * - ``u_spill``
+     - 1,190
+     - 1,189
+   * - ``u_suspend_in``
+     - 1,124
+     - 1,124
+   * - Others
+     - 1,331
+     - 1,332
+   * - Total
+     - 26,098
+     - 24,508
+
+The r08 column is counted by instance name in the flat netlist of its
+synthesis. A register that drives a net of the top level takes that net's
+name, so the port registers of ``res_data`` and ``spl_req_data`` (768
+flip-flops) and other registers at unit boundaries are among the others,
+with the configuration, the notification input and the crossbar's credits.
+
+The largest stores, from the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 28 16
+
+   * - Store
+     - Unit
+     - Size
+     - Flip-flops
+   * - Assembly queues
+     - ``csp_resume``
+     - 4 lanes x 8 x 128 bits
+     - 4,096
+   * - Write queues
+     - ``csp_pair``
+     - 4 pairs x 5 x 136 bits
+     - 2,720
+   * - Spill request and response FIFOs
+     - ``csp_spill_link``
+     - 4 x 285 and 4 x 256 bits
+     - 2,164
+   * - Slot state table and free bitmaps
+     - ``csp_allocator``
+     - 512 x 3 bits
+     - 1,536
+   * - Slot buffer
+     - ``csp_resume``
+     - 2 waves x 4 pairs x 8 rows x 20 bits
+     - 1,280
+   * - Read capture and transport
+     - ``csp_pair``
+     - 4 pairs x 2 x 128 bits
+     - 1,024
+   * - ``res_`` and ``spl_req_`` data registers
+     - ``csp_resume``, ``csp_spill_link``
+     - 512 + 256 bits
+     - 768
+   * - Resume read queues
+     - ``csp_pair``
+     - 4 pairs x 8 x 9 bits
+     - 288
+
+Together they hold 13,876 of the 24,508 flip-flops. The queue depths come
+from the credit loops:
+
+- **Assembly queues, 8 words per lane.** A read credit spent when a beat is
+  issued is back eight cycles later. The read passes the hub's request
+  register, the pair's read queue, the bank, the capture and transport
+  registers, the assembly queue and the ``res_`` output register (edges 1
+  to 7 in Resume latency), and the credit return is registered once more.
+  Eight credits per pair keep one read a cycle, and each lane holds one
+  128-bit word per credit, so data that returns while ``res_ready`` is low
+  always finds room. The far-arm receive registers that Resume latency
+  allows are not built (run r08 meets timing without them). Adding them
+  would make the loop ten cycles long and need ten credits and words.
+- **Resume read queues, 8 entries.** A read waits in its pair while the bank
+  serves a write, a spill or a refill, so each queue holds every read that
+  the eight credits allow.
+- **Write queues, 5 entries.** A crossbar credit can be spent again four
+  cycles after it is spent (Suspend), so four entries keep one beat a cycle.
+  The fifth holds the write that loses its bank to an all-live resume read.
+  Run r01 still had four.
+- **Slot buffer.** The walk fills it for both waves of the wave queue, eight
+  rows of each pair with the slot index, origin wave and origin lane.
 
 ``NUM_BINS`` scales the gather, in multiples of 4 from 16 to 48, and is set
-to come nearest 50,000 cells on the synthesised netlist. The first synthesis
-counted about 110,000 cells at 32 bins, so ``NUM_BINS`` is 16, in four sets.
-Hold buffers on the SRAM inputs, the clock tree and repair come on top, and
-the routed count is reported beside it.
+to come nearest 50,000 cells on the synthesised netlist. It is therefore 16,
+in four sets, the smallest count that the architects accept. At 16 bins the
+gather holds 3,142 flip-flops, 13% of them, so the bin count cannot bring
+the design near the estimate. Run r02 counted 110,359 cells at 16 bins,
+fewer saved than the bins alone suggest, because the fifth write-queue
+entry and the round-robin issue pick came in the same commit. Later RTL
+changes up to the freeze brought the count to 112,420.
+
+Hold buffers on the SRAM inputs, the clock tree and repair come on top of
+the synthesised count. Sign-off counts the synthesised netlist against the
+specification's limit of 100,000 cells, which allows 1.5 times that, so the
+size check passes. The difference from the requirements' estimate stays
+listed among the pending items of sign-off.

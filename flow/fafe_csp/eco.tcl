@@ -17,7 +17,8 @@ repair_electrical
 # bound from the ports. The flow's constraints hold test_mode at 0, so no
 # stage before this one times that bypass: run r07 missed it by 90.1 ps at SS
 # in shift and capture. The setup repair runs once with test_mode at 1, as
-# capture has it. scan_en stays at 0, and shift times the same reset paths.
+# capture has it. scan_en stays at 0 here, and shift times the same reset
+# paths.
 set_case_analysis 1 [get_ports test_mode]
 repair_timing -setup -setup_margin $eco(setup_margin) -skip_buffer_removal
 set_case_analysis 0 [get_ports test_mode]
@@ -29,6 +30,23 @@ unset_dont_use $cts(hold_cells)
 # ECO then read at -0.8 ps of setup.
 repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(hold_setup_margin) -skip_buffer_removal \
     -max_buffer_percent $cts(hold_buffer_pct)
+
+# SCAN ENABLE HOLD
+# Shift leaves scan_en free, so its network to every scan mux and clock gate
+# test enable is timed there, with a zero minimum input delay. The flow's
+# constraints hold it at 0, so no earlier stage repairs its hold: on run r08
+# the port registers beside the scan_en port missed hold by 16.7 ps at FF in
+# shift. Hold is repaired here with scan_en free and test_mode at 1, as shift
+# has them. Setup from scan_en is cut for this repair alone, because the func
+# periods and budgets do not apply to it; shift, at 10 ns, had 3 ns of setup
+# slack on the whole network in r08.
+set_case_analysis 1 [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin $eco(hold_margin) -setup_margin $eco(hold_setup_margin) -skip_buffer_removal \
+    -max_buffer_percent $cts(hold_buffer_pct)
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 set_dont_use $cts(hold_cells)
 
 set changed {}
