@@ -194,13 +194,15 @@ $(BUILD)/final.gds: $(H)/gds
 	$(call run,gds,tclsh $(FLOW_LIB)/gds.tcl)
 
 # LAYOUT PICTURE
-# The route stage's picture script drawn again on the final DEF, after the
-# ECO has routed every net again.
+# Placed cells, macros, the notch and the outline of the final layout, with
+# filler, decap and tap cells drawn faintly.
+PICTURE_LEFS := $(BUILD)/stack/tech.lef $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+
 picture: $(BUILD)/final.png
 
-$(BUILD)/final.png: $(BUILD)/final.odb $(BUILD)/route.odb
-	sed -e 's|/route\.def|/final.def|' -e 's|/route\.png|/final.png|' $(BUILD)/route_image.py > $(BUILD)/final_image.py
-	klayout -zz -r $(BUILD)/final_image.py
+$(BUILD)/final.png: $(BUILD)/final.odb scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.def $@ $(PICTURE_LEFS)
 	@test -s $@ || { echo "$@: not written"; exit 1; }
 
 # STACK CHECK
@@ -303,7 +305,37 @@ early: $(BUILD)/place.odb
 model:
 	scripts/run_models.sh
 
-ci: lock bench flow-ci early
+# The function checks run beside the flow and its early run, each part in a
+# make of its own with a log of its own. The two thread counts add up to the
+# 15 cores of the CI machine. The flow's count enters its stage hashes, and
+# 8 keeps them equal to those of a plain make.
+CI_DIR              := build/ci
+CI_FUNCTION_THREADS ?= 7
+CI_FLOW_THREADS     ?= 8
+CI_PARTS            := function flow
+
+ci: lock
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@echo "ci: function checks on $(CI_FUNCTION_THREADS) threads, log in $(CI_DIR)/function.log"
+	@echo "ci: flow and early run on $(CI_FLOW_THREADS) threads, log in $(CI_DIR)/flow.log"
+	+@start=$$(date +%s); \
+	( $(MAKE) --no-print-directory NUM_THREADS=$(CI_FUNCTION_THREADS) bench > $(CI_DIR)/function.log 2>&1; \
+	  status=$$?; \
+	  echo "ci: function checks ended after $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_DIR)/function.log; \
+	  exit $$status ) & \
+	function_pid=$$!; \
+	$(MAKE) --no-print-directory NUM_THREADS=$(CI_FLOW_THREADS) flow-ci early > $(CI_DIR)/flow.log 2>&1; \
+	flow_status=$$?; \
+	echo "ci: flow and early run ended after $$(( $$(date +%s) - start )) s, exit $$flow_status" >> $(CI_DIR)/flow.log; \
+	wait $$function_pid; \
+	function_status=$$?; \
+	for part in $(CI_PARTS); do echo "== $$part"; cat $(CI_DIR)/$$part.log; done; \
+	failed=""; \
+	[ $$function_status -eq 0 ] || failed="$$failed function"; \
+	[ $$flow_status -eq 0 ] || failed="$$failed flow"; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
+	echo "ci: every part passed in $$(( $$(date +%s) - start )) s"
 
 include signoff.mk
 include handoff.mk

@@ -583,8 +583,9 @@ flip-flops sit mostly in the wide datapath, not in the bins:
      - 26,098
      - 24,508
 
-The r08 column is counted by instance name in the flat netlist of its
-synthesis. A register that drives a net of the top level takes that net's
+The r01 column is from that run's record, with the rest of its total under
+Others. The r08 column is counted by instance name in the flat netlist of
+its synthesis. A register that drives a net of the top level takes that net's
 name, so the port registers of ``res_data`` and ``spl_req_data`` (768
 flip-flops) and other registers at unit boundaries are among the others,
 with the configuration, the notification input and the crossbar's credits.
@@ -648,8 +649,8 @@ from the credit loops:
 - **Resume read queues, 8 entries.** A read waits in its pair while the bank
   serves a write, a spill or a refill, so each queue holds every read that
   the eight credits allow.
-- **Write queues, 5 entries.** A crossbar credit can be spent again four
-  cycles after it is spent (Suspend), so four entries keep one beat a cycle.
+- **Write queues, 5 entries.** A crossbar credit comes back four cycles
+  after it is spent (Suspend), so four entries keep one beat a cycle.
   The fifth holds the write that loses its bank to an all-live resume read.
   Run r01 still had four.
 - **Slot buffer.** The walk fills it for both waves of the wave queue, eight

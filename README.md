@@ -88,7 +88,10 @@ It checks the lock, builds and runs the testbench with coverage and mutants,
 runs the flow from synthesis through detailed placement with its own checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and the floorplan and scan targets), then `signoff run --early` on
-the placed database. It takes about 25 minutes on 8 threads.
+the placed database. The testbench checks run on 7 threads beside the flow
+and its early run on 8, each part with its own log in `build/ci/`, and both
+logs are printed when both parts have ended. It takes about 15 minutes, set
+by the flow and its early run.
 
 `make signoff` runs outside CI. It builds every stage from a clean checkout to
 the GDS (`synth`, `scan`, `floorplan`, `pdn`, `global_place`, `place`, `cts`,
