@@ -11,11 +11,13 @@ HANDOFF_VIEWS   := $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef .spef) $(HANDOF
 HANDOFF_MODEL_SDC := $(HANDOFF_RUN)/$(DESIGN)_func_model.sdc
 HANDOFF_SCRIPTS := $(FLOW_LIB)/handoff.tcl $(FLOW_LIB)/common.tcl $(BLOCK_DIR)/setup.tcl $(SETTINGS)
 HANDOFF_SESSION  = env HANDOFF_VIEW=$(1) HANDOFF_OUT=$@.part $(OPENROAD) $(FLOW_LIB)/handoff.tcl
+HANDOFF_MANIFEST := $(HANDOFF)/MANIFEST.txt
+RUN             ?= unrecorded
 
 .PHONY: handoff handoff-check handoff-check-fault
 .NOTPARALLEL: handoff handoff-check handoff-check-fault
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
 
 # Written by the ECO stage together with eco.odb
 $(BUILD)/eco.spef: $(BUILD)/eco.odb ;
@@ -69,18 +71,43 @@ $(HANDOFF_MODEL_SDC): constraints/$(DESIGN)_func.sdc $(wildcard constraints/*.tc
 $(HANDOFF_LIB): $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_MODEL_SDC) $(H)/handoff $(HANDOFF_SCRIPTS)
 	$(call handoff_view,liberty_$*,env FLOW_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_CORNER=$* $(call HANDOFF_SESSION,liberty))
 
-# PIN CHECK
+# MANIFEST
+# The run (make handoff RUN=r09), the commit and the sha256 of every view,
+# in a form that sha256sum -c reads in the views' folder. The manifest is
+# written again when the inputs of the views change or when RUN is given.
+# It does not follow the dates of the view files, so that a view changed
+# after the manifest fails the check below.
+HANDOFF_VIEW_INPUTS := $(H)/handoff $(HANDOFF_SCRIPTS) $(FLOW_LIB)/corners.tcl scripts/handoff_sdc.tcl \
+	$(wildcard constraints/*.sdc constraints/*.tcl)
+
+ifeq ($(origin RUN),command line)
+$(HANDOFF_MANIFEST): FORCE
+endif
+
+$(HANDOFF_MANIFEST): $(HANDOFF_VIEW_INPUTS) | $(HANDOFF_VIEWS)
+	tclsh scripts/handoff_manifest.tcl write $@ '$(RUN)' $(HANDOFF_VIEWS)
+
+# PIN AND MANIFEST CHECKS
 # The abstract's signal pins must be the netlist's ports and every model's
-# pins, by name and direction. The fault renames one LEF pin in a copy.
-HANDOFF_CHECK  = tclsh scripts/handoff_check.tcl $(DESIGN) $(HANDOFF)/$(DESIGN).v $(1) $(HANDOFF_LIB)
-HANDOFF_FAULT := $(HANDOFF_RUN)/$(DESIGN)_wrong_pin.lef
+# pins, by name and direction, and every view must have its sha256 in the
+# manifest. One fault renames one LEF pin in a copy, the other changes a
+# copy of the abstract after the manifest was written.
+HANDOFF_CHECK    = tclsh scripts/handoff_check.tcl $(DESIGN) $(HANDOFF)/$(DESIGN).v $(1) $(HANDOFF_LIB)
+HANDOFF_FAULT   := $(HANDOFF_RUN)/$(DESIGN)_wrong_pin.lef
+MANIFEST_CHECK   = tclsh scripts/handoff_manifest.tcl check $(HANDOFF_MANIFEST) $(1)
+MANIFEST_FAULT  := $(HANDOFF_RUN)/changed/$(DESIGN).lef
 
-handoff-check: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LIB)
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
 	$(call own_check,$(HANDOFF_RUN)/handoff_check.log,$(call HANDOFF_CHECK,$(HANDOFF)/$(DESIGN).lef),pins|mismatch|HANDOFF PINS,^HANDOFF PINS PASS)
+	$(call own_check,$(HANDOFF_RUN)/manifest_check.log,$(call MANIFEST_CHECK,$(HANDOFF_VIEWS)),mismatch|HANDOFF MANIFEST,^HANDOFF MANIFEST PASS)
 
-handoff-check-fault: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef $(HANDOFF_LIB)
+handoff-check-fault: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
 	@mkdir -p $(HANDOFF_RUN)
 	sed -e 's/^\( *\)PIN ntf_valid$$/\1PIN ntf_valid_planted/' -e 's/^\( *\)END ntf_valid$$/\1END ntf_valid_planted/' \
 		$(HANDOFF)/$(DESIGN).lef > $(HANDOFF_FAULT)
 	@grep -q 'PIN ntf_valid_planted$$' $(HANDOFF_FAULT) || { echo "$@: no pin ntf_valid in the abstract to rename"; exit 1; }
 	$(call own_fault,$(HANDOFF_RUN)/handoff_check_fault.log,$(call HANDOFF_CHECK,$(HANDOFF_FAULT)),^mismatch: .* has ntf_valid_planted)
+	@mkdir -p $(dir $(MANIFEST_FAULT))
+	cp $(HANDOFF)/$(DESIGN).lef $(MANIFEST_FAULT)
+	echo '# changed after the manifest' >> $(MANIFEST_FAULT)
+	$(call own_fault,$(HANDOFF_RUN)/manifest_check_fault.log,$(call MANIFEST_CHECK,$(filter-out $(HANDOFF)/$(DESIGN).lef,$(HANDOFF_VIEWS)) $(MANIFEST_FAULT)),^mismatch: $(DESIGN).lef has sha256)

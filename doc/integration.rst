@@ -2,62 +2,573 @@
 Integration notes
 =================
 
-``fafe_csp`` is one flat hard block per streaming multiprocessor (SM). Its
-L-shaped outline leaves the northeast corner to the traversal unit's stack
-memory. These notes list what the chip level must provide. Encodings and
-protocol rules are in *Interface specification*, and the floorplan in
-*Design plan*.
+``fafe_csp`` is one flat hard block per streaming multiprocessor (SM), placed
+96 times on the chip. Its L-shaped outline leaves the northeast corner to the
+traversal unit's stack memory. These notes give what the chip level needs to
+place, feed, clock, time and test it. Encodings and protocol rules are in
+*Interface specification*, and the floorplan is derived in *Design plan*.
+
+Every figure names the run that it comes from. Figures marked r08 were read
+from the final layout of run r08 and from its whole sign-off run.
 
 
-Supply
-------
+Outline and placement
+---------------------
 
-- ``VDD`` and ``VSS`` pins are the block's M7 straps. The top level feeds them
-  with its own M7 straps running over the block.
-- Nothing in the block is drawn above M7.
-- The block is signed off at 3% static drop per rail, measured from its M7
-  pins with the workload's power. The top level's drop to those pins adds to
-  it, so the chip's budget for the rail must allow for both.
+Coordinates are in um from the block's origin, its southwest corner.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
-Pins
-----
+   * - Figure
+     - Value
+   * - Bounding box (``SIZE`` of the abstract)
+     - 306 x 270
+   * - Die polygon (r08)
+     - (0, 0), (306, 0), (306, 162), (153, 162), (153, 270), (0, 270)
+   * - Notch at the northeast
+     - 153 x 108, from (153, 162) to (306, 270)
+   * - Die area of the L
+     - 66,096 um2
+   * - Core margin, no cell nearer the outline
+     - 1.08
+
+The block is placed in R0, as drawn. Only that orientation was laid out,
+checked and characterised. The abstract declares no symmetry, and a mirrored
+copy would move the pin edges, the notch and the supply straps with it, so
+the SM's floorplan, the pin map below and the top level's strap grid would
+all have to be mirrored too. Mirrored copies are therefore not part of this
+hand-off.
+
+Keep-outs
+~~~~~~~~~
+
+The abstract obstructs every layer from M1 to M7 over both rectangles of the
+L, so the top level routes nothing over the block. It connects only to the
+signal pins at the edges and lands its M7 straps on the supply pins (see
+Supply). The notch is free on every layer.
+
+Inside the block, the final layout of r08 holds these keep-outs. They
+concern the block's own flow, and are listed so that the abstract can be
+read against them.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
+   * - Keep-out
+     - Extent
+   * - Notch
+     - Hard placement blockage and obstructions on every layer, M1 to M7
+       included, over (153, 162) to (306, 270)
+   * - Macro halos
+     - Hard placement blockage 1 um wide around each of the 12 macros. The
+       halos are drawn as blockages, not as instance halos.
+   * - Channel mouths
+     - Soft placement blockage 22 x 10 um at the open end of each pair's
+       channel, at y = 178.6 to 188.6 (pairs 0 and 1) and 130.84 to 140.84
+       (pairs 2 and 3)
+
+The macros sit as follows on r08 (lower left to upper right):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 10 34
+
+   * - Instance
+     - Master
+     - Orient
+     - Box
+   * - ``g_pair[0].u_pair.u_bank_even``
+     - ``fakeram_256x128``
+     - MY
+     - (36.990, 183.600) to (53.710, 267.600)
+   * - ``g_pair[0].u_pair.u_bank_odd``
+     - ``fakeram_256x128``
+     - R0
+     - (77.706, 183.600) to (94.426, 267.600)
+   * - ``g_pair[1].u_pair.u_bank_even``
+     - ``fakeram_256x128``
+     - MY
+     - (94.446, 183.600) to (111.166, 267.600)
+   * - ``g_pair[1].u_pair.u_bank_odd``
+     - ``fakeram_256x128``
+     - R0
+     - (135.162, 183.600) to (151.882, 267.600)
+   * - ``g_pair[2].u_pair.u_bank_even``
+     - ``fakeram_256x128``
+     - MY
+     - (189.972, 51.840) to (206.692, 135.840)
+   * - ``g_pair[2].u_pair.u_bank_odd``
+     - ``fakeram_256x128``
+     - R0
+     - (230.688, 51.840) to (247.408, 135.840)
+   * - ``g_pair[3].u_pair.u_bank_even``
+     - ``fakeram_256x128``
+     - MY
+     - (247.428, 51.840) to (264.148, 135.840)
+   * - ``g_pair[3].u_pair.u_bank_odd``
+     - ``fakeram_256x128``
+     - R0
+     - (288.144, 51.840) to (304.864, 135.840)
+   * - ``g_pair[0].u_header``, ``g_pair[1].u_header``
+     - ``fakeregfile_128x64``
+     - R0
+     - (156.222, 116.640) to (164.582, 150.240), and (156.222, 82.080) to
+       (164.582, 115.680)
+   * - ``g_pair[2].u_header``, ``g_pair[3].u_header``
+     - ``fakeregfile_128x64``
+     - MY
+     - (164.592, 116.640) to (172.952, 150.240), and (164.592, 82.080) to
+       (172.952, 115.680)
+
+
+Pins
+----
+
+The block has 1,854 signal pins on three edges, each edge spread at one
+pitch in bit order. Positions below are pin centres on r08, along y on the
+west edge and the notch's west edge, and along x on the south edge and the
+notch's south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 8 10 24
+
    * - Edge
-     - Ports
+     - Ports, from the southern or western end
+     - Pins
+     - Layers
+     - Span
    * - West
-     - ``sus_``, ``sus_slot_``, ``res_wave_``, ``res_``, ``clk_core``,
-       ``rst_core_n``. Resume lanes 0 and 1 sit on the upper part of the
-       edge, the suspend port at the middle.
+     - ``res_`` lane 3, then lane 2: ``res_data``, ``res_origin_wave`` and
+       ``res_origin_lane`` of each lane
+     - 282
+     - M4, M6
+     - 2.124 to 64.272
+   * - West
+     - ``res_group``, ``res_lane_valid``, ``res_last``, ``res_ready``,
+       ``res_valid``
+     - 9
+     - M4, M6
+     - 64.476 to 66.252
+   * - West
+     - ``res_wave_``
+     - 28
+     - M4, M6
+     - 66.448 to 72.444
+   * - West
+     - ``sus_config``, ``sus_data[279:0]``
+     - 281
+     - M4, M6
+     - 72.656 to 134.544
+   * - West
+     - ``rst_core_n``
+     - 1
+     - M4
+     - 134.796
+   * - West
+     - ``clk_core``
+     - 1
+     - M6
+     - 134.992
+   * - West
+     - ``sus_data[511:280]``, ``sus_first``, ``sus_lane_valid``,
+       ``sus_last``, ``sus_mask``, ``sus_quad``, ``sus_ready``
+     - 258
+     - M4, M6
+     - 135.228 to 192.016
+   * - West
+     - ``sus_slot_``
+     - 52
+     - M4, M6
+     - 192.252 to 203.536
+   * - West
+     - ``sus_valid``, ``sus_wave``
+     - 9
+     - M4, M6
+     - 203.772 to 205.548
+   * - West
+     - ``res_`` lane 1, then lane 0, as lanes 3 and 2
+     - 282
+     - M4, M6
+     - 205.776 to 267.900
    * - South
-     - ``spl_``, ``clk_mem``, ``rst_mem_n``, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
-   * - Inner edges of the notch
-     - ``ntf_``, facing the traversal unit
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - 34
+     - M5, M7
+     - 2.172 to 12.176
+   * - South
+     - ``spl_req_addr``, ``spl_req_data``, ``spl_req_mask[1:0]``
+     - 290
+     - M5, M7
+     - 12.492 to 100.560
+   * - South
+     - ``rst_mem_n``
+     - 1
+     - M5
+     - 100.860
+   * - South
+     - ``clk_mem``
+     - 1
+     - M7
+     - 101.200
+   * - South
+     - ``spl_req_mask[31:2]``, ``spl_req_ready``, ``spl_req_valid``,
+       ``spl_req_write``, ``spl_rsp_data``, ``spl_rsp_ready``,
+       ``spl_rsp_valid``
+     - 291
+     - M5, M7
+     - 101.484 to 189.852
+   * - Notch, west edge (x = 153)
+     - ``ntf_data[31:16]``, ``ntf_ready``
+     - 17
+     - M4
+     - 162.972 to 170.988
+   * - Notch, south edge (y = 162)
+     - ``ntf_data[15:0]``, ``ntf_valid``
+     - 17
+     - M5
+     - 153.996 to 161.964
 
-The SM's suspend and resume logic should sit against the west edge, and the
-L1 port against the south edge.
+By interface that is ``sus_`` 548 pins, ``sus_slot_`` 52, ``res_wave_`` 28,
+``res_`` 573, ``ntf_`` 34, ``spl_`` 581, two clocks, two resets and 34 test
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 22 26 26
+
+   * - Edge
+     - Pins
+     - Nominal pitch
+     - Pitch on r08
+     - Shape (depth x width)
+   * - West
+     - 1,203
+     - 266 / 1,203 = 0.221
+     - 0.172 to 0.276, 0.442 on each layer
+     - M4 0.084 x 0.024, M6 0.070 x 0.032
+   * - South
+     - 617
+     - 188 / 617 = 0.305
+     - 0.252 to 0.348, 0.609 on each layer
+     - M5 0.084 x 0.024, M7 0.070 x 0.032
+   * - Notch
+     - 34
+     - 0.5
+     - 0.480 to 0.528
+     - M4 and M5 0.4 x 0.024
+
+The pins of the west and south edges alternate between their two layers,
+starting with M4 and M5 at the southern and western ends. Their centres are
+snapped to the routing tracks, which spreads the pitch around its nominal
+value. In all, 619 pins are on M4, 326 on M5, 601 on M6 and 308 on M7.
+
+The SM's suspend and resume logic should sit against the west edge, with
+resume lanes 0 and 1 beside the upper part, and the L1 port against the
+south edge. The traversal unit's notification port meets the block at the
+inner corner of the notch.
 
 
-Clocks and resets
------------------
+Supply
+------
 
-- ``clk_core`` and ``clk_mem`` are asynchronous to each other. The block
-  assumes no phase or frequency relation.
-- ``rst_core_n`` and ``rst_mem_n`` may be asserted and released at any time
-  and in any order. They are synchronised inside.
-- Both clocks must run while either reset is asserted, for at least the
-  minimum reset length in *Interface specification*, section Resets.
-- In shift and capture the reset synchronisers are bypassed, and the tester
-  drives both resets directly.
+``VDD`` and ``VSS`` are pins on the block's M7 straps, which the top level
+feeds with M7 straps of its own running over the block. Nothing in the
+block is drawn above M7. Below them the block has M1 and M2 rails along the
+rows and M5 and M6 straps, all its own.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - M7 straps (r08)
+     - ``VSS``
+     - ``VDD``
+   * - Width
+     - 0.544
+     - 0.544
+   * - Pitch
+     - 10.8
+     - 10.8
+   * - Centre of the first strap
+     - x = 3.080 (2.0 from the core edge)
+     - x = 3.720
+   * - Centre of the last strap
+     - x = 294.680
+     - x = 295.320
+   * - Straps over the west arm (x < 153), y = 1.071 to 268.929
+     - 14
+     - 14
+   * - Straps over the south arm, y = 1.071 to 161.928
+     - 14
+     - 14
+
+Each ``VDD`` strap lies 0.64 um east of a ``VSS`` strap, 0.096 um apart. No
+strap crosses the notch. The abstract obstructs the rest of M7 over the
+block, so the top level's M7 straps must lie on these pin shapes, at the
+same x. The drop below was found with every strap fed.
+
+Static drop
+~~~~~~~~~~~
+
+The specification's limit is 3% static drop per rail at SS, 18.9 mV at
+0.63 V. Sign-off's ``ir`` check feeds each net as an ideal supply at its M7
+pin shapes and finds the worst drop inside the block with the workload's
+power. That is the block's own part of the drop. The top level's drop to
+the straps adds to it, so the chip must keep the sum within the limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Rail
+     - Drop (r08)
+     - Drop in mV (r08)
+     - Worst point
+   * - ``VSS``
+     - 1.99%
+     - 12.5
+     - ``g_pair[2].u_header`` at (168.8, 133.2)
+   * - ``VDD``
+     - 1.93%
+     - 12.2
+     - ``g_pair[2].u_header`` at (168.8, 133.6)
+
+With the block's drop as measured on r08, 1.01% (6.4 mV) per rail is left
+for the top level's grid at the block's straps. The straps carry the whole
+power of the block (see Power), 208 mA per rail at SS on r08, on average
+7.4 mA per strap. The drop rests on the SRAMs' power
+figures and is therefore an estimate (see Timing corners and estimates).
+
+
+Clocks
+------
+
+``clk_core`` (909 ps) and ``clk_mem`` (1000 ps) are asynchronous to each
+other, and the block assumes no phase or frequency relation between them.
+Each port drives two ``BUFx16f_ASAP7_75t_L`` of the block's tree and nothing
+else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 44 16
+
+   * - Clock
+     - Port pin (r08)
+     - First buffers and their origins (r08)
+     - Input capacitance (r08, SS)
+   * - ``clk_core``
+     - West edge, M6, y = 134.992
+     - ``clkbuf_0_clk_core`` at (130.9, 118.3), and
+       ``delaybuf_37_clk_core`` at (22.7, 132.8), the first of five delay
+       buffers on the branch to ``clkbuf_0_clk_core_regs``
+     - 35.6 fF
+   * - ``clk_mem``
+     - South edge, M7, x = 101.200
+     - ``clkbuf_0_clk_mem`` at (167.1, 11.9), and ``delaybuf_0_clk_mem``
+       at (112.9, 6.2), one delay buffer on the branch to
+       ``clkbuf_0_clk_mem_regs``
+     - 19.7 fF
+
+The clock slew must stay within 160 ps at every pin of both trees, the
+clock ports included, in every mode and at every corner. *Design plan*,
+section Clocking, derives the limit from the cells' and SRAMs'
+characterisation. The hand-off SDC sets it with ``set_max_transition
+-clock_path`` and models the chip's clock driver as a
+``BUFx16f_ASAP7_75t_R``. The top level must deliver each clock to its port
+within that slew.
+
+.. list-table:: Insertion delay and skew, PLACEHOLDER: from the clock report of the release run
+   :header-rows: 1
+   :widths: 14 10 16 16 16 28
+
+   * - Clock
+     - Corner
+     - Min insertion (ps)
+     - Mean insertion (ps)
+     - Max insertion (ps)
+     - Local skew (ps)
+   * - ``clk_core``
+     - SS
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``clk_core``
+     - FF
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``clk_mem``
+     - SS
+     - pending
+     - pending
+     - pending
+     - pending
+   * - ``clk_mem``
+     - FF
+     - pending
+     - pending
+     - pending
+     - pending
+
+Crossings
+~~~~~~~~~
+
+Every data port belongs to one clock (*Interface specification*, section
+Ports), so the chip adds no crossing. The block handles these inside, all in
+``u_spill_link`` except the core reset synchroniser:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Crossing
+     - Direction
+     - Receiver
+   * - ``rst_core_n``
+     - port to both clocks
+     - ``u_core_reset`` and ``u_spill_link.u_core_reset_mem``, two-stage
+       reset synchronisers
+   * - ``rst_mem_n``
+     - port to both clocks
+     - ``u_spill_link.u_mem_reset`` and ``u_spill_link.u_mem_reset_core``
+   * - Core flush state
+     - core to mem
+     - ``u_core_flush_sync``, two-stage synchroniser
+   * - Memory flush state
+     - mem to core
+     - ``u_mem_flush_sync``
+   * - Request FIFO write pointer (Gray)
+     - core to mem
+     - ``u_request_fifo.u_wr_gray_sync``
+   * - Request FIFO read pointer (Gray)
+     - mem to core
+     - ``u_request_fifo.u_rd_gray_sync``
+   * - Request FIFO words
+     - core to mem
+     - ``clk_mem`` registers, qualified by the write pointer
+   * - Response FIFO write pointer (Gray)
+     - mem to core
+     - ``u_response_fifo.u_wr_gray_sync``
+   * - Response FIFO read pointer (Gray)
+     - core to mem
+     - ``u_response_fifo.u_rd_gray_sync``
+   * - Response FIFO words
+     - mem to core
+     - ``clk_core`` registers, qualified by the write pointer
+   * - Write acknowledgement count (Gray)
+     - mem to core
+     - ``u_ack_sync``
+
+Their timing exceptions are listed under Timing.
+
+
+Resets
+------
+
+``rst_core_n`` and ``rst_mem_n`` are asynchronous inputs, active low. They
+may be asserted and released at any time and in any order, and are
+synchronised inside. A reset reaches the logic within three cycles of the
+logic's clock and releases it within three cycles after the input rises.
+The exit timing of each port is in *Interface specification*, section
+Resets.
+
+Each reset must be held for at least 32 cycles of the slower clock of the
+mode, alone or together with the other, which is 32 ns in func and capture
+and 320 ns in shift. Both clocks must run while either reset is asserted,
+because the synchronisers assert on the local clock and the spill link's
+flush waits for both domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n`` alone
+     - The pool is emptied: every slot free, every bin empty, the wave
+       queue and the spill ring empty, the configuration registers at their
+       reset values. The spill port stays idle until both domains are out of
+       reset, and read responses that the L1 still owes are discarded.
+   * - ``rst_mem_n`` alone
+     - The memory side and the L1's port are reset, and responses the L1
+       owed are lost. The suspend, resume and notification ports keep
+       working. Rays whose spill writes were not all handshaked are written
+       again, refills in flight are abandoned and read again later, so no
+       ray is lost or duplicated.
+   * - Both
+     - As ``rst_core_n`` alone, with the memory side reset too
+
+No port accepts a transfer while the logic behind it is in reset. The L1
+must accept ``spl_req_valid`` falling without a handshake while a reset is
+in effect (see L1 obligations).
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` at 1 the synchronisers are bypassed, and each reset acts
+directly on the local reset registers at the next edge of their clock. The
+ready and valid outputs behind it are then low from the second cycle of
+their clock after the reset is asserted. The tester sequences the test
+inputs as follows:
+
+- Set ``test_mode`` only while both clocks are stopped. Every mode's
+  constraints hold it constant, so a change is never timed.
+- Change ``rst_core_n`` and ``rst_mem_n`` only while both clocks are
+  stopped. The constraints bound the reset wires but cut their hold, on
+  that assumption.
+- Shift does not depend on the resets, because every reset is synchronous
+  and ``scan_en`` selects the scan input of every flip-flop.
+- After the last pattern, stop the clocks, set ``test_mode`` to 0 and
+  apply both resets together for the minimum length before any traffic.
+  Scan leaves pattern data in every register.
+
+
+Timing
+------
+
+Modes and constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 12 26 30
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Periods
+     - Hand-off SDC
+   * - func
+     - 0
+     - 0
+     - 909 ps and 1000 ps
+     - ``fafe_csp_func.sdc``
+   * - shift
+     - 1, timed, not set by case analysis
+     - 1
+     - 10 ns, both clocks
+     - ``fafe_csp_shift.sdc``
+   * - capture
+     - 0
+     - 1
+     - 909 ps and 1000 ps
+     - ``fafe_csp_capture.sdc``
+
+Each hand-off SDC is the project's constraints of that mode, written by
+OpenSTA on the final layout with propagated clocks. The shift constraints
+leave ``scan_en`` free, so that its network to every scan multiplexer and
+clock-gate test enable is timed against the shift clocks. Setup uncertainty
+is 30 ps and hold uncertainty 10 ps on both clocks in every mode, and the
+derates are 5% on cells and wires, 10% on the SRAMs.
 
 Port budgets
-------------
+~~~~~~~~~~~~
 
 These are the specification's limits. Delays count from the mean clock
 arrival at the block's port registers, and the minimum delay is 0 on every
@@ -65,7 +576,7 @@ port.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 34 16 50
 
    * - Ports
      - Modes
@@ -79,15 +590,180 @@ port.
    * - ``spl_*``, in and out
      - func, capture
      - 550 ps of ``clk_mem``
-   * - Every other port
+   * - ``scan_en``, ``test_mode``, scan chains 0 to 13
      - func, capture
-     - 45% of the period
+     - 45% of the ``clk_core`` period
+   * - Scan chains 14 and 15
+     - func, capture
+     - 45% of the ``clk_mem`` period
    * - Every port
      - shift
-     - 40% of the period
+     - 40% of the period, 4 ns
 
-Every input is driven by a ``BUFx4_ASAP7_75t_R``, and every output drives
-5 fF.
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every port carries
+5 fF, except the clock ports, which are driven by a ``BUFx16f_ASAP7_75t_R``
+for the chip's tree. Each reset has an input delay of 0 at the mean
+arrival of its own clock and is bounded as below.
+
+Exceptions
+~~~~~~~~~~
+
+Every exception covers a reset input or a crossing between the clocks.
+Each is a maximum delay of 909 ps without clock latency, together with a
+hold cut on the same path, in every mode. The bound stays one ``clk_core``
+period in shift, because it limits the skew between the bits of a Gray
+pointer and the age of a FIFO word, which do not depend on the shift
+clocks. Hold is cut because the receiver samples asynchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - From and to
+     - Reason
+   * - ``rst_core_n``, ``rst_mem_n`` to the reset synchronisers
+     - Asynchronous resets into two-stage synchronisers. The bound limits
+       the reset wires, and a release may resolve on either side of an
+       edge. In test mode the bypass passes the resets straight to the local
+       reset registers, and the tester changes them only with the clocks
+       stopped.
+   * - ``clk_core`` to ``u_spill_link.u_core_flush_sync``
+     - The core flush state is one bit held for the whole reset
+   * - ``clk_mem`` to ``u_spill_link.u_mem_flush_sync``
+     - The memory flush state, as the core's
+   * - ``clk_core`` to ``u_request_fifo.u_wr_gray_sync``
+     - The write pointer changes one bit per push. Its bits must arrive
+       within one period of each other, so that the reader never sees a
+       pointer that was not written.
+   * - ``clk_mem`` to ``u_request_fifo.u_rd_gray_sync``
+     - The read pointer, with the same one-bit rule
+   * - Request FIFO words to ``clk_mem``
+     - A word is read only after the write pointer that covers it has
+       passed both synchroniser stages, and holds still until the read
+       pointer frees it
+   * - ``clk_mem`` to ``u_response_fifo.u_wr_gray_sync``
+     - As the request FIFO's write pointer
+   * - ``clk_core`` to ``u_response_fifo.u_rd_gray_sync``
+     - As the request FIFO's read pointer
+   * - Response FIFO words to ``clk_core``
+     - As the request FIFO's words
+   * - ``clk_mem`` to ``u_spill_link.u_ack_sync``
+     - The count of handshaked write beats, in Gray code, one bit per beat
+
+The pointers are named by the clock that launches them rather than by
+register, because synthesis merges the top bit of each Gray pointer with
+the same bit of its binary count and either name can survive.
+
+Timing corners and estimates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing models are written at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
+Sign-off also times TT. The kit's SRAM views are typical only, so these
+figures are estimates:
+
+- every arc through an SRAM, in both timing models and at sign-off, where
+  the SRAMs take twice the cells' derate,
+- the SRAMs' share of the power, and with it the static drop.
+
+
+Power
+-----
+
+Power is measured at SS on the testbench's sustained workload (2,882 ns of
+func traffic, both clocks at their sign-off periods), with the final
+netlist's extracted parasitics. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - One pool (r08)
+     - 96 pools
+   * - SRAM macros
+     - 78.1 mW
+     - 7.50 W
+   * - Cells
+     - 52.9 mW
+     - 5.08 W
+   * - Total
+     - 131.0 mW
+     - 12.58 W
+
+The macro figure is the SRAM views' own 49.3 mW plus the specification's
+allowance of 3.0 mW per ``fakeram_256x128`` and 1.2 mW per
+``fakeregfile_128x64`` (28.8 mW), which sign-off adds. It is an estimate.
+The cells split into 11.5 mW of clock tree, 19.1 mW of sequential and
+22.3 mW of combinational power, with 1.8 mW of leakage among them. The 96
+pools draw 20.0 A per rail at 0.63 V when every pool runs the workload.
+
+
+Test
+----
+
+The block has full scan with 16 chains of ASAP7 ``SDFH`` flip-flops,
+stitched in the layout. The RTL drives ``scan_out`` to zero, so only the
+hand-off netlist holds the chains, and test patterns must be generated from
+it. The modes and their case values are in Timing. No chain mixes clocks,
+so no lockup latch is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chains
+     - Clock
+     - Length (r08)
+     - Output
+   * - 0, 1, 3 to 5, 7 to 10, 12, 13
+     - ``clk_core``
+     - 1,634
+     - as shifted in
+   * - 2, 6, 11
+     - ``clk_core``
+     - 1,635
+     - inverted
+   * - 14
+     - ``clk_mem``
+     - 815
+     - inverted
+   * - 15
+     - ``clk_mem``
+     - 814
+     - as shifted in
+
+The chains hold all 24,508 flip-flops. Every stage passes through an
+inverting output, so a chain of odd length gives out the complement of
+what was shifted in. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+Shift
+~~~~~
+
+Both clocks shift at 100 MHz (10 ns), with ``scan_en`` and ``test_mode``
+at 1. The longest chain needs 1,635 shift cycles, 16.35 us per load.
+``scan_en`` also enables every clock gate through its test enable. It is
+timed only in shift, as an input that changes at most 4 ns after a
+``clk_core`` edge at the 10 ns period, so the tester must switch it that
+way and never at speed.
+
+Capture
+~~~~~~~
+
+Capture runs at the functional periods with ``scan_en`` at 0 and
+``test_mode`` at 1, and is timed by its own constraints.
+
+- Clock gates follow their functional enables, so gated registers capture
+  only where the pattern enables them.
+- The 12 SRAM macros are outside the chains and have no test bypass. Their
+  read data is unknown unless the pattern has written the word that it
+  reads.
+- The paths between the two clocks are only bounded, not timed from one
+  clock to the other, and their hold is cut. In a capture that pulses both
+  clocks, the flip-flops that receive a crossing (see Crossings) must be
+  treated as unknown.
+- The resets act directly, as in Resets, and change only while the clocks
+  are stopped.
 
 
 SM obligations
@@ -152,6 +828,9 @@ r07 this took 11 minutes at 4 threads.
        final database and parasitics, with propagated clocks.
    * - ``fafe_csp_slow.lib``, ``fafe_csp_fast.lib``
      - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
+   * - ``MANIFEST.txt``
+     - The run and commit that the views come from, and each view's
+       sha256.
 
 The written SDC keeps no comments. The reason for each exception is given
 in the project's constraints, which are arranged by mode. Port delays refer
@@ -159,25 +838,38 @@ to the register clock pin nearest the mean clock arrival (``-reference_pin``),
 chosen with both corners loaded. Read back at SS with the SPEF, the func
 SDC of run r07 gave the same setup slack as the ECO stage (-0.8 ps).
 
+Manifest
+~~~~~~~~
+
+The manifest names the run, given as ``make handoff RUN=r09`` and
+``unrecorded`` otherwise, and the commit (``git rev-parse HEAD``), marked
+when the working tree held uncommitted changes. Its header lines start with
+``#``, so ``sha256sum -c MANIFEST.txt`` checks the views in their folder.
+
+It is written again when the inputs of the views change or when ``RUN`` is
+given, but not when a view file alone changes, so a view changed after the
+manifest fails the check. Through make, the manifest, its check and its
+fault have so far run only on a folder of placeholder views. The script
+alone wrote and checked a manifest for the netlist, the abstract and both
+timing models of r08.
+
 Abstract
 ~~~~~~~~
 
 The abstract is written with ``write_abstract_lef -bloat_occupied_layers``.
-The block routes signals on M2 to M7 and has its grid on M1, M2 and M5 to M7, so
-every layer that the top level can use is occupied. With the occupied layers
-covered, the top level cannot route over the block. Wires there would couple
-into nets that were signed off without them. The tool covers the whole
-bounding box, notch included, so the flow cuts each cover back to the two
-rectangles of the L. The notch is free on every layer.
+The block routes signals on M2 to M7 and has its grid on M1, M2 and M5 to
+M7, so every layer that the top level can use is occupied. With the
+occupied layers covered, the top level cannot route over the block. Wires
+there would couple into nets that were signed off without them. The tool
+covers the whole bounding box, notch included, so the flow cuts each cover
+back to the two rectangles of the L.
 
 - ``SIZE`` is the bounding box, 306 x 270 um. The derived technology has no
   overlap layer, so the LEF cannot give the L outline for placement. The
   top level must let the traversal unit's stack memory in the notch overlap
   the block's bounding box, and judge overlap by the obstructions.
-- 1,854 signal pins sit on M4 (619), M5 (326), M6 (601) and M7 (308).
-- ``VDD`` and ``VSS`` are 29 M7 straps each, 0.544 um wide at a pitch of
-  10.8 um. Over the block the rest of M7 is obstructed, so the top level's
-  M7 straps must lie on these pin shapes.
+- The 1,854 signal pins are those of Pins.
+- ``VDD`` and ``VSS`` are 28 M7 straps each (r08), as in Supply.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -186,10 +878,10 @@ Each model is written with ``write_timing_model`` in a session of its own,
 with only that corner's cell libraries, the SRAM views and the SPEF loaded.
 With both corners in one session, ``write_timing_model`` gives the fast
 model the slow clock-to-output, which would hide hold misses at the top
-level. The models come from
-the func constraints with ``set_driving_cell`` removed, in a run-time copy,
-because ``write_timing_model`` counts the clock port's driving cell into
-every arc. The top level's own drivers take its place.
+level. The models come from the func constraints with ``set_driving_cell``
+removed, in a run-time copy, because ``write_timing_model`` counts the clock
+port's driving cell into every arc. The top level's own drivers take its
+place.
 
 The models hold the block's timing from its ports, with the clock trees
 included. ``write_timing_model`` sets port delays, external loads and
@@ -218,16 +910,17 @@ latencies.
 
 - The models cover func only. Shift and capture are timed at the top level
   from the netlist, the SPEF and their own SDC.
-- The SRAM views are typical only, so every arc through an SRAM is an
-  estimate at both corners.
 - ``VDD`` and ``VSS`` appear in the models as input pins without arcs,
   because ``write_timing_model`` takes every port of the database.
 
-Pin check
-~~~~~~~~~
+Hand-off checks
+~~~~~~~~~~~~~~~
 
 ``make handoff-check`` compares the abstract's signal pins with the
-netlist's ports and with each model's pins, by name and direction. On runs
-r07 and r08 all 1,854 agree in the four views. ``make handoff-check-fault`` renames
-``ntf_valid`` in a copy of the abstract and passes only when the check
-fails on that pin.
+netlist's ports and with each model's pins, by name and direction, and
+checks every view against the manifest. It fails on a view whose sha256
+differs from its entry, on a view that the manifest does not list and on
+an entry that is no view. On runs r07 and r08 all 1,854 pins agree in the
+four views. ``make handoff-check-fault`` renames ``ntf_valid`` in a copy of
+the abstract, and changes another copy after the manifest was written. It
+passes only when the check fails on that pin and on that sha256.
