@@ -5,8 +5,9 @@ CHECK_DIR   := build/checks
 FINAL_DB    := $(BUILD)/final.odb
 FINAL_GDS   := $(BUILD)/final.gds
 
-OWN_CHECKS   := reset-x slvt-share check-stack scan-sim-final check-floorplan handoff-check
-OWN_FAULTS   := reset-x-fault slvt-share-fault check-stack-fault scan-sim-fault check-floorplan-fault handoff-check-fault
+OWN_CHECKS   := reset-x slvt-share check-stack scan-sim-final check-floorplan handoff-check clock-slew clock-report
+OWN_FAULTS   := reset-x-fault slvt-share-fault check-stack-fault scan-sim-fault check-floorplan-fault handoff-check-fault \
+                clock-slew-fault clock-report-fault
 FLOW_OUTPUTS := $(FINAL_DB) $(FINAL_GDS) $(BUILD)/place.odb $(BUILD)/eco.odb
 
 .PHONY: reset-x reset-x-fault slvt-share slvt-share-fault scan-sim-final signoff-own signoff-own-fault signoff
@@ -59,6 +60,37 @@ slvt-share-fault: $(FINAL_DB)
 	@grep '^swap_to_slvt:' $(SLVT_FAULT)_edit.log
 	$(call own_fault,$(SLVT_FAULT).log,$(call SLVT_CHECK,$(SLVT_FAULT).odb,$(SLVT_FAULT).txt),^SLVT SHARE FAIL [0-9.]+% SLVT)
 
+# CLOCK TREES
+# Both checks read final.odb with the parasitics of the ECO, which the
+# threshold swaps after it leave valid. Each runs nine OpenROAD sessions, one
+# per corner and mode, three at a time.
+.PHONY: clock-slew clock-slew-fault clock-report clock-report-fault
+FINAL_SPEF   := $(BUILD)/eco.spef
+CLOCK_CHECK   = scripts/clock_sessions.sh scripts/$(1).tcl "$(2)" $(3) $(FINAL_SPEF) $(4)
+CLOCK_EDIT    = env EDIT_DB_IN=$(FINAL_DB) EDIT_DB_OUT=$(2).odb CLOCK_FAULT=$(1) $(OPENROAD) scripts/clock_fault_db.tcl > $(2)_edit.log 2>&1
+SLEW_FAULT   := $(FAULT_DIR)/clock_buffer_downsized
+UNCLOCKED    := $(FAULT_DIR)/clock_pin_cut
+
+clock-slew: $(FINAL_DB)
+	$(call own_check,$(CHECK_DIR)/clock_slew.log,$(call CLOCK_CHECK,check_clock_slew,CLOCK SLEW,$(FINAL_DB),$(CHECK_DIR)/clock_slew.txt),CLOCK SLEW,^CLOCK SLEW PASS 9 sessions)
+
+# The clk_core tree buffer with the largest fanout becomes an HB1xp67.
+clock-slew-fault: $(FINAL_DB)
+	@mkdir -p $(FAULT_DIR)
+	$(call CLOCK_EDIT,downsize,$(SLEW_FAULT))
+	@grep '^clock_fault:' $(SLEW_FAULT)_edit.log
+	$(call own_fault,$(SLEW_FAULT).log,$(call CLOCK_CHECK,check_clock_slew,CLOCK SLEW,$(SLEW_FAULT).odb,$(SLEW_FAULT).txt),^CLOCK SLEW FAIL SS [a-z]+: [0-9]+ pins over the limit)
+
+clock-report: $(FINAL_DB)
+	$(call own_check,$(CHECK_DIR)/clock_report.log,$(call CLOCK_CHECK,clock_report,CLOCK REPORT,$(FINAL_DB),$(CHECK_DIR)/clock_report.txt),CLOCK REPORT,^CLOCK REPORT PASS 9 sessions)
+
+# One register loses its clock pin's connection.
+clock-report-fault: $(FINAL_DB)
+	@mkdir -p $(FAULT_DIR)
+	$(call CLOCK_EDIT,unclock,$(UNCLOCKED))
+	@grep '^clock_fault:' $(UNCLOCKED)_edit.log
+	$(call own_fault,$(UNCLOCKED).log,$(call CLOCK_CHECK,clock_report,CLOCK REPORT,$(UNCLOCKED).odb,$(UNCLOCKED).txt),^CLOCK REPORT FAIL [A-Z]+ [a-z]+: 1 register or SRAM clock pins unclocked)
+
 # SCAN ON THE FINAL DATABASE
 # The floorplan check keeps its own target on place.odb, where utilisation is
 # defined.
@@ -86,9 +118,11 @@ signoff-own-fault:
 
 # FULL SIGN-OFF
 # The stages build the GDS, then the signoff command and the own checks run
-# whatever the build gave. The own checks take the flow's outputs as they
-# are, so a stage that failed is not run again for each of them. SIGNOFF OPEN
-# counts as passed, since every open item stands in signoff/pending.
+# side by side on whatever the build gave. The own checks take the flow's
+# outputs as they are, so a stage that failed is not run again for each of
+# them, and they write nothing that the command reads. The command records
+# its figures in runs/signoff.csv. SIGNOFF OPEN counts as passed, since every
+# open item stands in signoff/pending.
 # The sub-makes are called through SUBMAKE, because a recipe line that names
 # MAKE directly runs under make -n, and this one would start the sign-off.
 SUBMAKE = $(MAKE) --no-print-directory
@@ -96,13 +130,18 @@ SUBMAKE = $(MAKE) --no-print-directory
 signoff:
 	@failed=""; \
 	$(SUBMAKE) $(FINAL_GDS) || failed="$$failed build"; \
-	mkdir -p build/signoff; \
-	{ $(SIGNOFF) --out build/signoff/full; echo $$? > build/signoff/full.status; } 2>&1 | tee build/signoff/full.log; \
+	mkdir -p build/signoff; rm -f build/signoff/own.status build/signoff/full.status; \
+	echo "signoff: own checks beside the command, log in build/signoff/own.log"; \
+	( $(SUBMAKE) KEEP_FLOW=1 signoff-own > build/signoff/own.log 2>&1; echo $$? > build/signoff/own.status ) & \
+	own=$$!; \
+	{ $(SIGNOFF) --record --out build/signoff/full; echo $$? > build/signoff/full.status; } 2>&1 | tee build/signoff/full.log; \
+	wait $$own; \
+	cat build/signoff/own.log; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+' build/signoff/full.log | tail -n 1); \
 	case "$$(cat build/signoff/full.status) $$verdict" in \
 		"0 SIGNOFF PASS"*|"0 SIGNOFF OPEN"*) ;; \
 		*) failed="$$failed signoff";; \
 	esac; \
-	$(SUBMAKE) KEEP_FLOW=1 signoff-own || failed="$$failed signoff-own"; \
+	[ "$$(cat build/signoff/own.status)" = 0 ] || failed="$$failed signoff-own"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: $$verdict, own checks passed"
