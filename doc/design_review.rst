@@ -7,9 +7,9 @@ requirements and the plan. They worked concrete cases through it (area and
 pins against the floorplan, budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards) and reported only faults that
 they could show. Each finding was checked against the plan before the plan
-changed. A second review of the changed plan gave R1 to R5. The last table
-lists two later changes to the architecture, each with the case that it
-avoids.
+changed. A second review of the changed plan gave R1 to R5. The third table
+lists later changes to the architecture, each with the case that it avoids,
+and the last one findings against the RTL as built.
 
 Bench runs are named ``test=<name>``. ``ir``, ``slack`` and ``size`` are
 checks of sign-off.
@@ -60,8 +60,9 @@ First review
        ray, an insert then a pop read a stale link, and a duplicate
        notification linked a ray to itself.
      - serious
-     - N2 forwards bin state and header writes to N1 for any two operations.
-       A same-slot hazard stalls N1 for one cycle.
+     - Bin state and header writes reach the next two operations. As built,
+       N1 reads the bins with N3's write on top and N2 takes the bin written
+       ahead of it from N3, without a stall (F3).
      - *Protocol models* (gather pipeline), ``test=directed`` (each
        sequence)
    * - DR5
@@ -257,3 +258,32 @@ Changes after the plan
        takes the other bank when nothing else wants it, so a gap in the
        resume stream brings the queue back to one entry.
      - ``test=workload`` (seeds 1 to 20)
+
+
+Findings after the RTL
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F3
+     - The gather model passed against an earlier pipeline in which N2's
+       writes reached N1 in the same cycle and a pop named only its pair. The
+       RTL reads in N1 with the N3 write on top, takes the way that the op
+       ahead wrote from N3 in N2, and names a pop's bin at grant with a
+       recheck in N2. None of that had been checked.
+     - serious
+     - The model follows the RTL's N1, N2 and N3 stages, its forwarding and
+       its pop and issue checks. New variants without the N3 forwarding or
+       the N2 recheck are rejected. No fault was found in the RTL. The bin
+       that a pop takes is stated as free.
+     - ``MODEL_THREADS=4 make model`` (198 s): ``gather_pipeline`` 831,556
+       states in 166 s, ``gather_pipeline_stop`` 580,036 states in 106 s,
+       one thread each. Cases ``gather_notify_back_to_back``,
+       ``gather_pop_behind_issue``, ``gather_issue_after_pop``

@@ -196,9 +196,10 @@ Notification and gather
      - Issue into the wave queue
 
 One operation enters N1 per cycle: a notification insert, a refill insert, a
-spill pop or an age or eviction issue. N2 forwards its bin update and header
-writes to N1 for any two operations in a row. A same-slot hazard that the
-forward cannot serve stalls N1 for one cycle. An operation that may issue
+spill pop or an age or eviction issue. N1 reads the bins with the write of N3
+on top, and N2 takes the bin that the operation ahead of it wrote from N3's
+registers, so every operation sees the updates of the two ahead of it without
+a stall. A duplicate notification is flagged in N1. An operation that may issue
 enters N1 only with a wave-queue credit, and pops never wait for the resume
 side. Bins that can issue are taken in turn, starting after the last bin that
 issued, so a full bin is never starved by lower bins that stay full. The walk
