@@ -657,9 +657,11 @@ Spill and refill rules
 Free slots are counted per pair.
 
 - A pair spills when its free count is below 16, one of its rays is ready and
-  the ring is not full. The ray taken is the head of that pair's list in the
-  bin with the largest age (the lowest bin on a tie), skipping a list that is
-  being walked for a wave.
+  the ring is not full. The ray taken is the oldest ray of that pair in one
+  bin, among the rays that no wave or earlier pop has taken. Which bin is
+  free. The block ranks the bins by age on a sample taken when the pop is
+  requested, and later only checks that the named bin still holds such a ray
+  in the pair, so the bin need not be the oldest when the ray leaves.
 - The slot of a spilled ray is freed only when the memory side has handshaked
   all three write beats.
 - A ray is refilled when no quad is held back for lack of free slots
@@ -758,6 +760,105 @@ No port accepts a transfer while the logic behind it is in reset:
   effect. A reset may drop ``spl_req_valid`` before its handshake.
 - A transfer may be presented in the first cycle after a reset ends. It is
   taken once the matching ready is high.
+
+Leaving reset
+~~~~~~~~~~~~~
+
+We count rising edges of the port's own clock. Edge 0 is the first rising
+edge of that clock after the reset input rises, and an output that is high at
+edge n can complete a transfer at edge n. For a ready output the table gives
+the edge at which it rises in an idle block. It is low at every earlier edge
+and high at that one. For a valid output the table gives the earliest edge at
+which it can be high. A dash marks a port that the reset leaves alone.
+
+The figures hold at the clock periods of the mode, while the other reset
+stays high. "Both" means that the two inputs rise at the same time. For
+``rst_core_n`` alone the memory-clock ports count from the same release,
+which reaches ``clk_mem`` through its own synchroniser.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 10 10 10 10 10
+
+   * - Port
+     - Clock
+     - func, ``rst_core_n``
+     - func, ``rst_mem_n``
+     - func, both
+     - test, ``rst_core_n``
+     - test, ``rst_mem_n``
+     - test, both
+   * - ``sus_ready``
+     - core
+     - 5
+     - --
+     - 5
+     - 3
+     - --
+     - 3
+   * - ``ntf_ready``
+     - core
+     - 4
+     - --
+     - 4
+     - 2
+     - --
+     - 2
+   * - ``spl_rsp_ready``
+     - mem
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 2
+   * - ``sus_slot_valid``
+     - core
+     - 11
+     - --
+     - 11
+     - 9
+     - --
+     - 9
+   * - ``res_wave_valid``
+     - core
+     - 26
+     - --
+     - 26
+     - 24
+     - --
+     - 24
+   * - ``res_valid``
+     - core
+     - 34
+     - --
+     - 34
+     - 32
+     - --
+     - 32
+   * - ``spl_req_valid``
+     - mem
+     - 6
+     - 6
+     - 6
+     - 4
+     - 4
+     - 4
+
+In func mode the reset input passes two synchroniser stages before the local
+reset registers see it. Test mode bypasses those stages, so every figure is
+two edges earlier. The earliest valid edges assume the fastest legal stimulus:
+
+- ``sus_slot_valid`` answers a one-beat quad taken at the edge where
+  ``sus_ready`` rises.
+- ``res_wave_valid`` needs that quad's ray notified as soon as its slot
+  response is out, an age limit of 1 sent as the first beat, and a shader of
+  set 3, whose bins the age check reaches first. ``res_valid`` follows the
+  handshake of that wave by 8 edges.
+- ``spl_req_valid`` needs a refill that starts as soon as the core side
+  leaves its flush. Its first read crosses the request FIFO into ``clk_mem``.
+  The figure is the least that the crossing allows at 909 ps and 1000 ps,
+  whatever the phase between the clocks.
 
 Each reset must be held for at least 32 cycles of the slower clock of the
 mode (32 ns in func and capture, 320 ns in shift), alone or together. The

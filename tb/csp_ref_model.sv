@@ -37,6 +37,15 @@ package csp_ref_model_pkg;
     return {19'd0, wave, lane};
   endfunction
 
+  // RESET EXIT
+  typedef enum {EXIT_CORE, EXIT_MEM, EXIT_BOTH} exit_e;
+  typedef enum {EXIT_SUS_READY, EXIT_NTF_READY, EXIT_SPL_RSP_READY,
+                EXIT_RES_WAVE_VALID, EXIT_RES_VALID, EXIT_SUS_SLOT_VALID, EXIT_SPL_REQ_VALID} exit_port_e;
+
+  function automatic bit exit_ready(input exit_port_e port);
+    return port inside {EXIT_SUS_READY, EXIT_NTF_READY, EXIT_SPL_RSP_READY};
+  endfunction
+
   // ONE SUSPENDED RAY
   class csp_ray;
     int         id;
@@ -278,8 +287,10 @@ package csp_ref_model_pkg;
       ring_owner.delete();
       partial.delete();
       rewrite_expected.delete();
-      wp_known = 0;
-      rp_known = 0;
+      wp_known = 1;
+      wp_addr = base_active;
+      rp_known = 1;
+      rp_addr = base_active;
       rp_beat = 0;
     endfunction
 
@@ -293,6 +304,26 @@ package csp_ref_model_pkg;
       foreach (rays[id]) begin
         if (rays[id].state == RAY_SPILLED && !rays[id].refill_seen) rays[id].replay_allowed = 1;
       end
+    endfunction
+
+    // RESET EXIT TABLE
+    // Edge at which a ready of an idle block rises, or the earliest edge at
+    // which a valid can be high, counted from edge 0 of the port's clock.
+    // -1 where the reset leaves the port alone.
+    function int exit_edge(exit_port_e port, exit_e kind, bit test_mode);
+      int skip;
+      skip = test_mode ? 2 : 0;
+      if (kind == EXIT_MEM && !(port inside {EXIT_SPL_RSP_READY, EXIT_SPL_REQ_VALID})) return -1;
+      case (port)
+        EXIT_SUS_READY:      return 5 - skip;
+        EXIT_NTF_READY:      return 4 - skip;
+        EXIT_SPL_RSP_READY:  return 4 - skip;
+        EXIT_SUS_SLOT_VALID: return 11 - skip;
+        EXIT_RES_WAVE_VALID: return 26 - skip;
+        EXIT_RES_VALID:      return 34 - skip;
+        EXIT_SPL_REQ_VALID:  return 6 - skip;
+        default:             return -1;
+      endcase
     endfunction
 
     // QUERIES FOR THE STIMULUS

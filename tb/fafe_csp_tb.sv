@@ -692,6 +692,82 @@ module fafe_csp_tb;
   end
 
   //==========================================================================
+  // RESET EXIT
+  //==========================================================================
+  // Edge 0 of a clock is its first rising edge after the reset input rises.
+  // A window stays open for EXIT_WINDOW edges and closes at once when either
+  // reset is asserted again.
+  localparam int EXIT_WINDOW = 48;
+  realtime core_rise_ns = -1.0;
+  realtime mem_rise_ns = -1.0;
+  realtime core_edge_ns = 0.0;
+  realtime mem_edge_ns = 0.0;
+  exit_e   core_exit_kind = EXIT_BOTH;
+  exit_e   mem_exit_kind = EXIT_BOTH;
+  int      core_exit_edge = -1;
+  int      mem_exit_edge = -1;
+  int      exit_windows = 0;
+
+  always @(posedge rst_core_n) core_rise_ns = $realtime;
+  always @(posedge rst_mem_n) mem_rise_ns = $realtime;
+
+  function automatic void check_exit(exit_port_e port, logic value, exit_e kind, int edge_count);
+    int expected;
+    string port_name;
+    string release_name;
+    expected = model.exit_edge(port, kind, test_mode);
+    if (expected < 0) return;
+    port_name = port.name().substr(5, port.name().len() - 1).tolower();
+    release_name = $sformatf("%s release in %s mode", kind.name().substr(5, kind.name().len() - 1).tolower(), test_mode ? "test" : "func");
+    if (exit_ready(port) && edge_count == expected && value !== 1'b1)
+      model.error($sformatf("%s low at edge %0d after a %s, where it rises", port_name, edge_count, release_name));
+    if (edge_count < expected && value !== 1'b0)
+      model.error($sformatf("%s high at edge %0d after a %s, %s edge %0d", port_name, edge_count, release_name,
+                            exit_ready(port) ? "rising at" : "earliest", expected));
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n || !rst_mem_n) begin
+      core_exit_edge = -1;
+    end else if (core_rise_ns > core_edge_ns) begin
+      core_exit_kind = (mem_rise_ns == core_rise_ns) ? EXIT_BOTH : EXIT_CORE;
+      core_exit_edge = 0;
+      exit_windows++;
+    end else if (core_exit_edge >= 0) begin
+      core_exit_edge = core_exit_edge < EXIT_WINDOW ? core_exit_edge + 1 : -1;
+    end
+    if (core_exit_edge >= 0) begin
+      check_exit(EXIT_SUS_READY, sus_ready, core_exit_kind, core_exit_edge);
+      check_exit(EXIT_NTF_READY, ntf_ready, core_exit_kind, core_exit_edge);
+      check_exit(EXIT_RES_WAVE_VALID, res_wave_valid, core_exit_kind, core_exit_edge);
+      check_exit(EXIT_RES_VALID, res_valid, core_exit_kind, core_exit_edge);
+      check_exit(EXIT_SUS_SLOT_VALID, sus_slot_valid, core_exit_kind, core_exit_edge);
+    end
+    core_edge_ns = $realtime;
+  end
+
+  always @(posedge clk_mem) begin
+    bit core_rose;
+    bit mem_rose;
+    core_rose = core_rise_ns > mem_edge_ns;
+    mem_rose = mem_rise_ns > mem_edge_ns;
+    if (!rst_core_n || !rst_mem_n) begin
+      mem_exit_edge = -1;
+    end else if (core_rose || mem_rose) begin
+      mem_exit_kind = (core_rise_ns == mem_rise_ns) ? EXIT_BOTH : (core_rose ? EXIT_CORE : EXIT_MEM);
+      mem_exit_edge = 0;
+      if (mem_exit_kind == EXIT_MEM) exit_windows++;
+    end else if (mem_exit_edge >= 0) begin
+      mem_exit_edge = mem_exit_edge < EXIT_WINDOW ? mem_exit_edge + 1 : -1;
+    end
+    if (mem_exit_edge >= 0) begin
+      check_exit(EXIT_SPL_RSP_READY, spl_rsp_ready, mem_exit_kind, mem_exit_edge);
+      check_exit(EXIT_SPL_REQ_VALID, spl_req_valid, mem_exit_kind, mem_exit_edge);
+    end
+    mem_edge_ns = $realtime;
+  end
+
+  //==========================================================================
   // RESETS
   //==========================================================================
   task automatic flush_core_stimulus();
@@ -1511,8 +1587,85 @@ module fafe_csp_tb;
     end
   endtask
 
+  // CORE RESET DURING A SPILL
+  // Pair p holds 113 rays with two of them already in the ring. A third ray
+  // is notified and rst_core_n falls k cycles after its notification, for
+  // every k from the pop until its slot is free again. Afterwards the ring
+  // starts again at entry 0, which the model checks on the first write and
+  // read, and the pair has all 128 slots free: 112 rays and a ready one must
+  // not spill, the 113th must.
+  localparam int FREE_SPILL_WAIT = 200;
+
+  task automatic spill_one_more(int pair, bit [15:0] shader);
+    int spilled;
+    spilled = model.stat_spilled;
+    void'(notify_pair(pair, shader));
+    wait_for($sformatf("spill in pair %0d", pair), 2000, COUNT_SPILLED, spilled + 1);
+    void'(send_wave(lanes_for_pair(pair, 1), 16'h000f));
+    wait_responses();
+  endtask
+
+  task automatic core_reset_in_spill();
+    int span;
+    span = 0;
+    l1_req_ready_pct = 100;
+    l1_rsp_pct = 100;
+    l1_latency_min = 2;
+    l1_latency_max = 6;
+    res_ready_pct = 100;
+    for (int k = 0; k <= span + 12; k++) begin
+      int pair;
+      int taken;
+      int spilled;
+      int writes;
+      longint notified_at;
+      bit [15:0] shader;
+      pair = k % 4;
+      shader = 16'h0c00 + 16'(k);
+      cfg(2, 32'd0);
+      pair_fill(pair, 113);
+      spill_one_more(pair, shader);
+      spill_one_more(pair, shader);
+
+      // victim
+      taken = model.stat_taken;
+      spilled = model.stat_spilled;
+      void'(notify_pair(pair, shader));
+      while (model.stat_taken == taken) @(posedge clk_core);
+      notified_at = core_cycle;
+      if (k == 0) begin
+        while (model.stat_spilled == spilled && core_cycle < notified_at + 2000) @(posedge clk_core);
+        span = int'(core_cycle - notified_at);
+        $display("spill reset: spill of one ray takes %0d cycles from its notification", span);
+        void'(send_wave(lanes_for_pair(pair, 1), 16'h000f));
+        wait_responses();
+        taken = model.stat_taken;
+        void'(notify_pair(pair, shader));
+        while (model.stat_taken == taken) @(posedge clk_core);
+      end
+      cycles(k);
+      pulse_reset(1, 0);
+      cycles(CORE_GRACE);
+
+      // every slot of the pair is free
+      pair_fill(pair, 112);
+      writes = spill_writes;
+      void'(notify_pair(pair, shader));
+      cycles(FREE_SPILL_WAIT);
+      if (spill_writes != writes)
+        model.error($sformatf("spill reset %0d: pair %0d spilled with 16 slots free after a core reset", k, pair));
+      spilled = model.stat_spilled;
+      void'(send_wave(lanes_for_pair(pair, 1), 16'h000f));
+      wait_responses();
+      wait_for($sformatf("spill reset %0d: spill of pair %0d at 15 free slots", k, pair), 2000, COUNT_SPILLED, spilled + 1);
+      drain();
+    end
+  endtask
+
   task automatic test_reset_core();
     core_reset_rounds(0, "reset_core");
+    drain();
+    core_reset_in_spill();
     use_shaders(NUM_BINS);
     fork
       busy_traffic(20);
@@ -1558,6 +1711,42 @@ module fafe_csp_tb;
       busy_traffic(20);
     join_none
     cycles(600);
+    drain(40000);
+  endtask
+
+  // REFILL RESPONSES IN A FLUSH
+  // The L1 answers the three reads of a refill back to back, so that the
+  // beats pile up in the response FIFO while the core side writes the first
+  // one into the banks. Each reset falls k memory cycles after the first beat.
+  int flush_at_limit = 0;      // at most two words free as the writer sees it
+  int flush_with_room = 0;
+
+  task automatic responses_in_flush();
+    l1_req_ready_pct = 100;
+    l1_rsp_pct = 100;
+    l1_latency_min = 12;
+    l1_latency_max = 12;
+    use_shaders(NUM_BINS);
+    for (int core = 0; core < 2; core++) begin
+      for (int k = 0; k < 6; k++) begin
+        longint seen;
+        fork
+          busy_traffic(400);
+        join_none
+        reach(AT_READS_OWED, "responses_in_flush");
+        void'(send_wave(32'hffff_ffff, 16'hffff));
+        void'(send_wave(32'hffff_ffff, 16'hffff));
+        seen = last_response_mem_cycle;
+        while (last_response_mem_cycle == seen && l1.rsp_data.size() > 0) @(posedge clk_mem);
+        mem_cycles(k);
+        if (!spl_rsp_ready) flush_at_limit++;
+        else flush_with_room++;
+        pulse_reset(core, !core);
+        stop_traffic();
+        wait_responses(20000);
+      end
+    end
+    $display("responses_in_flush: %0d resets with spl_rsp_ready low, %0d with it high", flush_at_limit, flush_with_room);
     drain(40000);
   endtask
 
@@ -1643,6 +1832,7 @@ module fafe_csp_tb;
     use_shaders(NUM_BINS);
     busy_traffic(16);
     drain(40000);
+    responses_in_flush();
   endtask
 
   //--------------------------------------------------------------------------
@@ -2135,6 +2325,7 @@ module fafe_csp_tb;
 
   task automatic finish_run();
     model.report_left();
+    $display("reset exit: %0d releases checked", exit_windows);
     if (core_transfer_in_reset > 0) $display("note: %0d core transfers in the first cycles of a reset, ignored", core_transfer_in_reset);
     model.print_stats();
     $display("spill port: %0d writes, %0d responses; core cycles %0d", spill_writes, refill_responses, core_cycle);
