@@ -1923,6 +1923,49 @@ module fafe_csp_tb;
     $display("case %s at core cycle %0d", name, core_cycle);
   endtask
 
+  // Pair 0 sits at the spill threshold with one or two ready rays in one bin,
+  // and the age limit is swept so that the bin's issue meets the pop of its
+  // first ray.
+  task automatic aged_pop_sweep(string name, int rays, bit [15:0] shader);
+    int outcome [3] = '{0, 0, 0};   // limits by the number of rays spilled
+    pair0_fill(113);
+    for (int limit = 1; limit <= 40; limit++) begin
+      int ids [$];
+      int spilled;
+      int resumed;
+      int writes;
+      int waited = 0;
+      cfg(2, 32'(limit));
+      wait_responses();
+      spilled = model.stat_spilled;
+      resumed = model.stat_resumed;
+      writes = spill_writes;
+      for (int i = 0; i < rays; i++) ids.push_back(notify_pair(0, shader));
+
+      while (ntf_q.size() > 0) @(posedge clk_core);
+      @(posedge clk_core);
+      if (rays == 2 && model.rays.exists(ids[0]) && model.rays.exists(ids[1]) &&
+          model.rays[ids[1]].notify_cycle != model.rays[ids[0]].notify_cycle + 1)
+        model.error($sformatf("%s: notifications taken %0d cycles apart", name,
+                              model.rays[ids[1]].notify_cycle - model.rays[ids[0]].notify_cycle));
+
+      while ((ready_rays_of(shader) > 0 || model.waves_open() > 0) && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      cycles(50);
+      spilled = model.stat_spilled - spilled;
+      resumed = model.stat_resumed - resumed;
+      if (spilled + resumed != rays || spill_writes - writes != 3 * spilled)
+        model.error($sformatf("%s, age limit %0d: %0d of %0d ready rays spilled and %0d resumed, %0d spill write beats",
+                              name, limit, spilled, rays, resumed, spill_writes - writes));
+      if (spilled <= rays) outcome[spilled]++;
+      pair0_fill(rays);
+    end
+    $display("case %s: age limits with no ray spilled %0d, one %0d, two %0d", name, outcome[0], outcome[1], outcome[2]);
+    if (outcome[0] == 0 || outcome[1] == 0) model.error($sformatf("%s: the age limit sweep never moved the issue across the pop", name));
+  endtask
+
   task automatic test_cases();
     int slots [$];
     bit [15:0] set_shaders [6];
@@ -2071,6 +2114,37 @@ module fafe_csp_tb;
       for (int p = 1; p < 4; p++) for (int i = 0; i < 4; i++) void'(notify_pair(p, s0));
       wait_waves();
     end
+
+    // gather_notify_back_to_back: both rays in pair 0, then one each in
+    // pairs 0 and 1
+    for (int split = 0; split < 2; split++) begin
+      int first;
+      int second;
+      case_start(split ? "gather_notify_back_to_back (pairs 0 and 1)" : "gather_notify_back_to_back");
+      model.strict_waves = 1;
+      void'(send_wave(lanes_for_pair(0, 1), 16'hffff));
+      void'(send_wave(lanes_for_pair(split, 1), 16'hffff));
+      wait_responses();
+      first = notify_pair(0, 16'h0a12);
+      second = notify_pair(split, 16'h0a12);
+      while (ntf_q.size() > 0) @(posedge clk_core);
+      cycles(2);
+      if (model.rays[second].notify_cycle != model.rays[first].notify_cycle + 1)
+        model.error($sformatf("gather_notify_back_to_back: notifications taken %0d cycles apart",
+                              model.rays[second].notify_cycle - model.rays[first].notify_cycle));
+      cfg(2, 32'd60);
+      model.expect_wave(16'h0a12, split ? 1 : 2, split, 0, 0);
+      wait_waves();
+      model.strict_waves = 0;
+    end
+
+    // gather_pop_behind_issue
+    case_start("gather_pop_behind_issue");
+    aged_pop_sweep("gather_pop_behind_issue", 1, 16'h0a13);
+
+    // gather_issue_after_pop
+    case_start("gather_issue_after_pop");
+    aged_pop_sweep("gather_issue_after_pop", 2, 16'h0a14);
 
     // spill_base_change_pending
     case_start("spill_base_change_pending");
