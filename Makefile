@@ -127,7 +127,8 @@ $(H)/eco: $(BUILD)/route.odb FORCE
 
 $(H)/eco_vt: $(BUILD)/eco.odb FORCE
 	@$(HASH) $@ $(H)/kit $(BUILD)/eco.odb $(BUILD)/eco.spef $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl \
-		$(FLOW_LIB)/eco_vt.tcl $(FLOW_LIB)/eco_vt_apply.tcl $(FLOW_LIB)/wires.tcl $(POST_PLACE_TCL) \
+		$(FLOW_LIB)/eco_vt.tcl $(FLOW_LIB)/eco_vt_hold.tcl $(FLOW_LIB)/eco_vt_apply.tcl $(FLOW_LIB)/wires.tcl \
+		$(POST_PLACE_TCL) \
 		--settings $(SETTINGS) eco_vt --settings $(SETTINGS) grt \
 		--settings $(SETTINGS) cts --settings $(SETTINGS) place --settings $(SETTINGS) synth
 

@@ -116,6 +116,8 @@ set eco(reroute) all                            ;# r06: "changed" stalled at 651
 
 # THRESHOLD SWAPS AFTER THE ECO
 set eco_vt(setup_margin) 5
+set eco_vt(hold_margin) 2                       ;# r09: the ECO's 5 ps read -1.6 ps at FF once routed again
+set eco_vt(hold_endpoints) 50
 
 # FINISH
 set finish(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

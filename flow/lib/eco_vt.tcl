@@ -33,6 +33,7 @@ foreach case [expr {[llength $test_mode] ? {1 0} : {0}}] {
     }
     repair_timing -setup -setup_margin $eco_vt(setup_margin) -sequence vt_swap -skip_buffer_removal
 }
+source $::env(FLOW_LIB_DIR)/eco_vt_hold.tcl
 
 set swapped 0
 set swaps {}
