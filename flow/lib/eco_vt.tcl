@@ -26,6 +26,13 @@ foreach inst [[block] getInsts] {
 
 global_route -start_incremental
 protect_clock_gates
+# repair_timing takes any cell of the same footprint as a threshold swap. On
+# the closing run it made an HB4xp67 hold buffer a BUFx4, whose pins lie
+# elsewhere under the routed vias, so hold buffers are held out.
+set hold_buffers [get_cells -quiet -hierarchical -filter "ref_name =~ HB*"]
+if {[llength $hold_buffers]} {
+    set_dont_touch $hold_buffers
+}
 set test_mode [get_ports -quiet test_mode]
 foreach case [expr {[llength $test_mode] ? {1 0} : {0}}] {
     if {[llength $test_mode]} {
@@ -50,6 +57,9 @@ foreach inst [[block] getInsts] {
     if {[$before getWidth] != [$after getWidth] || [$before getHeight] != [$after getHeight]} {
         utl::error FLW 131 "$name went from [$before getName] to [$after getName], another outline"
     }
+    if {[regsub {_ASAP7_75t_[A-Z]+$} [$before getName] {}] ne [regsub {_ASAP7_75t_[A-Z]+$} [$after getName] {}]} {
+        utl::error FLW 133 "$name went from [$before getName] to [$after getName], another cell"
+    }
     puts "eco_vt: $name [$before getName] -> [$after getName]"
     lappend swaps "$name [$after getName]"
     incr swapped
@@ -68,10 +78,12 @@ close $channel
 file rename -force $build_dir/eco_vt_swaps.txt.part $build_dir/eco_vt_swaps.txt
 
 # REPORTS
-report_corner_timing eco_vt
+# The swaps by odb leave some arrival times stale until the next full update,
+# which a change of case analysis forces, so the test-mode report comes first.
 if {[llength $test_mode]} {
     set_case_analysis 1 $test_mode
     report_corner_timing eco_vt_test_mode
     set_case_analysis 0 $test_mode
 }
+report_corner_timing eco_vt
 report_stage_cells eco_vt
