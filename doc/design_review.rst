@@ -272,6 +272,27 @@ Findings after the RTL
      - Severity
      - Fix
      - Covered by
+   * - F1
+     - Shift held ``scan_en`` at 1 by case analysis, so its network to every
+       scan mux and clock-gate test enable was never timed. On the r08 layout
+       with ``scan_en`` free, the ``res_data`` port registers beside its port
+       missed hold by 16.7 ps at FF.
+     - serious
+     - Shift leaves ``scan_en`` free, timed at 40% of the 10 ns shift period.
+       The ECO repairs hold once with ``scan_en`` free and ``test_mode`` at 1.
+     - ``slack`` in shift, run r09: worst ``scan_en`` path @@F1@@
+   * - F2
+     - The constraints set no slew limit on clock paths, so the hand-off SDC
+       gave the chip no clock-slew budget and nothing measured the tree's
+       slew at SS.
+     - moderate
+     - A limit of 160 ps, derived in *Design plan*, section Clocking, set
+       with ``set_max_transition -clock_path`` in every mode. The clock ports
+       are driven by a ``BUFx16f`` for the chip's tree, since a ``BUFx4``
+       gave the root buffer 190 ps at SS on r08.
+     - ``make clock-slew`` on run r09: worst 106.0 ps at SS
+       (``clkbuf_0_clk_core/A``), 100.6 ps at TT, 101.4 ps at FF, 32,362
+       pins in every mode
    * - F3
      - The gather model passed against an earlier pipeline in which N2's
        writes reached N1 in the same cycle and a pop named only its pair. The
@@ -287,3 +308,22 @@ Findings after the RTL
        states in 166 s, ``gather_pipeline_stop`` 580,036 states in 106 s,
        one thread each. Cases ``gather_notify_back_to_back``,
        ``gather_pop_behind_issue``, ``gather_issue_after_pop``
+   * - F4
+     - The plan took about 50,000 cells and sized the L from 9,000 um2 of
+       cells. Synthesis gave 111,196 cells at 32 bins (r01) and 112,420 at
+       16 (r08), mostly datapath flip-flops, which would not have placed in
+       that outline.
+     - serious
+     - *Design plan*, section Size, gives the measured count beside the
+       estimate, the flip-flops by unit and the credit loops behind the
+       queue depths, and sizes the L (306 x 270 um, 66,096 um2) from the
+       placed area. The function is unchanged.
+     - ``size``, floorplan check in CI (45.1% at placement), runs r01 and
+       r08
+   * - F5
+     - CI ran the function checks and the flow one after the other, 21 to
+       35 minutes against an aim of 20.
+     - minor
+     - ``make ci`` runs the function checks on 7 threads beside the flow and
+       its early run on 8, each with its own log.
+     - CI dry run @@F5@@

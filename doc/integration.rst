@@ -8,8 +8,10 @@ traversal unit's stack memory. These notes give what the chip level needs to
 place, feed, clock, time and test it. Encodings and protocol rules are in
 *Interface specification*, and the floorplan is derived in *Design plan*.
 
-Every figure names the run that it comes from. Figures marked r08 were read
-from the final layout of run r08 and from its whole sign-off run.
+Every figure names the run that it comes from. Run r09 is the release run.
+Figures marked r08 were read from the final layout of run r08. Run r09 was
+built from the same synthesis, floorplan, pins and power grid, so those
+figures stand for it too.
 
 
 Outline and placement
@@ -381,40 +383,65 @@ characterisation. The hand-off SDC sets it with ``set_max_transition
 ``BUFx16f_ASAP7_75t_R``. The top level must deliver each clock to its port
 within that slew.
 
-.. list-table:: Insertion delay and skew, PLACEHOLDER: from the clock report of the release run
+The insertion delay runs from the clock port to every register and SRAM
+clock pin, midway between the early and late arrival with the SDC's derates
+(``make clock-report``, run r09). The three modes give the same figures. The
+skew columns are ``report_clock_skew`` as the tool gives it, with the clock
+uncertainty (30 ps setup, 10 ps hold) included. Its setup figure ends at a
+clock gate's enable check, whose ``CLK`` pin sits higher in the tree than
+the registers. Its hold figure is between registers in two gated branches of
+one pair's write queue.
+
+.. list-table::
    :header-rows: 1
-   :widths: 14 10 16 16 16 28
+   :widths: 12 8 10 26 22 22
 
    * - Clock
      - Corner
-     - Min insertion (ps)
-     - Mean insertion (ps)
-     - Max insertion (ps)
-     - Local skew (ps)
+     - Sinks
+     - Insertion min / mean / max (ps)
+     - Spread max - min (ps)
+     - Skew setup / hold (ps)
    * - ``clk_core``
      - SS
-     - pending
-     - pending
-     - pending
-     - pending
+     - 22,895
+     - 344.0 / 388.1 / 435.6
+     - 91.6
+     - 258.7 / -155.1
+   * - ``clk_core``
+     - TT
+     - 22,895
+     - 265.5 / 298.2 / 337.5
+     - 72.0
+     - 197.7 / -121.3
    * - ``clk_core``
      - FF
-     - pending
-     - pending
-     - pending
-     - pending
+     - 22,895
+     - 221.2 / 247.8 / 282.6
+     - 61.4
+     - 163.6 / -102.5
    * - ``clk_mem``
      - SS
-     - pending
-     - pending
-     - pending
-     - pending
+     - 1,629
+     - 165.9 / 188.7 / 203.7
+     - 37.8
+     - 158.6 / 82.5
+   * - ``clk_mem``
+     - TT
+     - 1,629
+     - 124.4 / 141.5 / 152.5
+     - 28.1
+     - 125.0 / -59.2
    * - ``clk_mem``
      - FF
-     - pending
-     - pending
-     - pending
-     - pending
+     - 1,629
+     - 101.2 / 115.3 / 124.3
+     - 23.1
+     - 106.8 / -49.6
+
+The worst clock slew on run r09 is 106.0 ps at SS (``clkbuf_0_clk_core/A``),
+100.6 ps at TT and 101.4 ps at FF, over 32,362 tree pins
+(``make clock-slew``).
 
 Crossings
 ~~~~~~~~~
@@ -476,7 +503,7 @@ may be asserted and released at any time and in any order, and are
 synchronised inside. A reset reaches the logic within three cycles of the
 logic's clock and releases it within three cycles after the input rises.
 The exit timing of each port is in *Interface specification*, section
-Resets.
+Leaving reset.
 
 Each reset must be held for at least 32 cycles of the slower clock of the
 mode, alone or together with the other, which is 32 ns in func and capture
@@ -803,7 +830,7 @@ netlist and GDS, and from the parasitics that the ECO stage extracted. Each
 view is its own make target, and an OpenROAD session loads the whole block,
 so the views are written one at a time. They are built again whenever the
 content of the final GDS, database, netlist or parasitics changes. On run
-r07 this took 11 minutes at 4 threads.
+r09 this took 10 minutes at 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -835,8 +862,7 @@ r07 this took 11 minutes at 4 threads.
 The written SDC keeps no comments. The reason for each exception is given
 in the project's constraints, which are arranged by mode. Port delays refer
 to the register clock pin nearest the mean clock arrival (``-reference_pin``),
-chosen with both corners loaded. Read back at SS with the SPEF, the func
-SDC of run r07 gave the same setup slack as the ECO stage (-0.8 ps).
+chosen with both corners loaded.
 
 Manifest
 ~~~~~~~~
@@ -886,27 +912,10 @@ place.
 The models hold the block's timing from its ports, with the clock trees
 included. ``write_timing_model`` sets port delays, external loads and
 derates aside, so the arcs carry no OCV derate, and the top level must apply
-its own. The figures below are from run r07.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Clock tree path, rise (min to max)
-     - SS
-     - FF
-   * - ``clk_core``
-     - 318 to 445 ps
-     - 213 to 281 ps
-   * - ``clk_mem``
-     - 149 to 198 ps
-     - 94 to 122 ps
-
-Because the tree is included, input hold is large from the port's clock
-edge (``sus_data[511]`` needs 255 ps at SS and 173 ps at FF), and
-clock-to-output is long (``sus_ready`` takes 612 ps at SS and 373 ps at FF
-into the smallest load). The top level balances its clock to these
-latencies.
+its own. Because the tree is included, input hold from the port's clock edge
+and clock-to-output both carry the insertion delay given under Clocks (run
+r09: 388 ps mean for ``clk_core`` at SS, 248 ps at FF), and the top level
+balances its clock to these latencies.
 
 - The models cover func only. Shift and capture are timed at the top level
   from the netlist, the SPEF and their own SDC.
@@ -920,7 +929,7 @@ Hand-off checks
 netlist's ports and with each model's pins, by name and direction, and
 checks every view against the manifest. It fails on a view whose sha256
 differs from its entry, on a view that the manifest does not list and on
-an entry that is no view. On runs r07 and r08 all 1,854 pins agree in the
-four views. ``make handoff-check-fault`` renames ``ntf_valid`` in a copy of
+an entry that is no view. On run r09 all 1,854 pins agree in the four
+views, and the nine views agree with the manifest of run r09. ``make handoff-check-fault`` renames ``ntf_valid`` in a copy of
 the abstract, and changes another copy after the manifest was written. It
 passes only when the check fails on that pin and on that sha256.
