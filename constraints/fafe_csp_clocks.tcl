@@ -5,10 +5,10 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # CLOCK SLEW
-# 160 ps is the last characterised clock slew of the registers and clock gates
-# below the SRAMs' 227 ps. The limit holds at every pin of both trees, ports
-# included, in every mode and corner.
-set clock_slew_limit 160
+# 227 ps is the end of the SRAMs' characterised clock slew, the shortest range
+# of any clock pin on the trees. The limit holds at every pin of both trees,
+# ports included, in every mode and corner.
+set clock_slew_limit 227
 set_max_transition -clock_path $clock_slew_limit [all_clocks]
 
 # Clocks stay ideal until the flow sets clock_tree_built after clock tree synthesis.

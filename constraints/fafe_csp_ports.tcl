@@ -1,9 +1,5 @@
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-# The chip's clock tree drives both clock ports, so they take the block's own
-# root buffer as their driver. With a BUFx4, run r08 read 152 ps at the
-# clk_core port and 190 ps at its root buffer at SS, over the clock-slew limit.
-set_driving_cell -lib_cell BUFx16f_ASAP7_75t_R -pin Y [get_ports {clk_core clk_mem}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

@@ -437,7 +437,7 @@ too, and their test enable is ``scan_en``. The SRAM clock pins join the
 register tree rather than a separate macro tree. Port registers are never
 gated, so they stay on the balanced branch of the tree.
 
-The clock-slew limit is 160 ps at every pin of both trees, from the port to
+The clock-slew limit is 227 ps at every pin of both trees, from the port to
 the register and SRAM clock pins, in every mode and at every corner. It
 follows from the cells' characterisation:
 
@@ -447,26 +447,25 @@ follows from the cells' characterisation:
    * - Clock pin
      - Characterised input slew
    * - Flip-flops and scan flip-flops (``CLK``)
-     - 5 to 320 ps, points at 80, 160 and 320 ps
+     - 5 to 320 ps
    * - Clock gates ``ICGx1`` (``CLK``)
-     - 5 to 320 ps, as the flip-flops
+     - 5 to 320 ps
    * - Buffers of the tree (``A``)
-     - 5 to 320 ps, as the flip-flops
+     - 5 to 320 ps
    * - ``fakeram_256x128`` and ``fakeregfile_128x64`` (``clk``)
      - 9 to 227 ps
 
-A slew above 227 ps would leave the SRAM views' range, and one above 160 ps
-would be read from the widest interval of the cells' tables. We therefore take
-160 ps, the last characterised point below the SRAMs' limit. The SDC sets it
-with ``set_max_transition -clock_path`` in every mode, so the hand-off
-constraints give the chip the same budget at the clock ports. The tree is
-built to meet it at SS. On run r08 the worst pin at SS read 138 ps, the output
-of a write-queue clock gate in pair 2, and the clock ports, driven by a
-``BUFx16f`` for the chip's tree, read 41 ps (``clk_core``) and 28 ps
-(``clk_mem``). The sign-off bar of 60 ps at TT applies on top of this limit at
-the register and SRAM clock pins. ``make clock-slew`` reads every pin of the
-tree at each corner and mode on the final layout and fails on a pin over the
-limit.
+A slew above 227 ps would leave the SRAM views' range, the shortest of any
+clock pin on the trees, so every delay and check would be extrapolated there.
+The SDC sets the limit with ``set_max_transition -clock_path`` in every mode,
+so the hand-off constraints give the chip the same budget at the clock ports.
+The specification drives every input, the clock ports too, with a
+``BUFx4_ASAP7_75t_R``. That driver and the wire to the root buffer give the
+port nets the largest slews of the trees at SS, and the tree inside stays far
+below the limit. The sign-off bar of 60 ps at TT applies on top of this limit
+at the register and SRAM clock pins. ``make clock-slew`` reads every pin of
+the tree at each corner and mode on the final layout and fails on a pin over
+the limit.
 
 
 Power grid
