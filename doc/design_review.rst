@@ -280,19 +280,23 @@ Findings after the RTL
      - serious
      - Shift leaves ``scan_en`` free, timed at 40% of the 10 ns shift period.
        The ECO repairs hold once with ``scan_en`` free and ``test_mode`` at 1.
-     - ``slack`` in shift, run r09: worst ``scan_en`` path @@F1@@
+     - ``slack`` in shift, run r09: worst ``scan_en`` path +3,000.5 ps of
+       setup at SS (to ``g_pair[3].u_pair.g_write_entry[1].entry[121]``)
+       and +25.0 ps of hold at FF (to ``res_data[450]``)
    * - F2
      - The constraints set no slew limit on clock paths, so the hand-off SDC
        gave the chip no clock-slew budget and nothing measured the tree's
        slew at SS.
      - moderate
-     - A limit of 160 ps, derived in *Design plan*, section Clocking, set
-       with ``set_max_transition -clock_path`` in every mode. The clock ports
-       are driven by a ``BUFx16f`` for the chip's tree, since a ``BUFx4``
-       gave the root buffer 190 ps at SS on r08.
-     - ``make clock-slew`` on run r09: worst 106.0 ps at SS
-       (``clkbuf_0_clk_core/A``), 100.6 ps at TT, 101.4 ps at FF, 32,362
-       pins in every mode
+     - A limit of 227 ps, the end of the SRAM clock pin's characterised
+       range (*Design plan*, section Clocking), set with
+       ``set_max_transition -clock_path`` in every mode. A first limit of
+       160 ps needed a stronger driver on the clock ports than the
+       specification's ``BUFx4``, and run r09's sign-off failed ``sdc`` on
+       that driver.
+     - ``make clock-slew`` on the r09 layout with the final constraints:
+       worst 175.1 ps at SS, 136.6 ps at TT, 119.9 ps at FF, all at
+       ``clkbuf_0_clk_core/A``, 32,362 pins in every mode
    * - F3
      - The gather model passed against an earlier pipeline in which N2's
        writes reached N1 in the same cycle and a pop named only its pair. The
@@ -326,4 +330,6 @@ Findings after the RTL
      - minor
      - ``make ci`` runs the function checks on 7 threads beside the flow and
        its early run on 8, each with its own log.
-     - CI dry run @@F5@@
+     - ``.ci/run`` on a fresh clone of commit 9110a62 with an empty
+       ``HOME``, pinned to 2 + 2 threads beside a sign-off run: passed in
+       973 s

@@ -375,17 +375,19 @@ else.
        ``clkbuf_0_clk_mem_regs``
      - 19.7 fF
 
-The clock slew must stay within 160 ps at every pin of both trees, the
+The clock slew must stay within 227 ps at every pin of both trees, the
 clock ports included, in every mode and at every corner. *Design plan*,
-section Clocking, derives the limit from the cells' and SRAMs'
-characterisation. The hand-off SDC sets it with ``set_max_transition
--clock_path`` and models the chip's clock driver as a
-``BUFx16f_ASAP7_75t_R``. The top level must deliver each clock to its port
-within that slew.
+section Clocking, derives the limit from the SRAMs' characterisation. The
+hand-off SDC sets it with ``set_max_transition -clock_path``. The block is
+signed off with a ``BUFx4_ASAP7_75t_R`` driving each clock port, as every
+other input, which gives the net from ``clk_core`` to its root buffer the
+largest slew of the trees (175.1 ps at SS). The top level must deliver each
+clock to its port with no more slew than that driver gives.
 
 The insertion delay runs from the clock port to every register and SRAM
 clock pin, midway between the early and late arrival with the SDC's derates
-(``make clock-report``, run r09). The three modes give the same figures. The
+(``make clock-report`` on the r09 layout with the release constraints, a
+``BUFx4`` on each clock port). The three modes give the same figures. The
 skew columns are ``report_clock_skew`` as the tool gives it, with the clock
 uncertainty (30 ps setup, 10 ps hold) included. Its setup figure ends at a
 clock gate's enable check, whose ``CLK`` pin sits higher in the tree than
@@ -405,42 +407,42 @@ one pair's write queue.
    * - ``clk_core``
      - SS
      - 22,895
-     - 344.0 / 388.1 / 435.6
-     - 91.6
-     - 258.7 / -155.1
+     - 390.2 / 435.1 / 483.6
+     - 93.4
+     - 266.7 / -166.7
    * - ``clk_core``
      - TT
      - 22,895
-     - 265.5 / 298.2 / 337.5
-     - 72.0
-     - 197.7 / -121.3
+     - 290.5 / 323.5 / 363.2
+     - 72.7
+     - 201.8 / -128.0
    * - ``clk_core``
      - FF
      - 22,895
-     - 221.2 / 247.8 / 282.6
-     - 61.4
-     - 163.6 / -102.5
+     - 236.5 / 263.1 / 297.7
+     - 61.2
+     - 165.3 / -106.2
    * - ``clk_mem``
      - SS
      - 1,629
-     - 165.9 / 188.7 / 203.7
-     - 37.8
-     - 158.6 / 82.5
+     - 200.4 / 222.4 / 237.1
+     - 36.7
+     - 164.6 / -88.2
    * - ``clk_mem``
      - TT
      - 1,629
-     - 124.4 / 141.5 / 152.5
-     - 28.1
-     - 125.0 / -59.2
+     - 144.2 / 160.9 / 171.6
+     - 27.4
+     - 128.6 / -64.9
    * - ``clk_mem``
      - FF
      - 1,629
-     - 101.2 / 115.3 / 124.3
-     - 23.1
-     - 106.8 / -49.6
+     - 113.8 / 127.6 / 136.3
+     - 22.5
+     - 109.1 / -52.2
 
-The worst clock slew on run r09 is 106.0 ps at SS (``clkbuf_0_clk_core/A``),
-100.6 ps at TT and 101.4 ps at FF, over 32,362 tree pins
+The worst clock slew on run r09 is 175.1 ps at SS, 136.6 ps at TT and
+119.9 ps at FF, each at ``clkbuf_0_clk_core/A``, over 32,362 tree pins
 (``make clock-slew``).
 
 Crossings
@@ -627,9 +629,8 @@ port.
      - shift
      - 40% of the period, 4 ns
 
-Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every port carries
-5 fF, except the clock ports, which are driven by a ``BUFx16f_ASAP7_75t_R``
-for the chip's tree. Each reset has an input delay of 0 at the mean
+Every input, the clock ports too, is driven by a ``BUFx4_ASAP7_75t_R``, and
+every port carries 5 fF. Each reset has an input delay of 0 at the mean
 arrival of its own clock and is bounded as below.
 
 Exceptions
@@ -913,8 +914,8 @@ The models hold the block's timing from its ports, with the clock trees
 included. ``write_timing_model`` sets port delays, external loads and
 derates aside, so the arcs carry no OCV derate, and the top level must apply
 its own. Because the tree is included, input hold from the port's clock edge
-and clock-to-output both carry the insertion delay given under Clocks (run
-r09: 388 ps mean for ``clk_core`` at SS, 248 ps at FF), and the top level
+and clock-to-output both carry the insertion delay given under Clocks, and
+the top level
 balances its clock to these latencies.
 
 - The models cover func only. Shift and capture are timed at the top level
