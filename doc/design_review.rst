@@ -9,7 +9,7 @@ and power plans, and the design's own hazards) and reported only faults that
 they could show. Each finding was checked against the plan before the plan
 changed. A second review of the changed plan gave R1 to R5. The third table
 lists later changes to the architecture, each with the case that it avoids,
-and the last one findings against the RTL as built.
+and the last one findings on run r08, its constraints and the RTL as built.
 
 Bench runs are named ``test=<name>``. ``ir``, ``slack`` and ``size`` are
 checks of sign-off.
@@ -260,8 +260,8 @@ Changes after the plan
      - ``test=workload`` (seeds 1 to 20)
 
 
-Findings after the RTL
-----------------------
+Findings on run r08
+-------------------
 
 .. list-table::
    :header-rows: 1

@@ -160,7 +160,8 @@ layout with those constraints:
   FF, each at ``clkbuf_0_clk_core/A``, which the ``BUFx4`` drives through
   the wire from the port.
 - ``signoff run --only sdc,constrained,exceptions,slack,clocks,electrical``
-  (``build/signoff/r09_spec``) passed electrical and failed slack:
+  (``build/signoff/r09_spec``, 1 h 36 min on 4 threads) passed electrical
+  and failed slack:
 
   ::
 
@@ -175,9 +176,8 @@ layout with those constraints:
   capturing clock's latency. This is the path that the ECO's test-mode
   repair closed on r08 with the same driver, so the fix is to build the
   layout again with the release constraints.
-- The same run's sdc, constrained, exceptions and clocks had not ended when
-  this record was written; sdc needs no change of the layout, since it reads
-  the constraints alone.
+- The same run passed sdc (33 of 33 items, the driver items included),
+  constrained, exceptions and clocks.
 - ``make clock-report`` gave the insertion delays quoted in the integration
   notes: ``clk_core`` 390.2 / 435.1 / 483.6 ps at SS and 236.5 / 263.1 /
   297.7 ps at FF (minimum, mean, maximum).

@@ -36,7 +36,8 @@ gave **SIGNOFF FAIL**. Two items kept it from SIGNOFF OPEN:
   layout with those constraints, `make clock-slew` passes (175.1 ps at SS),
   and the timing checks of sign-off (`signoff run --only
   sdc,constrained,exceptions,slack,clocks,electrical`, `build/signoff/r09_spec`)
-  pass electrical but fail slack: setup misses by 32.7 ps at SS in shift
+  pass sdc (the driver items included), constrained, exceptions, clocks and
+  electrical, but fail slack: setup misses by 32.7 ps at SS in shift
   and capture on six endpoints of the test-mode reset bypass from
   `rst_core_n`. The weaker driver makes the clocks arrive about 47 ps later,
   and the reset's input delay counts from that arrival against a bound that
