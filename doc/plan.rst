@@ -75,6 +75,20 @@ An insert needs two masked writes (the new ray's shader and the old tail's
 link), and a newly allocated slot needs one initialising write. Reads of a
 pair see every write accepted before them.
 
+Macro enables
+~~~~~~~~~~~~~
+
+The macros take most of the block's power, so a macro is enabled only in a
+cycle in which it is read or written. A bank's ``ce_in`` is high only for an
+access that its pair has granted, and a header macro's ``ren_in`` and
+``wen_in`` only for a granted read or write. Every macro enable is therefore
+low while the core logic is in reset (as defined for the core ports in
+*Interface specification*, section Resets) and while the block is idle. The
+block is idle once no valid has been high at any port for 16 core cycles and
+every ray in the pool has been waiting for its notification over that time. It
+is also idle after a core reset until the first valid. The testbench checks both
+windows on the macro models, so the check runs on RTL and on netlists.
+
 Slot state table
 ~~~~~~~~~~~~~~~~
 

@@ -647,6 +647,59 @@ module fafe_csp_tb;
 
 
   //==========================================================================
+  // SRAM ENABLES
+  //==========================================================================
+  // The macro models count their enables, and no count may move while the core
+  // logic is in reset or while the block is idle. An edge's count is read at
+  // the falling edge after it, so the order of the models and this block
+  // within the rising edge does not matter.
+  localparam int IDLE_SETTLE = 16;
+  int              quiet_cycles = 0;
+  bit              enable_barred = 0;
+  string           barred_reason;
+  longint unsigned bank_enables_seen = 0;
+  longint unsigned header_enables_seen = 0;
+  longint unsigned bank_enables_total = 0;
+  longint unsigned header_enables_total = 0;
+  int              reset_edges_checked = 0;
+  int              idle_edges_checked = 0;
+
+  // Busy while a valid is high at a port or a ray is anything but waiting.
+  function automatic bit block_busy();
+    if (sus_q.size() > 0 || ntf_q.size() > 0) return 1;
+    if (sus_valid || ntf_valid || res_wave_valid || res_valid || spl_req_valid || spl_rsp_valid) return 1;
+    if (model.pending_quads() > 0 || model.waves_open() > 0 || model.outstanding_reads > 0) return 1;
+    return model.rays_in_state(RAY_WAITING) != model.live_rays();
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      quiet_cycles = IDLE_SETTLE;
+      enable_barred = (core_reset_age >= core_grace);
+      barred_reason = $sformatf("%0d cycles into rst_core_n", core_reset_age);
+      if (enable_barred) reset_edges_checked++;
+    end else begin
+      quiet_cycles = block_busy() ? 0 : (quiet_cycles < IDLE_SETTLE ? quiet_cycles + 1 : IDLE_SETTLE);
+      enable_barred = (quiet_cycles >= IDLE_SETTLE);
+      barred_reason = "in an idle block";
+      if (enable_barred) idle_edges_checked++;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    longint unsigned bank_enables;
+    longint unsigned header_enables;
+    bank_enables = fakeram_256x128_pkg::enables - bank_enables_seen;
+    header_enables = fakeregfile_128x64_pkg::enables - header_enables_seen;
+    bank_enables_seen = fakeram_256x128_pkg::enables;
+    header_enables_seen = fakeregfile_128x64_pkg::enables;
+    bank_enables_total += bank_enables;
+    header_enables_total += header_enables;
+    if (enable_barred && (bank_enables > 0 || header_enables > 0))
+      model.error($sformatf("SRAM enabled %s: %0d bank and %0d header macro enables", barred_reason, bank_enables, header_enables));
+  end
+
+  //==========================================================================
   // SPILL PORT MONITOR
   //==========================================================================
   logic          prev_req_valid = 0;
@@ -2400,6 +2453,8 @@ module fafe_csp_tb;
   task automatic finish_run();
     model.report_left();
     $display("reset exit: %0d releases checked", exit_windows);
+    $display("sram enables: %0d bank, %0d header; %0d edges in reset and %0d idle edges checked",
+             bank_enables_total, header_enables_total, reset_edges_checked, idle_edges_checked);
     if (core_transfer_in_reset > 0) $display("note: %0d core transfers in the first cycles of a reset, ignored", core_transfer_in_reset);
     model.print_stats();
     $display("spill port: %0d writes, %0d responses; core cycles %0d", spill_writes, refill_responses, core_cycle);

@@ -1,4 +1,8 @@
 // Simulation model of the 256 x 128 single-port SRAM macro.
+package fakeram_256x128_pkg;
+  longint unsigned enables = 0;                    // edges with ce_in high, all instances
+endpackage
+
 module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in,
@@ -9,6 +13,13 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [256];
+
+  // ENABLE COUNT
+  always @(posedge clk) begin
+    if (ce_in) begin
+      fakeram_256x128_pkg::enables++;
+    end
+  end
 
   // A write returns the old word on rd_out, and a cycle without ce_in keeps rd_out.
   always_ff @(posedge clk) begin

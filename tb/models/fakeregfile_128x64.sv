@@ -1,4 +1,8 @@
 // Simulation model of the 128 x 64 two-port register file macro with a bit write mask.
+package fakeregfile_128x64_pkg;
+  longint unsigned enables = 0;                    // edges with ren_in or wen_in high, all instances
+endpackage
+
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        ren_in,
@@ -12,6 +16,19 @@ module fakeregfile_128x64 (
 );
 
   logic [63:0] mem [128];
+
+  // ENABLE COUNT
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      fakeregfile_128x64_pkg::enables++;
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      fakeregfile_128x64_pkg::enables++;
+    end
+  end
 
   // WRITE PORT
   always_ff @(posedge wclk) begin
