@@ -1,9 +1,11 @@
 // Simulation model of the 256 x 128 single-port SRAM macro.
 package fakeram_256x128_pkg;
-  longint unsigned enables = 0;                    // edges with ce_in high, all instances
+  longint unsigned enables;                          // edges with ce_in high, all instances
 endpackage
 
-module fakeram_256x128 (
+module fakeram_256x128
+  import fakeram_256x128_pkg::*;
+(
   input  logic         clk,
   input  logic         ce_in,
   input  logic         we_in,
@@ -17,7 +19,7 @@ module fakeram_256x128 (
   // ENABLE COUNT
   always @(posedge clk) begin
     if (ce_in) begin
-      fakeram_256x128_pkg::enables++;
+      enables = enables + 1;
     end
   end
 

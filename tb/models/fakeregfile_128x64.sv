@@ -1,9 +1,11 @@
 // Simulation model of the 128 x 64 two-port register file macro with a bit write mask.
 package fakeregfile_128x64_pkg;
-  longint unsigned enables = 0;                    // edges with ren_in or wen_in high, all instances
+  longint unsigned enables;                          // edges with ren_in or wen_in high, all instances
 endpackage
 
-module fakeregfile_128x64 (
+module fakeregfile_128x64
+  import fakeregfile_128x64_pkg::*;
+(
   input  logic        rclk,
   input  logic        ren_in,
   input  logic [6:0]  raddr_in,
@@ -20,13 +22,13 @@ module fakeregfile_128x64 (
   // ENABLE COUNT
   always @(posedge wclk) begin
     if (wen_in) begin
-      fakeregfile_128x64_pkg::enables++;
+      enables = enables + 1;
     end
   end
 
   always @(posedge rclk) begin
     if (ren_in) begin
-      fakeregfile_128x64_pkg::enables++;
+      enables = enables + 1;
     end
   end
 
