@@ -3,9 +3,7 @@ package fakeram_256x128_pkg;
   longint unsigned enables;                          // edges with ce_in high, all instances
 endpackage
 
-module fakeram_256x128
-  import fakeram_256x128_pkg::*;
-(
+module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in,
   input  logic         we_in,
@@ -13,6 +11,8 @@ module fakeram_256x128
   input  logic [127:0] wd_in,
   output logic [127:0] rd_out
 );
+
+  import fakeram_256x128_pkg::*;
 
   logic [127:0] mem [256];
 

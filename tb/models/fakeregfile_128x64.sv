@@ -3,9 +3,7 @@ package fakeregfile_128x64_pkg;
   longint unsigned enables;                          // edges with ren_in or wen_in high, all instances
 endpackage
 
-module fakeregfile_128x64
-  import fakeregfile_128x64_pkg::*;
-(
+module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        ren_in,
   input  logic [6:0]  raddr_in,
@@ -16,6 +14,8 @@ module fakeregfile_128x64
   input  logic [63:0] wdata_in,
   input  logic [63:0] wmask_in
 );
+
+  import fakeregfile_128x64_pkg::*;
 
   logic [63:0] mem [128];
 
