@@ -280,9 +280,9 @@ Findings on run r08
      - serious
      - Shift leaves ``scan_en`` free, timed at 40% of the 10 ns shift period.
        The ECO repairs hold once with ``scan_en`` free and ``test_mode`` at 1.
-     - ``slack`` in shift, run r09: worst ``scan_en`` path +3,000.5 ps of
+     - ``slack`` in shift, run r10: worst ``scan_en`` path +3,004.0 ps of
        setup at SS (to ``g_pair[3].u_pair.g_write_entry[1].entry[121]``)
-       and +25.0 ps of hold at FF (to ``res_data[450]``)
+       and +25.9 ps of hold at FF (to ``res_data[464]``)
    * - F2
      - The constraints set no slew limit on clock paths, so the hand-off SDC
        gave the chip no clock-slew budget and nothing measured the tree's
@@ -293,10 +293,10 @@ Findings on run r08
        ``set_max_transition -clock_path`` in every mode. A first limit of
        160 ps needed a stronger driver on the clock ports than the
        specification's ``BUFx4``, and run r09's sign-off failed ``sdc`` on
-       that driver.
-     - ``make clock-slew`` on the r09 layout with the final constraints:
-       worst 175.1 ps at SS, 136.6 ps at TT, 119.9 ps at FF, all at
-       ``clkbuf_0_clk_core/A``, 32,362 pins in every mode
+       that driver. Run r10 was built with the ``BUFx4``.
+     - ``make clock-slew`` on the r10 layout: worst 191.9 ps at SS,
+       150.4 ps at TT, 132.4 ps at FF, all at ``clkbuf_0_clk_core/A``,
+       32,358 pins in every mode; ``sdc`` in r10's sign-off
    * - F3
      - The gather model passed against an earlier pipeline in which N2's
        writes reached N1 in the same cycle and a pop named only its pair. The
@@ -330,6 +330,6 @@ Findings on run r08
      - minor
      - ``make ci`` runs the function checks on 7 threads beside the flow and
        its early run on 8, each with its own log.
-     - ``.ci/run`` on a fresh clone of commit 9110a62 with an empty
-       ``HOME``, pinned to 2 + 2 threads beside a sign-off run: passed in
-       973 s
+     - ``.ci/run`` on a fresh clone of commit 60d22ad with an empty
+       ``HOME``, pinned to 3 + 3 threads beside two sign-off runs: passed
+       in 865 s

@@ -8,10 +8,7 @@ traversal unit's stack memory. These notes give what the chip level needs to
 place, feed, clock, time and test it. Encodings and protocol rules are in
 *Interface specification*, and the floorplan is derived in *Design plan*.
 
-Every figure names the run that it comes from. Run r09 is the release run.
-Figures marked r08 were read from the final layout of run r08. Run r09 was
-built from the same synthesis, floorplan, pins and power grid, so those
-figures stand for it too.
+Every figure names the run that it comes from. Run r10 is the release run.
 
 
 Outline and placement
@@ -27,7 +24,7 @@ Coordinates are in um from the block's origin, its southwest corner.
      - Value
    * - Bounding box (``SIZE`` of the abstract)
      - 306 x 270
-   * - Die polygon (r08)
+   * - Die polygon (r10)
      - (0, 0), (306, 0), (306, 162), (153, 162), (153, 270), (0, 270)
    * - Notch at the northeast
      - 153 x 108, from (153, 162) to (306, 270)
@@ -51,7 +48,7 @@ L, so the top level routes nothing over the block. It connects only to the
 signal pins at the edges and lands its M7 straps on the supply pins (see
 Supply). The notch is free on every layer.
 
-Inside the block, the final layout of r08 holds these keep-outs. They
+Inside the block, the final layout of r10 holds these keep-outs. They
 concern the block's own flow, and are listed so that the abstract can be
 read against them.
 
@@ -72,7 +69,7 @@ read against them.
        channel, at y = 178.6 to 188.6 (pairs 0 and 1) and 130.84 to 140.84
        (pairs 2 and 3)
 
-The macros sit as follows on r08 (lower left to upper right):
+The macros sit as follows on r10 (lower left to upper right):
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +127,7 @@ Pins
 ----
 
 The block has 1,854 signal pins on three edges, each edge spread at one
-pitch in bit order. Positions below are pin centres on r08, along y on the
+pitch in bit order. Positions below are pin centres on r10, along y on the
 west edge and the notch's west edge, and along x on the south edge and the
 notch's south edge.
 
@@ -245,7 +242,7 @@ pins.
    * - Edge
      - Pins
      - Nominal pitch
-     - Pitch on r08
+     - Pitch on r10
      - Shape (depth x width)
    * - West
      - 1,203
@@ -286,7 +283,7 @@ rows and M5 and M6 straps, all its own.
    :header-rows: 1
    :widths: 36 32 32
 
-   * - M7 straps (r08)
+   * - M7 straps (r10)
      - ``VSS``
      - ``VDD``
    * - Width
@@ -327,8 +324,8 @@ the straps adds to it, so the chip must keep the sum within the limit.
    :widths: 20 20 20 40
 
    * - Rail
-     - Drop (r08)
-     - Drop in mV (r08)
+     - Drop (r10)
+     - Drop in mV (r10)
      - Worst point
    * - ``VSS``
      - 1.99%
@@ -339,11 +336,11 @@ the straps adds to it, so the chip must keep the sum within the limit.
      - 12.2
      - ``g_pair[2].u_header`` at (168.8, 133.6)
 
-With the block's drop as measured on r08, 1.01% (6.4 mV) per rail is left
+With the block's drop as measured on r10, 1.01% (6.4 mV) per rail is left
 for the top level's grid at the block's straps. The straps carry the whole
-power of the block (see Power), 208 mA per rail at SS on r08, on average
-7.4 mA per strap. The drop rests on the SRAMs' power
-figures and is therefore an estimate (see Timing corners and estimates).
+power of the block (see Power), 208 mA per rail at SS on r10, on average
+7.4 mA per strap. The drop rests on the SRAMs' power figures and is
+therefore an estimate (see Timing corners and estimates).
 
 
 Clocks
@@ -359,21 +356,27 @@ else.
    :widths: 14 26 44 16
 
    * - Clock
-     - Port pin (r08)
-     - First buffers and their origins (r08)
-     - Input capacitance (r08, SS)
+     - Port pin (r10)
+     - First buffers and their origins (r10)
+     - Input capacitance (r10, SS)
    * - ``clk_core``
      - West edge, M6, y = 134.992
      - ``clkbuf_0_clk_core`` at (130.9, 118.3), and
        ``delaybuf_37_clk_core`` at (22.7, 132.8), the first of five delay
        buffers on the branch to ``clkbuf_0_clk_core_regs``
-     - 35.6 fF
+     - 36.1 fF
    * - ``clk_mem``
      - South edge, M7, x = 101.200
      - ``clkbuf_0_clk_mem`` at (167.1, 11.9), and ``delaybuf_0_clk_mem``
        at (112.9, 6.2), one delay buffer on the branch to
        ``clkbuf_0_clk_mem_regs``
-     - 19.7 fF
+     - 19.6 fF
+
+The input capacitance is the clock pin's figure in the slow timing model.
+It includes the 5 fF that the constraints load on every port, so the wire
+and the two buffer inputs behind the port amount to 31.1 fF on ``clk_core``
+and 14.6 fF on ``clk_mem`` (OpenSTA on the final layout of r10, SS cell
+libraries and the ECO parasitics).
 
 The clock slew must stay within 227 ps at every pin of both trees, the
 clock ports included, in every mode and at every corner. *Design plan*,
@@ -381,18 +384,19 @@ section Clocking, derives the limit from the SRAMs' characterisation. The
 hand-off SDC sets it with ``set_max_transition -clock_path``. The block is
 signed off with a ``BUFx4_ASAP7_75t_R`` driving each clock port, as every
 other input, which gives the net from ``clk_core`` to its root buffer the
-largest slew of the trees (175.1 ps at SS). The top level must deliver each
-clock to its port with no more slew than that driver gives.
+largest slew of the trees (191.9 ps at SS on r10). The top level must
+deliver each clock to its port with no more slew than that driver gives.
 
 The insertion delay runs from the clock port to every register and SRAM
 clock pin, midway between the early and late arrival with the SDC's derates
-(``make clock-report`` on the r09 layout with the release constraints, a
-``BUFx4`` on each clock port). The three modes give the same figures. The
-skew columns are ``report_clock_skew`` as the tool gives it, with the clock
-uncertainty (30 ps setup, 10 ps hold) included. Its setup figure ends at a
-clock gate's enable check, whose ``CLK`` pin sits higher in the tree than
-the registers. Its hold figure is between registers in two gated branches of
-one pair's write queue.
+(``make clock-report`` on the r10 layout, with a ``BUFx4`` on each clock
+port). The three modes give the same figures. The skew columns are
+``report_clock_skew`` as the tool gives it, with the clock uncertainty
+(30 ps setup, 10 ps hold) included. Its setup figure ends at a clock gate's
+enable check, whose ``CLK`` pin sits higher in the tree than the registers.
+On ``clk_core`` its hold figure ends in the write queue of pair 2, launched
+from another entry of that queue at SS and TT and from the pair's refill
+register at FF.
 
 .. list-table::
    :header-rows: 1
@@ -407,42 +411,42 @@ one pair's write queue.
    * - ``clk_core``
      - SS
      - 22,895
-     - 390.2 / 435.1 / 483.6
-     - 93.4
-     - 266.7 / -166.7
+     - 390.6 / 440.0 / 521.5
+     - 130.9
+     - 268.6 / -202.6
    * - ``clk_core``
      - TT
      - 22,895
-     - 290.5 / 323.5 / 363.2
-     - 72.7
-     - 201.8 / -128.0
+     - 292.4 / 326.7 / 383.9
+     - 91.5
+     - 201.7 / -144.7
    * - ``clk_core``
      - FF
      - 22,895
-     - 236.5 / 263.1 / 297.7
-     - 61.2
-     - 165.3 / -106.2
+     - 239.5 / 265.3 / 309.8
+     - 70.3
+     - 165.3 / -114.3
    * - ``clk_mem``
      - SS
      - 1,629
-     - 200.4 / 222.4 / 237.1
-     - 36.7
-     - 164.6 / -88.2
+     - 199.2 / 220.6 / 235.2
+     - 36.0
+     - 164.9 / -87.4
    * - ``clk_mem``
      - TT
      - 1,629
-     - 144.2 / 160.9 / 171.6
-     - 27.4
-     - 128.6 / -64.9
+     - 143.4 / 159.6 / 170.1
+     - 26.7
+     - 129.0 / -64.6
    * - ``clk_mem``
      - FF
      - 1,629
-     - 113.8 / 127.6 / 136.3
-     - 22.5
-     - 109.1 / -52.2
+     - 113.2 / 126.7 / 135.2
+     - 22.0
+     - 109.6 / -51.9
 
-The worst clock slew on run r09 is 175.1 ps at SS, 136.6 ps at TT and
-119.9 ps at FF, each at ``clkbuf_0_clk_core/A``, over 32,362 tree pins
+The worst clock slew on run r10 is 191.9 ps at SS, 150.4 ps at TT and
+132.4 ps at FF, each at ``clkbuf_0_clk_core/A``, over 32,358 tree pins
 (``make clock-slew``).
 
 Crossings
@@ -707,23 +711,23 @@ without cell delays, so glitch power is left out.
    :widths: 40 30 30
 
    * - Part
-     - One pool (r08)
+     - One pool (r10)
      - 96 pools
    * - SRAM macros
      - 78.1 mW
      - 7.50 W
    * - Cells
-     - 52.9 mW
-     - 5.08 W
+     - 53.0 mW
+     - 5.09 W
    * - Total
-     - 131.0 mW
-     - 12.58 W
+     - 131.1 mW
+     - 12.59 W
 
 The macro figure is the SRAM views' own 49.3 mW plus the specification's
 allowance of 3.0 mW per ``fakeram_256x128`` and 1.2 mW per
 ``fakeregfile_128x64`` (28.8 mW), which sign-off adds. It is an estimate.
-The cells split into 11.5 mW of clock tree, 19.1 mW of sequential and
-22.3 mW of combinational power, with 1.8 mW of leakage among them. The 96
+The cells split into 11.5 mW of clock tree, 19.2 mW of sequential and
+22.4 mW of combinational power, with 1.8 mW of leakage among them. The 96
 pools draw 20.0 A per rail at 0.63 V when every pool runs the workload.
 
 
@@ -742,7 +746,7 @@ so no lockup latch is needed.
 
    * - Chains
      - Clock
-     - Length (r08)
+     - Length (r10)
      - Output
    * - 0, 1, 3 to 5, 7 to 10, 12, 13
      - ``clk_core``
@@ -831,7 +835,7 @@ netlist and GDS, and from the parasitics that the ECO stage extracted. Each
 view is its own make target, and an OpenROAD session loads the whole block,
 so the views are written one at a time. They are built again whenever the
 content of the final GDS, database, netlist or parasitics changes. On run
-r09 this took 10 minutes at 8 threads.
+r10 this took 10 minutes at 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -868,17 +872,15 @@ chosen with both corners loaded.
 Manifest
 ~~~~~~~~
 
-The manifest names the run, given as ``make handoff RUN=r09`` and
+The manifest names the run, given as ``make handoff RUN=r10`` and
 ``unrecorded`` otherwise, and the commit (``git rev-parse HEAD``), marked
 when the working tree held uncommitted changes. Its header lines start with
 ``#``, so ``sha256sum -c MANIFEST.txt`` checks the views in their folder.
 
 It is written again when the inputs of the views change or when ``RUN`` is
 given, but not when a view file alone changes, so a view changed after the
-manifest fails the check. Through make, the manifest, its check and its
-fault have so far run only on a folder of placeholder views. The script
-alone wrote and checked a manifest for the netlist, the abstract and both
-timing models of r08.
+manifest fails the check. The views of run r10 name run r10 and the
+commit from which ``make handoff RUN=r10`` was run.
 
 Abstract
 ~~~~~~~~
@@ -896,7 +898,7 @@ back to the two rectangles of the L.
   top level must let the traversal unit's stack memory in the notch overlap
   the block's bounding box, and judge overlap by the obstructions.
 - The 1,854 signal pins are those of Pins.
-- ``VDD`` and ``VSS`` are 28 M7 straps each (r08), as in Supply.
+- ``VDD`` and ``VSS`` are 28 M7 straps each (r10), as in Supply.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -930,7 +932,15 @@ Hand-off checks
 netlist's ports and with each model's pins, by name and direction, and
 checks every view against the manifest. It fails on a view whose sha256
 differs from its entry, on a view that the manifest does not list and on
-an entry that is no view. On run r09 all 1,854 pins agree in the four
-views, and the nine views agree with the manifest of run r09. ``make handoff-check-fault`` renames ``ntf_valid`` in a copy of
-the abstract, and changes another copy after the manifest was written. It
+an entry that is no view. On run r10 all 1,854 pins agree in the four
+views, and the nine views agree with the manifest of run r10 (inside
+``make signoff RUN=r10``):
+
+::
+
+   HANDOFF PINS PASS 1854 signal pins agree in 4 views
+   HANDOFF MANIFEST PASS 9 views agree with the manifest of run r10, commit 5e04dcd9cb4b5e2d13912839c3a175036970bf81
+
+``make handoff-check-fault`` renames ``ntf_valid`` in a copy of the
+abstract, and changes another copy after the manifest was written. It
 passes only when the check fails on that pin and on that sha256.

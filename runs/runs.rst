@@ -16,6 +16,7 @@ r06    0f89cc7   GDS, sign-off     -7.5       -7.5       -17.1   0         0    
 r07    3778a0b   GDS after ECO     -0.8       -0.8       -0.9    0         0      31,704 (cells 19,345)
 r08    d6432a7   GDS after ECO     +7.8       0          +1.9    0         0      31,763 (cells 19,404)
 r09    50c81c1   GDS after ECO     +6.7       0          +2.2    0         0      31,813 (cells 19,454)
+r10    c9a65cf   GDS after ECO     +5.3       0          +2.6    0         0      31,779 (cells 19,420)
 =====  ========  ================  =========  =========  ======  ========  =====  ===================
 
 Records: *First synthesis at full size* (r01), *Placement at NUM_BINS = 16*
@@ -23,7 +24,8 @@ Records: *First synthesis at full size* (r01), *Placement at NUM_BINS = 16*
 layout* (r04), *Repair margins and registers kept apart* (r06), *Registers
 kept whole, ECO routed again* (r07), *Test-mode repair and threshold swaps
 after the ECO* (r08), *Closing run: scan enable timed, clock-slew limit,
-hold by threshold swaps* (r09). Run r04
+hold by threshold swaps* (r09), *Closing run: release constraints and the
+macro-enable check* (r10). Run r04
 gives the RTL's commit; its flow is that of commit ea0e5be, and its timing
 is that of the whole sign-off run on the routed database.
 Run r03 started from a placed database of the 32-bin RTL, not a commit.
@@ -36,9 +38,11 @@ clean checkout, and its timing is that of the whole sign-off run on its GDS
 (``full``), which equals the flow's own after ``eco_vt``. Run r09 was
 built by ``make gds`` and ``make signoff`` in a fresh clone with an empty
 build folder, and its timing is that of its whole sign-off run, which
-equals the flow's own after ``eco_vt``.
+equals the flow's own after ``eco_vt``. Run r10 was built the same way
+from the flow of commit c9a65cf and signed off on commit 5e04dcd, which
+changes only the testbench and documents.
 
 ``signoff.csv`` holds the main figures of the last ``signoff run --record``,
 which writes it; the record check compares each later run with it. It
-comes from the whole run on the GDS of r09 inside ``make signoff``
+comes from the whole run on the GDS of r10 inside ``make signoff``
 (``full``).

@@ -9,9 +9,9 @@ ASAP7 on a seven-layer stack (M1 to M7) with a 1.1 GHz core clock, eight
 256x128 register banks and four 128x64 header macros. The chip places 96 of
 them.
 
-![Placed cells and macros of run r09](runs/r09_final.png)
+![Placed cells and macros of run r10](runs/r10_final.png)
 
-Final layout of run r09: the L outline with the traversal unit's notch at the
+Final layout of run r10: the L outline with the traversal unit's notch at the
 northeast (hatched), the register banks of pairs 0 and 1 along the top of the
 west arm and those of pairs 2 and 3 in the south arm (green), the four header
 macros stacked at the elbow, and the placed logic (blue) between them.
@@ -19,56 +19,44 @@ Filler, decap and tap cells are pale.
 
 ## Status
 
-The design is **not signed off**. Run r09, the closing run, was built from a
-fresh clone with an empty build folder, and its whole `signoff run --record`
-gave **SIGNOFF FAIL**. Two items kept it from SIGNOFF OPEN:
+The design is signed off. Run r10, the closing run, was built from a fresh
+clone with an empty build folder and an empty `HOME`. Its whole `signoff
+run --record` gave **SIGNOFF PASS** (28 checks passed, the rest not
+applicable), and `signoff run --release` on the same build gave **SIGNOFF
+PASS** (29 passed, the record check included). No item is pending, so
+`signoff/pending` is gone.
 
-- mutants stays open under its row in `signoff/pending`: the testbench
-  catches 25 of the 30 drawn mutants against a bar of 85% (26). Three
-  attempts with tests of behaviour that the specification fixes caught one
-  more than r08 (the reset-exit table), and each survivor changes no output
-  or only what the specification leaves free.
-- sdc failed on the driver of the clock ports. Run r09 was built with a
-  `BUFx16f` on `clk_core` and `clk_mem` to meet a first clock-slew limit of
-  160 ps, while the specification gives every port, the clocks too, a
-  `BUFx4`. Commit 9110a62 puts the `BUFx4` back and sets the limit to
-  227 ps, the end of the SRAM clock pin's characterised range. On the r09
-  layout with those constraints, `make clock-slew` passes (175.1 ps at SS),
-  and the timing checks of sign-off (`signoff run --only
-  sdc,constrained,exceptions,slack,clocks,electrical`, `build/signoff/r09_spec`)
-  pass sdc (the driver items included), constrained, exceptions, clocks and
-  electrical, but fail slack: setup misses by 32.7 ps at SS in shift
-  and capture on six endpoints of the test-mode reset bypass from
-  `rst_core_n`. The weaker driver makes the clocks arrive about 47 ps later,
-  and the reset's input delay counts from that arrival against a bound that
-  ignores the capturing clock's latency. The ECO's test-mode repair closes
-  such paths, so the layout must be built again with the release
-  constraints. `make signoff` on the release commit rebuilds every stage
-  from global placement on, and that run has not been made.
+- Mutants: the testbench catches 27 of the 30 drawn mutants (bar 26) and 18
+  of the 20 in control logic. The check that caught two more bars any macro
+  enable while the core logic is in reset or the block is idle
+  (*Design plan*, section Macro enables).
+- The layout was built with the specification's `BUFx4` on every port, the
+  clocks too, and a clock-slew limit of 227 ps. The ECO's test-mode repair
+  closed the reset bypass that r09's layout had missed by 32.7 ps under
+  these constraints.
 
-Every other check of the whole run passed. The project's own checks passed
-beside it, and each failed on its bad input. The table gives r09's figures,
-from the whole run with the constraints that built it unless marked.
+The project's own checks passed on the same layout (see Release 1.0 for
+the two that had to run again). The table gives r10's figures.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock | 909 ps (1.1 GHz) | setup +6.7 ps at SS in func and capture, +16.0 ps in shift; +113.6 ps at TT, +151.7 ps at FF | r09 sign-off |
-| hold | met | +2.2 ps at FF in every mode, +9.2 ps at TT, +15.4 ps at SS | r09 sign-off |
-| port skew (clk_core) | at most 45.45 ps | 41.0 ps at SS in func and capture (clk_mem 22.8 ps) | r09 sign-off |
-| clock-pin slew | at most 60 ps | 52.1 ps at TT | r09 sign-off |
-| clock-tree slew | at most 227 ps (own limit) | 175.1 ps at SS, at the clk_core root buffer | r09, `make clock-slew`, final constraints |
+| core clock | 909 ps (1.1 GHz) | setup +5.3 ps at SS in func and capture, +9.6 ps in shift; +118.4 ps at TT, +162.3 ps at FF | r10 sign-off |
+| hold | met | +2.6 ps at FF in every mode, +7.0 ps at TT, +7.2 ps at SS | r10 sign-off |
+| port skew (clk_core) | at most 45.45 ps | 40.4 ps at SS in func and capture (clk_mem 21.4 ps) | r10 sign-off |
+| clock-pin slew | at most 60 ps | 59.4 ps at TT | r10 sign-off |
+| clock-tree slew | at most 227 ps (own limit) | 191.9 ps at SS, at the clk_core root buffer | r10, `make clock-slew` |
 | suspend wave, 32 rays all live | 32 cycles | 32 cycles | bench `test=workload` |
 | resume wave, 32 rays all live | 32 cycles | 32 cycles | bench `test=workload` |
 | suspend and resume throughput | 563 Gb/s each | 563 Gb/s each (16384 / (32 x 0.909 ns)) | bench |
 | resume latency | at most 9 cycles | 8 cycles | bench `test=workload` |
-| starting utilisation | 46% | 45.1% over the L | r09 placement |
+| starting utilisation | 46% | 45.1% over the L | r10 placement |
 | die area | at most 82,620 um2 | 66,096 um2 (the L in a 306 x 270 um box) | frozen outline |
-| SLVT share | at most 25% | 0.84% (1,115 of 133,390 cells) | r09, `make slvt-share` |
-| static IR drop | at most 3% per rail | 1.99% (12.5 mV) on VSS, 1.93% on VDD | r09 sign-off |
-| power | no limit set | 131.0 mW at SS on the workload test (macros 78.1 mW) | r09 sign-off |
-| size | about 50,000 cells (estimate) | 112,420 at synthesis (16 bins), 133,389 after the ECO | r09 |
-| coverage | 90% of lines and branches | 99.87% and 99.34% | bench, r09 sign-off |
-| mutants | 85% caught | 25 of 30 (83%), control 18 of 20 | r09 sign-off (open) |
+| SLVT share | at most 25% | 0.85% (1,134 of 133,062 cells) | r10, `make slvt-share` |
+| static IR drop | at most 3% per rail | 1.99% (12.5 mV) on VSS, 1.93% on VDD | r10 sign-off |
+| power | no limit set | 131.1 mW at SS on the workload test (macros 78.1 mW) | r10 sign-off |
+| size | about 50,000 cells (estimate) | 112,420 at synthesis (16 bins), 133,061 after the ECO | r10 |
+| coverage | 90% of lines and branches | 99.87% and 99.34% | bench, r10 sign-off |
+| mutants | 85% caught | 27 of 30 (90%), control 18 of 20 | r10 sign-off |
 
 The requirements' 50,000 cells is an estimate made before the RTL. The
 design synthesises to 112,420 cells at 16 bins, with nothing cut from the
@@ -82,40 +70,48 @@ gives the breakdown.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README; its constraints are those
-of commit 9110a62. Its layout is run r09 (row r09 in
-`runs/runs.rst`, record *Closing run* in `runs/r09_closing.rst`), built
-from commit 50c81c1, whose constraints differ from the release commit's only
-in the clock ports' driver and the clock-slew limit (see Status).
+Release 1.0 is the commit that carries this README. Its layout is run r10
+(row r10 in `runs/runs.rst`, record *Closing run: release constraints and
+the macro-enable check* in `runs/r10_closing.rst`), built by the flow of
+commit c9a65cf. Every later commit changes only the testbench, the macro
+models and documents, none of which the flow reads.
 
-- Whole `signoff run --record` on r09 (`build/signoff/full`, 8 threads):
-  **SIGNOFF FAIL**, with mutants open and sdc failing on the clock ports'
-  driver.
-- `signoff run --release` on the same build was stopped after 14 checks,
-  when memory ran short beside the whole run. Under the release bars
-  mutants had already failed, so its verdict could only be SIGNOFF FAIL.
-- Pending (`signoff/pending`): mutants, 25 of 30 caught.
-- The hand-off views of r09 (`make handoff RUN=r09`) passed `handoff-check`:
-  1,854 signal pins agree in the abstract, the netlist and both timing
-  models, and the nine views agree with the manifest of run r09, commit
-  50c81c1. Their SDC carries the 160 ps clock-slew limit of that commit.
+- Whole `signoff run --record` (`build/signoff/full`, 8 threads, inside
+  `make signoff RUN=r10`): **SIGNOFF PASS**, 2 h 4 min.
+- `signoff run --release` (`build/signoff/release`, 4 threads, beside the
+  whole run): **SIGNOFF PASS**, 2 h 11 min, its record check passed
+  against `runs/signoff.csv`.
+- Pending: none.
+- Hand-off views (`make handoff RUN=r10`): `handoff-check` passed, 1,854
+  signal pins agree in the abstract, the netlist and both timing models, and
+  the nine views agree with the manifest of run r10.
+
+Both sign-off runs judged the testbench of commit 5e04dcd. Its macro models
+named the enable counter by its package scope, which Icarus cannot compile,
+so `reset-x` and `scan-sim-final` failed inside that `make signoff`, which
+therefore ended in failure although the command passed. Commits
+70bb48d and 60d22ad import the package in the model's body instead.
+`make signoff-own` then passed every own check on the r10 layout (70bb48d),
+and on 60d22ad `reset-x` and `scan-sim-final` passed again and `signoff run
+--only bench,coverage,mutants,gatesim` gave the whole run's figures.
 
 The closing run was made as a new user would make it, in a fresh clone with
-an empty `HOME` and an empty build folder, following this README: `make gds`
-(2 h 15 min on 8 threads, and about 5 minutes for each of the two `eco_vt`
-fixes in the record), `make signoff RUN=r09` (the whole run, with
-the own checks and the hand-off views beside it, 2 h 3 min), and
-`make handoff RUN=r09`, which found the views already built (10 minutes
-inside `make signoff`). `make ci` passed from another fresh clone with an
-empty `HOME` (`.ci/run`, 973 s on 2 + 2 threads beside a sign-off run).
-The README had left out that make must run with `TERM` set: under `env -i`
-synthesis stopped twice in ABC. It says so now.
+an empty `HOME` and an empty build folder, following this README:
+`make ci` (873 s on 4 + 3 threads beside the flow, on commit c9a65cf;
+`.ci/run` on 60d22ad later passed in 865 s on 3 + 3 threads), `make gds` (2 h 12 min
+on 8 threads), `make signoff RUN=r10` (the whole run, with the own checks
+and the hand-off views beside it, 2 h 4 min) and `make handoff
+RUN=r10` (4 s, since `make signoff` had built the views and only the
+manifest was written again). The run found one fault, in the testbench
+rather than the README: the macro models' enable counter (see above), which
+made `make signoff` end in failure on its own checks and, in its first fix,
+failed `make ci`. Nothing that the README gives had to change.
 
-Release 1.0 does not contain a layout built with its own constraints, a
-single whole run at SIGNOFF OPEN or PASS, or a `--release` run that ran to
-its end. The design is not signed off: mutants is one catch short of its bar
-with no test left against the specification, and the release constraints
-have not yet built and signed off a layout.
+Release 1.0 does not contain SRAM timing at SS or FF (the kit's macro
+views are typical only, so every path through an SRAM is an estimate), a
+proof of the earliest valid edges in the reset-exit table (they are the
+fastest that a probe found), or chip-level flat timing with the block's
+parasitics.
 
 ## RTL freeze
 
@@ -218,7 +214,7 @@ Other targets: `make place`, `make check-floorplan`, `make scan-sim`
 | `constraints/` | constraints for the modes func, shift and capture |
 | `flow/` | the Tcl flow library and the block's setup, floorplan and settings |
 | `scripts/` | the stack derivation, content hashes and the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | interface specification, design plan, review table, models, integration notes |
 | `runs/` | run table and run records |
 
