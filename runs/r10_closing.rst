@@ -169,7 +169,10 @@ the model's body (commit 60d22ad):
   limit 227 ps) and ``clock-report``;
 - on 60d22ad, ``reset-x`` and ``scan-sim-final`` passed again (354 s), and
   ``signoff run --only bench,coverage,mutants,gatesim`` gave bench 14 of
-  14, gatesim 20 of 20 and mutants 27 of 30 with control 18 of 20.
+  14, gatesim 20 of 20 and mutants 27 of 30 with control 18 of 20;
+- ``make signoff-own-fault`` on 60d22ad failed each own check on its bad
+  input as intended (1,062 s), ``reset-x`` and ``scan-sim-final`` with the
+  new models included.
 
 =====================  ==================  ==================
 figure                 r09                 r10

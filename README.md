@@ -92,8 +92,9 @@ so `reset-x` and `scan-sim-final` failed inside that `make signoff`, which
 therefore ended in failure although the command passed. Commits
 70bb48d and 60d22ad import the package in the model's body instead.
 `make signoff-own` then passed every own check on the r10 layout (70bb48d),
-and on 60d22ad `reset-x` and `scan-sim-final` passed again and `signoff run
---only bench,coverage,mutants,gatesim` gave the whole run's figures.
+and on 60d22ad `reset-x` and `scan-sim-final` passed again, `make
+signoff-own-fault` saw every own check fail on its bad input, and `signoff
+run --only bench,coverage,mutants,gatesim` gave the whole run's figures.
 
 The closing run was made as a new user would make it, in a fresh clone with
 an empty `HOME` and an empty build folder, following this README:
