@@ -34,6 +34,10 @@ PASS** (29 passed, the record check included). No item is pending, so
   clocks too, and a clock-slew limit of 227 ps. The ECO's test-mode repair
   closed the reset bypass that r09's layout had missed by 32.7 ps under
   these constraints.
+- Some margins are thin: clock-pin slew is 59.4 ps against 60 ps at TT,
+  port skew 40.4 ps against 45.45 ps at SS, and hold +2.6 ps at FF. Hold at
+  the chip level, with the block's parasitics in flat timing, may read a
+  few ps worse than the block alone.
 
 The project's own checks passed on the same layout (see Release 1.0 for
 the two that had to run again). The table gives r10's figures.
