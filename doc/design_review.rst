@@ -330,6 +330,6 @@ Findings on run r08
      - minor
      - ``make ci`` runs the function checks on 7 threads beside the flow and
        its early run on 8, each with its own log.
-     - ``.ci/run`` on a fresh clone of commit 60d22ad with an empty
-       ``HOME``, pinned to 3 + 3 threads beside two sign-off runs: passed
-       in 865 s
+     - ``.ci/run`` on a fresh clone of commit ca05ee2 with an empty
+       ``HOME`` at the default 7 + 8 threads: passed in 716 s (865 s for
+       60d22ad on 3 + 3 threads beside two sign-off runs)
