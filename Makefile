@@ -106,7 +106,7 @@ POST_PLACE_TCL := $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/repair.tcl $(STAGE_TCL) --
 
 $(H)/cts: $(BUILD)/place.odb $(SDC_FILE) FORCE
 	@$(HASH) $@ $(H)/kit $(BUILD)/place.odb $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl $(FLOW_LIB)/cts.tcl \
-		$(BLOCK_DIR)/clock.tcl $(POST_PLACE_TCL) --settings $(SETTINGS) cts \
+		$(FLOW_LIB)/cts_mirror.tcl $(BLOCK_DIR)/clock.tcl $(POST_PLACE_TCL) --settings $(SETTINGS) cts \
 		--settings $(SETTINGS) place --settings $(SETTINGS) synth
 
 $(H)/global_route: $(BUILD)/cts.odb FORCE
@@ -167,8 +167,10 @@ $(BUILD)/global_place.odb: $(H)/global_place
 $(BUILD)/place.odb: $(H)/place
 	$(call run,place,$(OPENROAD) $(FLOW_LIB)/place.tcl)
 
+# Mirroring runs in a second session, see cts_mirror.tcl.
 $(BUILD)/cts.odb: $(H)/cts
 	$(call run,cts,$(OPENROAD) $(FLOW_LIB)/cts.tcl)
+	$(call run,cts_mirror,$(OPENROAD) $(FLOW_LIB)/cts_mirror.tcl)
 
 # The stage stops with an error unless the global route has no overflow.
 $(BUILD)/global_route.odb: $(H)/global_route

@@ -43,15 +43,7 @@ repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns $cts(repair_tn
 repair_hold $cts(hold_margin)
 global_connect
 detailed_placement
-optimize_mirroring
-if {[catch {check_placement -verbose} message]} {
-    utl::error FLW 63 "check_placement: $message"
-}
 
-# REPORTS
-estimate_parasitics -placement
-report_corner_timing cts
-report_clock_tree cts
-report_stage_cells cts
-check_supplies
-write_stage cts
+# Mirroring, the checks and the reports follow in cts_mirror.tcl, in a
+# session of its own.
+write_stage cts_legal
