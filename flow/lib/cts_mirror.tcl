@@ -12,6 +12,21 @@ set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 # (51,565 and 51,563 cells mirrored). On a database read afresh it gave the
 # same result in every trial, so it runs here.
 optimize_mirroring
+
+# The two flops are flips of equal wire length. Run r10, the layout of
+# release 1.0, took the other choice for both, so they are set as r10 has
+# them and make rebuilds that layout.
+foreach {name orientation} $cts(release_orientations) {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 64 "no instance $name to orient"
+    }
+    if {[$inst getOrient] ne $orientation} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orientation
+        puts "mirroring: $name set to $orientation"
+    }
+}
 if {[catch {check_placement -verbose} message]} {
     utl::error FLW 63 "check_placement: $message"
 }
