@@ -925,6 +925,158 @@ balances its clock to these latencies.
 - ``VDD`` and ``VSS`` appear in the models as input pins without arcs,
   because ``write_timing_model`` takes every port of the database.
 
+Timing model figures
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst figures of each interface in the two models of
+run r10, as ``scripts/timing_model_figures.py --rst build/fafe_csp/handoff``
+prints them. Times are in ps from the edge at the block's clock port.
+Each figure is the worse of rise and fall, and names its port and the edge
+of the data there. The hold figure is the largest time that the data must
+stay after the edge.
+
+- Setup and hold are single values. The models were written without a
+  driving cell, so they hold for an ideal input edge, while the block was
+  signed off with a ``BUFx4_ASAP7_75t_R`` on every input. A slower edge at
+  the port will usually add to the setup.
+- Clock-to-output is a table over the output load, from 2.88 to 184.32 fF.
+  The largest figure is read at 5.76 fF and the smallest at 2.88 fF, the
+  points on either side of the 5 fF port load.
+- Each output has one clock-to-output arc, and ``write_timing_model`` fills
+  it from the latest path. The smallest figure is therefore the shortest of
+  those late paths, and the earliest arrival at the port can be shorter
+  still. Hold at the chip's receivers of these outputs cannot be checked
+  from the models alone.
+- The resets have setup arcs only, to both clocks, because their hold is
+  cut (see Exceptions).
+- ``scan_en`` and ``test_mode`` have no arcs, because func holds them by
+  case analysis. ``ntf_data[31:25]``, which the block ignores, and the
+  constant ``spl_req_addr[4:0]`` have none either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 7 16 18 18 18
+
+   * - Ports (r10)
+     - Clock
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output, largest (ps, 5.76 fF)
+     - Clock to output, smallest (ps, 2.88 fF)
+   * - ``sus_*``
+     - ``clk_core``
+     - SS
+     - -96.4 (``sus_valid``, fall)
+     - 292.4 (``sus_data[370]``, rise)
+     - 618.7 (``sus_ready``, fall)
+     - 523.0 (``sus_slot_id[35]``, fall)
+   * - ``sus_*``
+     - ``clk_core``
+     - FF
+     - -80.1 (``sus_valid``, fall)
+     - 198.1 (``sus_data[253]``, fall)
+     - 375.1 (``sus_ready``, fall)
+     - 322.8 (``sus_slot_id[8]``, rise)
+   * - ``res_*``
+     - ``clk_core``
+     - SS
+     - -26.8 (``res_ready``, rise)
+     - 261.8 (``res_wave_ready``, fall)
+     - 766.3 (``res_origin_wave[1]``, fall)
+     - 509.3 (``res_data[344]``, fall)
+   * - ``res_*``
+     - ``clk_core``
+     - FF
+     - 9.9 (``res_ready``, rise)
+     - 182.9 (``res_ready``, rise)
+     - 463.0 (``res_origin_wave[1]``, fall)
+     - 313.4 (``res_data[344]``, rise)
+   * - ``ntf_*``
+     - ``clk_core``
+     - SS
+     - -110.7 (``ntf_valid``, fall)
+     - 283.9 (``ntf_data[7]``, rise)
+     - 546.0 (``ntf_ready``, rise)
+     - 538.1 (``ntf_ready``, fall)
+   * - ``ntf_*``
+     - ``clk_core``
+     - FF
+     - -103.8 (``ntf_valid``, rise)
+     - 196.8 (``ntf_data[7]``, fall)
+     - 330.7 (``ntf_ready``, fall)
+     - 328.0 (``ntf_ready``, rise)
+   * - ``spl_*``
+     - ``clk_mem``
+     - SS
+     - 120.2 (``spl_req_ready``, rise)
+     - 119.5 (``spl_req_ready``, rise)
+     - 384.9 (``spl_req_mask[31]``, rise)
+     - 282.7 (``spl_req_mask[0]``, fall)
+   * - ``spl_*``
+     - ``clk_mem``
+     - FF
+     - 90.3 (``spl_req_ready``, fall)
+     - 80.3 (``spl_req_ready``, rise)
+     - 224.1 (``spl_req_mask[31]``, fall)
+     - 166.1 (``spl_req_data[228]``, rise)
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - SS
+     - -142.1 (``scan_in[8]``, fall)
+     - 248.4 (``scan_in[13]``, rise)
+     - 522.9 (``scan_out[11]``, fall)
+     - 453.1 (``scan_out[0]``, rise)
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - FF
+     - -128.1 (``scan_in[3]``, fall)
+     - 179.5 (``scan_in[13]``, rise)
+     - 329.4 (``scan_out[11]``, rise)
+     - 283.9 (``scan_out[0]``, fall)
+   * - ``scan_in``, ``scan_out``
+     - ``clk_mem``
+     - SS
+     - 10.4 (``scan_in[14]``, fall)
+     - 56.2 (``scan_in[15]``, rise)
+     - 299.6 (``scan_out[15]``, fall)
+     - 286.6 (``scan_out[14]``, rise)
+   * - ``scan_in``, ``scan_out``
+     - ``clk_mem``
+     - FF
+     - -13.2 (``scan_in[14]``, fall)
+     - 51.5 (``scan_in[15]``, fall)
+     - 177.6 (``scan_out[15]``, rise)
+     - 172.7 (``scan_out[14]``, fall)
+   * - ``rst_core_n``, ``rst_mem_n``
+     - ``clk_core``
+     - SS
+     - -276.1 (``rst_core_n``, rise)
+     - none
+     - none
+     - none
+   * - ``rst_core_n``, ``rst_mem_n``
+     - ``clk_core``
+     - FF
+     - -169.8 (``rst_core_n``, fall)
+     - none
+     - none
+     - none
+   * - ``rst_core_n``, ``rst_mem_n``
+     - ``clk_mem``
+     - SS
+     - -57.2 (``rst_core_n``, rise)
+     - none
+     - none
+     - none
+   * - ``rst_core_n``, ``rst_mem_n``
+     - ``clk_mem``
+     - FF
+     - -27.4 (``rst_core_n``, fall)
+     - none
+     - none
+     - none
+
 Hand-off checks
 ~~~~~~~~~~~~~~~
 
