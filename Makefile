@@ -104,10 +104,14 @@ $(H)/place: $(BUILD)/global_place.odb FORCE
 # From the clock tree on, every stage times both corners through corners.tcl.
 POST_PLACE_TCL := $(FLOW_LIB)/corners.tcl $(FLOW_LIB)/repair.tcl $(STAGE_TCL) --settings $(SETTINGS) repair
 
-$(H)/cts: $(BUILD)/place.odb $(SDC_FILE) FORCE
+$(H)/cts_legal: $(BUILD)/place.odb $(SDC_FILE) FORCE
 	@$(HASH) $@ $(H)/kit $(BUILD)/place.odb $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl $(FLOW_LIB)/cts.tcl \
-		$(FLOW_LIB)/cts_mirror.tcl $(BLOCK_DIR)/clock.tcl $(POST_PLACE_TCL) --settings $(SETTINGS) cts \
+		$(BLOCK_DIR)/clock.tcl $(POST_PLACE_TCL) --settings $(SETTINGS) cts \
 		--settings $(SETTINGS) place --settings $(SETTINGS) synth
+
+$(H)/cts: $(BUILD)/cts_legal.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/cts_legal.odb $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl $(FLOW_LIB)/cts_mirror.tcl \
+		$(POST_PLACE_TCL) --settings $(SETTINGS) cts --settings $(SETTINGS) place
 
 $(H)/global_route: $(BUILD)/cts.odb FORCE
 	@$(HASH) $@ $(H)/kit $(BUILD)/cts.odb $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl $(FLOW_LIB)/global_route.tcl \
@@ -167,9 +171,11 @@ $(BUILD)/global_place.odb: $(H)/global_place
 $(BUILD)/place.odb: $(H)/place
 	$(call run,place,$(OPENROAD) $(FLOW_LIB)/place.tcl)
 
-# Mirroring runs in a second session, see cts_mirror.tcl.
-$(BUILD)/cts.odb: $(H)/cts
+$(BUILD)/cts_legal.odb: $(H)/cts_legal
 	$(call run,cts,$(OPENROAD) $(FLOW_LIB)/cts.tcl)
+
+# Mirroring runs in a session of its own, see cts_mirror.tcl.
+$(BUILD)/cts.odb: $(H)/cts
 	$(call run,cts_mirror,$(OPENROAD) $(FLOW_LIB)/cts_mirror.tcl)
 
 # The stage stops with an error unless the global route has no overflow.

@@ -90,8 +90,9 @@ set cts(hold_margin) 5
 set cts(hold_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set cts(hold_buffer_pct) 30
 set cts(repair_tns) 100
-# Orientations that mirroring leaves to chance, as release 1.0 (run r10) has them
-set cts(release_orientations) {{res_data[209]$_DFFE_PP_} S {u_resume.slot_lane[149]$_DFF_P_} FN}
+# Orientations that mirroring leaves to chance, as release 1.0 (run r10) has
+# them: R180 and MY are S and FN in DEF
+set cts(release_orientations) {{res_data\[209\]$_DFFE_PP_} R180 {u_resume.slot_lane\[149\]$_DFF_P_} MY}
 
 # GLOBAL ROUTE
 set grt(signal_layers) M2-M7

@@ -22,8 +22,16 @@ foreach {name orientation} $cts(release_orientations) {
         utl::error FLW 64 "no instance $name to orient"
     }
     if {[$inst getOrient] ne $orientation} {
+        # A flip keeps the cell's origin, so the cell is moved back onto its
+        # own sites.
+        set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
         $inst setPlacementStatus PLACED
         $inst setOrient $orientation
+        set box [$inst getBBox]
+        lassign [$inst getLocation] origin_x origin_y
+        $inst setLocation [expr {$origin_x + $x - [$box xMin]}] [expr {$origin_y + $y - [$box yMin]}]
         puts "mirroring: $name set to $orientation"
     }
 }
