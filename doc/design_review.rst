@@ -333,3 +333,56 @@ Findings on run r08
      - ``.ci/run`` on a fresh clone of commit ca05ee2 with an empty
        ``HOME`` at the default 7 + 8 threads: passed in 716 s (865 s for
        60d22ad on 3 + 3 threads beside two sign-off runs)
+
+
+Review of the hash-shift change
+-------------------------------
+
+The change after release 1.0 (*Design plan*, section Release 1.1: hash
+shift) was reviewed in the same way, with the requirements and the plan
+only. The planned change was at first a fixed fold of all 16 shader bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - At 16 bins the release netlist keeps only the key flops
+       ``hash_key[1:0]`` and ``hash_key[9:8]``, since the other twelve have
+       no load. A hash over all 16 key bits needs twelve new flops, which
+       the frozen clock tree, the scan chains and the scan shift simulation
+       would all see.
+     - serious
+     - The hash is linear, so the key's share of the set is folded when the
+       packet is taken and held in ``hash_key[1:0]``, and ``hash_key[9:8]``
+       holds the shift. No register is added or removed.
+     - ``frozen`` (clock tree, placement), ``equiv`` against the
+       resynthesised patched RTL, ``rtl`` and ``scan-sim-final`` on the
+       ECO's GDS
+   * - E2
+     - The fixed fold spoils the odd steps that release 1.0 serves evenly.
+       Sixteen shaders in steps of 3 give 8, 6, 1 and 1 shaders per set, and
+       steps of 5 give 11, 3, 2 and 0, so one set takes five shaders and
+       evicts. A figure over steps of four alone would pass.
+     - serious
+     - A hash shift ``t`` in ``value[17:16]`` of the key packet, reset 0,
+       which is the release hash. With ``t`` at the step's trailing zero
+       bits every step from 1 to 8 puts four shaders in each set.
+     - ``test=hash``: steps 1 to 8 with the matching shift (goals
+       ``bench_hash_set_load`` at most 4, ``bench_hash_evictions`` 0), steps
+       2, 4 and 8 with shift 0 against the model's evictions, and every
+       release run with shift 0
+   * - E3
+     - With ``NUM_BINS`` 24 or 48 (6 or 12 sets) the mod keeps the fault:
+       shaders in steps of four use 3 sets for every key.
+     - minor
+     - ``NUM_BINS/4`` must be a power of two, so ``NUM_BINS`` is 16 or 32,
+       and elaboration stops on any other value.
+     - ``make eco-bins-check``: elaboration stops at 24 and passes at 16
+       and 32; ``make eco-bins-check-fault`` sees the check fail on the
+       release RTL

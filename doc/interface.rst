@@ -336,11 +336,12 @@ be read back.
      - Reset value
      - Effect
    * - 0
-     - hash key
-     - ``value[15:0]``
-     - 0
+     - hash key, hash shift
+     - ``value[15:0]`` key, ``value[17:16]`` shift
+     - 0, 0
      - Bin set hash (see Gather). Applies to every insert that is looked up
-       after the packet. Bins already in use keep their tags.
+       after the packet. Bins already in use keep their tags. Release 1.0
+       ignores the shift and always hashes with shift 0.
    * - 1
      - spill base
      - ``value[31:7]``, so the base is 128-byte aligned
@@ -497,8 +498,10 @@ The gather unit keeps ``NUM_BINS`` bins (16) in ``NUM_BINS``/4 sets (4) of
 four ways. A bin is tagged with one shader and keeps one FIFO list of ready
 rays for each pair.
 
-- The set of a shader s is ``((s ^ key)[7:0] ^ (s ^ key)[15:8]) mod
-  (NUM_BINS/4)``, with the hash key register as ``key``.
+- The set of a shader s is ``(x[7:0] ^ x[15:8]) mod (NUM_BINS/4)`` with
+  ``x = (s ^ key) >> t``, where ``key`` and ``t`` are the hash key and hash
+  shift of the last configuration packet with select 0 (both 0 after reset).
+  With ``t`` = 0 this is the hash of release 1.0.
 - An insert (a taken notification or a refilled ray) goes to the way of its set
   whose tag is the shader. Failing that, it takes a free way and tags it. A way
   is free after reset and whenever its four lists are empty.
@@ -508,6 +511,20 @@ rays for each pair.
   (``ntf_ready`` low, or the refill held). Spill pops go on.
 - A bin's age counts core cycles from the insert that made it non-empty, and
   restarts at every wave that it issues.
+
+The hash shift serves shader tables that number their callback shaders in
+steps of a power of two. At 16 bins only bits 1:0 and 9:8 of ``s ^ key``
+reach the set, so with ``t`` = 0 sixteen shaders below 256 in steps of four
+all fall into one set for every key, and every fifth live shader evicts a way.
+Software sets ``t`` to the number of trailing zero bits of its shader step, at
+most 3. Sixteen shaders below 256 in any step from 1 to 8 then put exactly
+four shaders in each set, whatever the key. Odd steps need ``t`` = 0.
+
+``NUM_BINS`` must be 16 or 32, so that ``NUM_BINS/4`` is a power of two.
+Elaboration stops on any other value.
+
+The layout of release 1.0 serves ``t`` = 0 only. Release 1.1 applies the shift
+as an ECO on that layout.
 
 A bin issues a wave when any of these holds:
 

@@ -684,3 +684,60 @@ the synthesised count. Sign-off counts the synthesised netlist against the
 specification's limit of 100,000 cells, which allows 1.5 times that, so the
 size check passes. The difference from the requirements' estimate stays
 listed among the pending items of sign-off.
+
+
+Release 1.1: hash shift
+-----------------------
+
+At 16 bins the set of a shader keeps only bits 1:0 and 9:8 of
+``shader ^ key``. Callback shaders numbered in steps of four (a shader table
+with four records per material) then share bits 1:0, and below 256 they
+share bits 9:8 as well, so every one of them falls into the set
+``key[1:0] ^ key[9:8]``. Four of the sixteen bins are usable, every fifth
+live shader evicts a way, and waves leave partial. Steps of two use two sets
+and steps of eight one. No key helps, because an XOR with a constant keeps
+two equal values equal. A fixed fold of all 16 bits would spoil the odd
+steps that release 1.0 serves evenly, so the hash stays as it is by default
+and gains a shift ``t`` (*Interface specification*, Gather).
+
+``t`` is the number of trailing zero bits of the shader step, at most 3.
+Shifting ``shader ^ key`` right by ``t`` moves the bits that vary within a
+step into bits 1:0 and 9:8, so sixteen shaders below 256 in any step from
+1 to 8 put exactly four shaders in each set, whatever the key. With
+``t`` = 0, the reset value, the hash is that of release 1.0.
+
+The set is the low bits of the fold, which is only right when ``NUM_BINS/4``
+is a power of two. Within the accepted range of 16 to 48 that leaves 16 and
+32, and elaboration stops on any other value.
+
+Registers
+~~~~~~~~~
+
+The change is made as an ECO on the layout of release 1.0, so no register,
+port or macro may be added. At 16 bins the release netlist keeps only the
+key flops ``hash_key[1:0]`` and ``hash_key[9:8]``, because the hash reads
+no other key bit. The hash is linear in the key, so the key's share of the
+set is folded when the packet is taken:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Register
+     - Release 1.0 loads
+     - Release 1.1 loads
+   * - ``hash_key[1:0]``
+     - ``value[1:0]``
+     - ``(key >> t)[1:0] ^ (key >> t)[9:8]``
+   * - ``hash_key[9:8]``
+     - ``value[9:8]``
+     - ``t`` (``value[17:16]``)
+   * - ``u_gather.n1_set``, ``n1_set_hot``
+     - ``s[1:0] ^ s[9:8] ^ hash_key[1:0] ^ hash_key[9:8]``
+     - ``(s >> t)[1:0] ^ (s >> t)[9:8] ^ hash_key[1:0]``
+
+Here ``key`` is ``value[15:0]`` and ``s`` the shader of the insert (a held
+notification, a refill or a notification). ``n1_set`` becomes a 4:1
+selection of two shader bit pairs by ``t``, their XOR, and the XOR with
+``hash_key[1:0]``. The other twelve key flops are gone from the release
+netlist and stay so.
