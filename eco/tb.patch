@@ -1,0 +1,516 @@
+--- a/tb/csp_ref_model.sv
++++ b/tb/csp_ref_model.sv
+@@ -27,9 +27,9 @@
+     return int'(bits[0]) + int'(bits[1]) + int'(bits[2]) + int'(bits[3]);
+   endfunction
+ 
+-  function automatic int set_of(input bit [15:0] shader, input bit [15:0] key);
++  function automatic int set_of(input bit [15:0] shader, input bit [15:0] key, input bit [1:0] shift = 2'd0);
+     bit [15:0] hashed;
+-    hashed = shader ^ key;
++    hashed = (shader ^ key) >> shift;
+     return int'(hashed[7:0] ^ hashed[15:8]) % SETS;
+   endfunction
+ 
+@@ -68,6 +68,7 @@
+     bit         skipped_by_spill;// a younger ray of its list spilled first, so it must resume
+     bit [31:0]  entry_addr;
+     longint     notify_cycle;
++    longint     bin;             // tag order of its bin while the bins are followed, else -1
+ 
+     function new(int id, bit [7:0] wave, bit [4:0] lane, bit [15:0] mask);
+       this.id = id;
+@@ -77,6 +78,7 @@
+       this.groups = live_groups(mask);
+       this.state = RAY_FILLING;
+       this.slot = -1;
++      this.bin = -1;
+       foreach (regs[i]) regs[i] = '0;
+     endfunction
+ 
+@@ -127,6 +129,7 @@
+   class csp_wave_expect;
+     bit [15:0] shader;
+     int        count [4];
++    int        bin;              // set*4+way where the bins are followed, else -1
+   endclass
+ 
+   // RING ENTRY WHILE ITS WRITE BEATS ARRIVE
+@@ -199,6 +202,7 @@
+ 
+     // configuration
+     bit [15:0]   hash_key;
++    bit [1:0]    hash_shift;
+     bit [15:0]   age_limit;
+     bit [31:0]   base_active;
+     bit [31:0]   base_pending;
+@@ -226,6 +230,19 @@
+     int          outstanding_reads;
+     bit          rewrite_expected [bit [31:0]];
+ 
++    // gather bins, followed only while bins_followed is set
++    bit          bins_followed;
++    bit          way_used [SETS][4];
++    bit [15:0]   way_tag [SETS][4];
++    int          way_count [SETS][4][4];
++    longint      way_tagged [SETS][4];   // tag order, the lowest is evicted first
++    longint      tag_sequence;
++    bit [15:0]   evicted_waves [$];      // shader of every eviction wave still due, in order
++    int          set_shaders [int];      // set*65536+shader: shaders inserted into each set
++    int          bin_evictions;
++    int          bin_hits;               // inserts that found a bin of their shader
++    int          bin_opened;             // inserts that tagged a way
++
+     // statistics
+     int          stat_rays;
+     int          stat_taken;
+@@ -278,6 +295,9 @@
+       quad_count = 0;
+       sus_beats = 0;
+       hash_key = 16'd0;
++      hash_shift = 2'd0;
++      bins_followed = 0;
++      evicted_waves.delete();
+       age_limit = 16'd1024;
+       base_active = 32'd0;
+       base_pending = 32'd0;
+@@ -372,13 +392,19 @@
+       bit [31:0] value;
+       value = data[63:32];
+       case (data[1:0])
+-        2'd0: hash_key = value[15:0];
++        2'd0: begin
++          hash_key = value[15:0];
++          hash_shift = value[17:16];
++        end
+         2'd1: begin
+           base_pending = {value[31:7], 7'd0};
+           base_change = (base_pending != base_active);
+           if (base_change && rays_in_ring() > 0) base_changes_with_rays++;
+         end
+-        2'd2: age_limit = value[15:0];
++        2'd2: begin
++          age_limit = value[15:0];
++          if (bins_followed && age_limit != 0) age_out_bins();
++        end
+         default: ;
+       endcase
+     endfunction
+@@ -534,6 +560,7 @@
+       ray.notify_cycle = cycle;
+       lists[4*int'(shader) + slot / 128].push_back(ray.id);
+       stat_taken++;
++      if (bins_followed) ray.bin = bin_insert(shader, slot / 128);
+     endfunction
+ 
+     // RESUME WAVE HEADER ACCEPTED
+@@ -553,6 +580,10 @@
+       if (count == 0 || count > 32) error($sformatf("res_wave_count %0d out of 1..32", count));
+       if (groups == 4'b0000) error("res_wave_groups is zero");
+       waves.push_back(w);
++      if (evicted_waves.size() > 0) begin
++        if (shader != evicted_waves[0]) error($sformatf("wave of shader %0h, the evicted bin of shader %0h was due first", shader, evicted_waves[0]));
++        else void'(evicted_waves.pop_front());
++      end
+       last_wave_cycle[int'(shader)] = cycle;
+       stat_waves++;
+     endfunction
+@@ -582,7 +613,8 @@
+ 
+     // Takes a notified ray off its list. A list pop and a wave take are seen at
+     // different delays, so a younger ray may be seen first; the older ones are
+-    // then marked and must leave the other way.
++    // then marked and must leave the other way. Older rays that the followed
++    // bins put in another bin of the same shader are left alone.
+     function void take_from_list(csp_ray ray, bit by_wave);
+       int key;
+       int pos;
+@@ -595,9 +627,11 @@
+         error($sformatf("%s not found in the list of shader %0h pair %0d", ray.name(), ray.shader, ray.slot / 128));
+         return;
+       end
+-      for (int i = 0; i < pos; i++) begin
++      lists[key].delete(pos);
++      for (int i = pos - 1; i >= 0; i--) begin
+         csp_ray older;
+-        older = rays[lists[key][0]];
++        older = rays[lists[key][i]];
++        if (older.bin != ray.bin) continue;
+         if (by_wave) begin
+           if (older.skipped_by_spill) error($sformatf("%s was passed by both a wave and a spill pop", older.name()));
+           older.skipped_by_wave = 1;
+@@ -605,9 +639,8 @@
+           if (older.skipped_by_wave) error($sformatf("%s was passed by both a wave and a spill pop", older.name()));
+           older.skipped_by_spill = 1;
+         end
+-        void'(lists[key].pop_front());
++        lists[key].delete(i);
+       end
+-      void'(lists[key].pop_front());
+     endfunction
+ 
+     // RESUME BEAT ACCEPTED
+@@ -738,8 +771,22 @@
+       for (int p = 0; p < 4; p++) if (w.lane_count[p] > 8) error($sformatf("wave takes %0d rays of pair %0d", w.lane_count[p], p));
+       if (strict_waves) begin
+         int match;
++        bit exact;
+         match = -1;
+-        foreach (expects[i]) if (match < 0 && expects[i].shader == w.shader) match = i;
++        exact = 0;
++        // One shader can hold bins in two sets after a hash key change, and
++        // their waves come in any order. The first wave due from each bin is
++        // a candidate, and one with the same counts is taken before the rest.
++        foreach (expects[i]) begin
++          bit behind;
++          behind = 0;
++          for (int j = 0; j < i; j++) if (expects[j].shader == w.shader && expects[j].bin == expects[i].bin) behind = 1;
++          if (!exact && !behind && expects[i].shader == w.shader) begin
++            exact = (expects[i].count[0] == w.lane_count[0] && expects[i].count[1] == w.lane_count[1] &&
++                     expects[i].count[2] == w.lane_count[2] && expects[i].count[3] == w.lane_count[3]);
++            if (match < 0 || exact) match = i;
++          end
++        end
+         if (match < 0) begin
+           error($sformatf("unexpected wave of shader %0h (%0d/%0d/%0d/%0d)", w.shader, w.lane_count[0], w.lane_count[1], w.lane_count[2], w.lane_count[3]));
+         end else begin
+@@ -913,6 +960,7 @@
+       if (ray.in_wave) error($sformatf("%s spilled while in a resume wave", ray.name()));
+       case (ray.state)
+         RAY_READY: begin
++          if (bins_followed) error($sformatf("%s spilled while the bins are followed", ray.name()));
+           if (!ray.refilled) begin
+             if (ray.skipped_by_wave) begin
+               // older ray that a wave passed: expected here
+@@ -983,6 +1031,7 @@
+         rp_addr = next_entry(entry);
+       end
+       if (!ray.refill_seen) begin
++        if (bins_followed) error($sformatf("%s refilled while the bins are followed", ray.name()));
+         ray.refill_seen = 1;
+         refilled_rays[int'(ray.shader)].push_back(ray.id);
+       end
+@@ -1018,11 +1067,88 @@
+       return text;
+     endfunction
+ 
++    // GATHER BINS
++    // The bins are followed from empty while every insert is a notification
++    // and no bin ages out or fills, so the bench must hold age-out off and
++    // keep spill and refill away meanwhile. Each eviction and the age-out
++    // that ends the following are expected as waves.
++    function void follow_bins();
++      foreach (way_used[s, w]) begin
++        way_used[s][w] = 0;
++        for (int p = 0; p < PAIRS; p++) way_count[s][w][p] = 0;
++      end
++      tag_sequence = 0;
++      set_shaders.delete();
++      bin_evictions = 0;
++      bin_hits = 0;
++      bin_opened = 0;
++      bins_followed = 1;
++    endfunction
++
++    function void expect_bin_waves(int set, int way, bit evicted);
++      int left [4];
++      for (int p = 0; p < PAIRS; p++) left[p] = way_count[set][way][p];
++      while (left[0] + left[1] + left[2] + left[3] > 0) begin
++        int take [4];
++        for (int p = 0; p < PAIRS; p++) begin
++          take[p] = left[p] > 8 ? 8 : left[p];
++          left[p] -= take[p];
++        end
++        expect_wave(way_tag[set][way], take[0], take[1], take[2], take[3], 4 * set + way);
++        if (evicted) evicted_waves.push_back(way_tag[set][way]);
++      end
++      way_used[set][way] = 0;
++      for (int p = 0; p < PAIRS; p++) way_count[set][way][p] = 0;
++    endfunction
++
++    function longint bin_insert(bit [15:0] shader, int pair);
++      int set;
++      int way;
++      int total;
++      set = set_of(shader, hash_key, hash_shift);
++      way = -1;
++      for (int w = 0; w < 4; w++) if (way_used[set][w] && way_tag[set][w] == shader) way = w;
++      if (way < 0) for (int w = 3; w >= 0; w--) if (!way_used[set][w]) way = w;
++      if (way < 0) begin
++        way = 0;
++        for (int w = 1; w < 4; w++) if (way_tagged[set][w] < way_tagged[set][way]) way = w;
++        expect_bin_waves(set, way, 1);
++        bin_evictions++;
++      end
++      if (!way_used[set][way]) begin
++        way_used[set][way] = 1;
++        way_tag[set][way] = shader;
++        way_tagged[set][way] = tag_sequence++;
++        bin_opened++;
++      end else begin
++        bin_hits++;
++      end
++      way_count[set][way][pair]++;
++      set_shaders[65536 * set + int'(shader)] = 1;
++      total = 0;
++      for (int p = 0; p < PAIRS; p++) total += way_count[set][way][p];
++      if (total >= 32 || (way_count[set][way][0] >= 8 && way_count[set][way][1] >= 8 && way_count[set][way][2] >= 8 && way_count[set][way][3] >= 8))
++        error($sformatf("stimulus: bin of shader %0h reached an issue trigger while the bins are followed", shader));
++      return way_tagged[set][way];
++    endfunction
++
++    function int shaders_in_set(int set);
++      int n = 0;
++      foreach (set_shaders[key]) if (key / 65536 == set) n++;
++      return n;
++    endfunction
++
++    function void age_out_bins();
++      foreach (way_used[s, w]) if (way_used[s][w]) expect_bin_waves(s, w, 0);
++      bins_followed = 0;
++    endfunction
++
+     // DIRECTED EXPECTATIONS
+-    function void expect_wave(bit [15:0] shader, int c0, int c1, int c2, int c3);
++    function void expect_wave(bit [15:0] shader, int c0, int c1, int c2, int c3, int bin = -1);
+       csp_wave_expect e;
+       e = new();
+       e.shader = shader;
++      e.bin = bin;
+       e.count[0] = c0;
+       e.count[1] = c1;
+       e.count[2] = c2;
+--- a/tb/fafe_csp_tb.sv
++++ b/tb/fafe_csp_tb.sv
+@@ -916,11 +916,11 @@
+     cycles(settle);
+   endtask
+ 
+-  function automatic bit [15:0] shader_in_set(int set, int way, bit [15:0] key = 16'd0);
++  function automatic bit [15:0] shader_in_set(int set, int way, bit [15:0] key = 16'd0, bit [1:0] shift = 2'd0);
+     // search upwards from 0x100 + 8 * way, so that different ways give different shaders
+     bit [15:0] shader;
+     for (int s = 16'h0100 + 8 * way; s < 16'hffff; s++) begin
+-      if (set_of(16'(s), key) == set % SETS) begin
++      if (set_of(16'(s), key, shift) == set % SETS) begin
+         shader = 16'(s);
+         if (way-- == 0) return shader;
+       end
+@@ -936,7 +936,7 @@
+ 
+   function automatic void use_shaders(int n, int first_set = 0);
+     ntf_shaders.delete();
+-    for (int i = 0; i < n; i++) ntf_shaders.push_back(shader_in_set((first_set + i) % SETS, i / SETS + 1, model.hash_key));
++    for (int i = 0; i < n; i++) ntf_shaders.push_back(shader_in_set((first_set + i) % SETS, i / SETS + 1, model.hash_key, model.hash_shift));
+   endfunction
+ 
+   task automatic ensure_waiting(int per_pair, bit [15:0] mask = 16'hffff);
+@@ -2383,6 +2383,200 @@
+   endtask
+ 
+   //--------------------------------------------------------------------------
++  // HASH SHIFT (E2)
++  //--------------------------------------------------------------------------
++  // An eviction window runs from the insert that evicts to the handshake of
++  // the evicted bin's last wave. The notifications queued behind that insert
++  // must be held back by ntf_ready inside it. The signals are read at the
++  // falling edge, after the model has taken the rising edge's transfers.
++  bit  hash_counting = 0;
++  bit  hash_window = 0;
++  int  hash_window_held = 0;
++  int  hash_windows = 0;
++  int  hash_windows_held = 0;
++  int  hash_held_cycles = 0;
++
++  always @(negedge clk_core) begin
++    if (hash_counting && model.evicted_waves.size() > 0) begin
++      if (!hash_window) begin
++        hash_window = 1;
++        hash_window_held = 0;
++        hash_windows++;
++      end
++      if (ntf_valid && !ntf_ready) begin
++        hash_window_held++;
++        hash_held_cycles++;
++      end
++    end else if (hash_window) begin
++      hash_window = 0;
++      if (hash_window_held > 0) hash_windows_held++;
++    end
++  end
++
++  typedef struct {
++    int evictions;
++    int waves;
++    int windows;
++    int windows_held;
++    int held;
++    int largest_set;
++    int smallest_set;
++  } hash_result_t;
++
++  function automatic bit [15:0] shader_from(bit [15:0] from, int set, bit [15:0] key, bit [1:0] shift);
++    for (int s = from; s < 16'hffff; s++) if (set_of(16'(s), key, shift) == set) return 16'(s);
++    return 16'hffff;
++  endfunction
++
++  // Sixteen shaders base + i*step, notified one after another with one to
++  // three rays in each pair and age-out off, so that only an eviction can
++  // issue a wave. With probe set, a seventeenth shader then enters each set
++  // and must evict the way of that set that the model holds oldest. The
++  // probes start at a random shader above 255, so that the upper bits that
++  // the shift selects are not always zero.
++  // Age-out ends the step, with one wave expected from every bin.
++  task automatic hash_step(int step, int shift, bit [15:0] key, int base, bit probe, output hash_result_t result);
++    int slots [$];
++    int waves_before;
++    int windows_before;
++    int windows_held_before;
++    int held_before;
++    cfg(2, 32'd0);
++    cfg(0, {14'd0, 2'(shift), key});
++    wait_responses();
++    ensure_waiting(40);
++    model.follow_bins();
++    waves_before = model.stat_waves;
++    windows_before = hash_windows;
++    windows_held_before = hash_windows_held;
++    held_before = hash_held_cycles;
++    hash_counting = 1;
++    for (int i = 0; i < 16; i++)
++      notify_counts(16'(base + i * step), 1 + i % 3, 1 + (i + 1) % 3, 1 + (i + 2) % 3, 1 + (i + 3) % 3, slots);
++    wait_waves();
++    @(negedge clk_core);
++    hash_counting = 0;
++
++    result.evictions = model.bin_evictions;
++    result.waves = model.stat_waves - waves_before;
++    result.windows = hash_windows - windows_before;
++    result.windows_held = hash_windows_held - windows_held_before;
++    result.held = hash_held_cycles - held_before;
++    result.largest_set = 0;
++    result.smallest_set = 16;
++    for (int set = 0; set < SETS; set++) begin
++      int n;
++      n = model.shaders_in_set(set);
++      if (n > result.largest_set) result.largest_set = n;
++      if (n < result.smallest_set) result.smallest_set = n;
++    end
++    if (result.waves != result.evictions)
++      model.error($sformatf("hash step %0d shift %0d: %0d waves with age-out off, the model evicts %0d bins", step, shift, result.waves, result.evictions));
++
++    if (probe) begin
++      for (int set = 0; set < SETS; set++) begin
++        notify_counts(shader_from(16'($urandom_range(16'hfe00, 16'h0100)), set, key, 2'(shift)), set == 0, set == 1, set == 2, set == 3, slots);
++        wait_waves();
++      end
++      if (model.bin_evictions != result.evictions + SETS)
++        model.error($sformatf("hash step %0d shift %0d: %0d probe shaders evicted %0d bins", step, shift, SETS, model.bin_evictions - result.evictions));
++    end
++
++    cfg(2, 32'd40);
++    wait_responses();
++    wait_waves();
++  endtask
++
++  // A new key or shift applies to later inserts, while bins in use keep
++  // their tags. Six shaders are notified again after every packet, so that
++  // each insert finds its bin or opens one in another set exactly as the
++  // model's hash of the old and new settings says. This shows the set of
++  // each setting against the others, where a load count cannot.
++  task automatic hash_key_change();
++    bit [1:0] shifts [8] = '{2'd0, 2'd3, 2'd1, 2'd2, 2'd3, 2'd0, 2'd2, 2'd1};
++    bit [15:0] shaders [6];
++    int slots [$];
++    cfg(2, 32'd0);
++    wait_responses();
++    ensure_waiting(24);
++    foreach (shaders[i]) shaders[i] = 16'($urandom());
++    model.follow_bins();
++    foreach (shifts[c]) begin
++      cfg(0, {14'd0, shifts[c], 16'($urandom())});
++      wait_responses();
++      cycles(20);
++      foreach (shaders[i]) begin
++        int pair;
++        pair = (c + i) % 4;
++        notify_counts(shaders[i], pair == 0, pair == 1, pair == 2, pair == 3, slots);
++      end
++      wait_waves();
++      cycles(20);
++    end
++    $display("hash: %0d packets with bins in use: %0d inserts found their bin, %0d opened one, %0d evictions",
++             $size(shifts), model.bin_hits, model.bin_opened, model.bin_evictions);
++    if (model.bin_hits == 0 || model.bin_opened <= $size(shaders))
++      model.error($sformatf("hash key changes: %0d inserts found their bin and %0d opened one, both kinds are needed", model.bin_hits, model.bin_opened));
++    cfg(2, 32'd40);
++    wait_responses();
++    wait_waves();
++  endtask
++
++  task automatic test_hash();
++    hash_result_t result;
++    bit [15:0] keys [8] = '{16'h5a3c, 16'hc3a5, 16'h0f0f, 16'h9e37, 16'h7b1d, 16'he4c2, 16'h3c5a, 16'h1248};
++    int largest;
++    int evictions;
++    model.strict_waves = 1;
++
++    // steps 1 to 8 with the shift of their trailing zero bits, then again
++    // with every key bit inverted
++    largest = 0;
++    evictions = 0;
++    for (int n = 0; n < 16; n++) begin
++      int step;
++      int shift;
++      int base;
++      bit [15:0] key;
++      step = n % 8 + 1;
++      shift = 0;
++      while (shift < 3 && (step >> shift) % 2 == 0) shift++;
++      key = n < 8 ? keys[step - 1] : ~keys[step - 1];
++      base = n < 8 ? (step * 13) % 32 : (step * 29 + 5) % 64;
++      hash_step(step, shift, key, base, 1, result);
++      $display("hash: step %0d shift %0d key %h base %0d: %0d to %0d shaders per set, %0d evictions",
++               step, shift, key, base, result.smallest_set, result.largest_set, result.waves);
++      if (result.smallest_set != 4 || result.largest_set != 4)
++        model.error($sformatf("hash step %0d shift %0d: %0d to %0d shaders per set, four expected", step, shift, result.smallest_set, result.largest_set));
++      if (result.largest_set > largest) largest = result.largest_set;
++      evictions += result.waves;
++      // the bins of a step that went wrong spoil every later step
++      if (model.errors > 0) finish_run();
++    end
++    $display("FIGURE hash_set_load %0d", largest);
++    $display("FIGURE hash_evictions %0d", evictions);
++    if (largest > 4) model.error($sformatf("%0d shaders in one set with the matching shift", largest));
++    if (evictions > 0) model.error($sformatf("%0d evictions with the matching shift", evictions));
++
++    // steps 2, 4 and 8 with shift 0, as release 1.0 hashes them
++    for (int step = 2; step <= 8; step *= 2) begin
++      hash_step(step, 0, keys[8 - step], 0, 0, result);
++      $display("hash: step %0d shift 0 key %h: up to %0d shaders in one set, %0d evictions, %0d eviction waves, ntf_ready held %0d cycles in %0d of %0d eviction windows",
++               step, keys[8 - step], result.largest_set, result.evictions, result.waves, result.held, result.windows_held, result.windows);
++      if (result.evictions != 16 - 4 * (16 / result.largest_set))
++        model.error($sformatf("hash step %0d shift 0: %0d evictions predicted for %0d shaders in a set", step, result.evictions, result.largest_set));
++      if (result.windows == 0 || result.windows_held != result.windows)
++        model.error($sformatf("hash step %0d shift 0: ntf_ready held the queued notifications in %0d of %0d eviction windows", step, result.windows_held, result.windows));
++      if (model.errors > 0) finish_run();
++    end
++
++    hash_key_change();
++    model.strict_waves = 0;
++    cfg(0, 32'd0);
++    wait_responses();
++  endtask
++
++  //--------------------------------------------------------------------------
+   // CAPTURE MODE
+   //--------------------------------------------------------------------------
+   task automatic test_capture();
+@@ -2444,6 +2638,7 @@
+       "reset_sweep":  test_reset_sweep();
+       "pairs":        test_pairs();
+       "capture":      test_capture();
++      "hash":         test_hash();
+       default:        model.error($sformatf("unknown test %s", test));
+     endcase
+     drain();
