@@ -48,7 +48,7 @@ eco_vt: $(BUILD)/eco_vt.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-.PHONY: cts global_route route eco eco_vt finish gds picture check-stack check-stack-fault
+.PHONY: cts global_route route eco eco_vt finish gds picture check-stack check-stack-fault digest
 
 # STAGE RUNNER
 # $(call run,STAGE,COMMAND) logs to $(LOGS)/STAGE.log and records the time.
@@ -280,9 +280,11 @@ scan-sim: $(BUILD)/place.odb
 	$(call run,scan_sim,scripts/scan_shift_sim.sh $(BUILD)/place.odb $(BUILD)/scan_chains.json $(SIM_DIR)/shift)
 	@grep -E '^SCAN SHIFT' $(SIM_DIR)/shift/sim.log
 
-scan-sim-fault: $(BUILD)/place.odb
+SCAN_FAULT_DB ?= $(BUILD)/place.odb
+
+scan-sim-fault: $(SCAN_FAULT_DB)
 	@mkdir -p $(FAULT_DIR)
-	@echo 'read_db $(BUILD)/place.odb; foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] findMTerm SI] ne "NULL"} { [$$inst findITerm SI] disconnect; puts "cut [$$inst getName]/SI"; break } }; write_db $(FAULT_DIR)/cut_scan_input.odb' | \
+	@echo 'read_db $(SCAN_FAULT_DB); foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] findMTerm SI] ne "NULL"} { [$$inst findITerm SI] disconnect; puts "cut [$$inst getName]/SI"; break } }; write_db $(FAULT_DIR)/cut_scan_input.odb' | \
 		openroad -no_init -no_splash > $(FAULT_DIR)/cut_scan_input_edit.log 2>&1
 	@if scripts/scan_shift_sim.sh $(FAULT_DIR)/cut_scan_input.odb $(BUILD)/scan_chains.json $(SIM_DIR)/cut_scan_input; then \
 		echo "scan-sim-fault: a cut scan input passed"; exit 1; \
@@ -300,13 +302,32 @@ FORCE:
 SIGNOFF        := signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS)
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
-.PHONY: lock bench early model ci
+.PHONY: lock bench eco-bench eco-bins-check eco-bins-check-fault early model ci
 
 lock:
 	signoff lock
 
 bench:
 	$(SIGNOFF) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# The hash-shift ECO's configuration judges the patched copy of the RTL and
+# the testbench.
+SIGNOFF_ECO         := signoff run signoff/$(DESIGN)_eco.toml -j $(NUM_THREADS)
+ECO_FUNCTION_CHECKS := lock,design,bench
+
+eco-bench: eco-sources
+	$(SIGNOFF_ECO) --only $(ECO_FUNCTION_CHECKS) --out build/signoff/eco_function
+
+# BIN COUNT GUARD
+# The patched RTL elaborates at 16 and 32 bins and stops at 24. The frozen
+# RTL has no such guard, so the check fails on it.
+BINS_DIR := build/checks/eco_bins
+
+eco-bins-check: eco-sources
+	$(call own_check,$(BINS_DIR)/bins_check.log,scripts/bins_check.sh build/eco/src $(BINS_DIR),BINS,^BINS CHECK PASS)
+
+eco-bins-check-fault:
+	$(call own_fault,$(FAULT_DIR)/bins_check.log,scripts/bins_check.sh . $(FAULT_DIR)/bins,^BINS CHECK FAIL NUM_BINS=24 elaborated)
 
 early: $(BUILD)/place.odb
 	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/early
@@ -329,7 +350,7 @@ ci: lock
 	@echo "ci: function checks on $(CI_FUNCTION_THREADS) threads, log in $(CI_DIR)/function.log"
 	@echo "ci: flow and early run on $(CI_FLOW_THREADS) threads, log in $(CI_DIR)/flow.log"
 	+@start=$$(date +%s); \
-	( $(MAKE) --no-print-directory NUM_THREADS=$(CI_FUNCTION_THREADS) bench > $(CI_DIR)/function.log 2>&1; \
+	( $(MAKE) --no-print-directory -k NUM_THREADS=$(CI_FUNCTION_THREADS) bench eco-bench eco-bins-check > $(CI_DIR)/function.log 2>&1; \
 	  status=$$?; \
 	  echo "ci: function checks ended after $$(( $$(date +%s) - start )) s, exit $$status" >> $(CI_DIR)/function.log; \
 	  exit $$status ) & \
@@ -348,3 +369,19 @@ ci: lock
 
 include signoff.mk
 include handoff.mk
+include eco/eco.mk
+
+# DATABASE DIGESTS
+# One line per stage database, for comparing two builds with diff. Four
+# sessions run at a time, each on one thread.
+DIGEST_STAGES := scan floorplan pdn global_place place cts global_route route eco eco_vt final
+DIGEST_DIR    ?= $(BUILD)/tmp/digest
+DIGEST_FILE   ?= $(BUILD)/reports/digest.txt
+
+digest:
+	@mkdir -p $(DIGEST_DIR) $(dir $(DIGEST_FILE))
+	@for stage in $(DIGEST_STAGES); do test -f $(BUILD)/$$stage.odb || { echo "digest: no $(BUILD)/$$stage.odb"; exit 1; }; done
+	@printf '%s\n' $(DIGEST_STAGES) | xargs -P 4 -I STAGE sh -c \
+		'env CHECK_DB=$(BUILD)/STAGE.odb DIGEST_DIR=$(DIGEST_DIR) $(OPENROAD) scripts/db_digest.tcl > $(DIGEST_DIR)/STAGE.log 2>&1 || { tail -n 5 $(DIGEST_DIR)/STAGE.log; exit 255; }'
+	@for stage in $(DIGEST_STAGES); do grep '^DIGEST ' $(DIGEST_DIR)/$$stage.log || { echo "digest: $$stage printed no digest"; exit 1; }; done > $(DIGEST_FILE)
+	@cat $(DIGEST_FILE)
