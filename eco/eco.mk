@@ -1,14 +1,20 @@
 # HASH-SHIFT ECO
 # Release 1.1 is the release layout with a functional patch. The frozen RTL
-# and testbench stay as they are; make patches copies of them, resynthesises
+# and testbench stay as they are. Make patches copies of them, resynthesises
 # the patched RTL and edits the release database into build/fafe_csp_eco.
-ECO_BUILD   := build/$(DESIGN)_eco
-ECO_SOURCES := build/eco/src
 RELEASE_BUILD := build/$(DESIGN)
+ECO_BUILD     := build/$(DESIGN)_eco
+ECO_SOURCES   := build/eco/src
+# The release RTL with the rectification points kept, synthesised for their
+# release functions
+ECO_REFERENCE := build/$(DESIGN)_eco_reference
+ECO_POINTS    := u_gather.held_set u_gather.refill_set u_gather.note_set
 ECO_H       := $(ECO_BUILD)/hash
 ECO_LOGS    := $(ECO_BUILD)/logs
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
-ECO_RTL     := $(addprefix $(ECO_SOURCES)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+RTL_LIST    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO_RTL     := $(addprefix $(ECO_SOURCES)/,$(RTL_LIST))
+REFERENCE_RTL := $(addprefix build/eco/reference/,$(RTL_LIST))
 ECO_MODES   := func shift capture
 # The release stages hash their thread count, so the ECO takes its own count
 # and leaves theirs alone.
@@ -39,7 +45,7 @@ endef
 # CONTENT HASHES
 $(ECO_H)/sources: FORCE
 	@mkdir -p $(ECO_H)
-	@$(HASH) $@ $(shell find rtl tb -type f | sort) $(ECO_PATCHES)
+	@$(HASH) $@ $(shell find rtl tb -type f | sort) $(ECO_PATCHES) eco/rtl_points.patch
 
 $(ECO_H)/synth: $(RELEASE_BUILD)/hash/kit $(ECO_SOURCES)/patched.txt FORCE
 	@$(HASH) $@ $(RELEASE_BUILD)/hash/kit $(ECO_RTL) $(FLOW_LIB)/synth.tcl $(BLOCK_DIR)/setup.tcl --settings $(SETTINGS) synth
@@ -48,14 +54,19 @@ ECO_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT RVT,$(wildc
 	$(foreach vt,LVT SLVT RVT,$(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 ECO_LEFS = $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
 
-$(ECO_H)/patch: $(RELEASE_BUILD)/final.odb $(ECO_BUILD)/synth.v FORCE
-	@$(HASH) $@ $(RELEASE_BUILD)/final.def $(ECO_BUILD)/synth.v eco/eco_patch.py $(ECO_LIBS) $(ECO_LEFS)
+$(ECO_H)/reference: $(RELEASE_BUILD)/hash/kit $(ECO_SOURCES)/patched.txt FORCE
+	@$(HASH) $@ $(RELEASE_BUILD)/hash/kit $(REFERENCE_RTL) $(FLOW_LIB)/synth.tcl $(BLOCK_DIR)/setup.tcl --settings $(SETTINGS) synth
+
+$(ECO_H)/patch: $(RELEASE_BUILD)/final.odb $(ECO_BUILD)/synth.v $(ECO_REFERENCE)/synth.v FORCE
+	@$(HASH) $@ $(RELEASE_BUILD)/final.def $(ECO_BUILD)/synth.v $(ECO_REFERENCE)/synth.v eco/eco_patch.py \
+		$(ECO_LIBS) $(ECO_LEFS) --value "points $(ECO_POINTS)"
 
 ECO_ROUTE_TCL := eco/eco_route.tcl eco/eco_timing.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/corners.tcl \
 	$(FLOW_LIB)/repair.tcl $(FLOW_LIB)/wires.tcl $(BLOCK_DIR)/setup.tcl --value "threads $(ECO_THREADS)"
 
 $(ECO_H)/route: $(ECO_BUILD)/eco_patch.tcl $(RELEASE_BUILD)/final.odb $(RELEASE_BUILD)/eco.spef FORCE
 	@$(HASH) $@ $(RELEASE_BUILD)/hash/kit $(RELEASE_BUILD)/final.odb $(RELEASE_BUILD)/eco.spef $(ECO_BUILD)/eco_patch.tcl $(ECO_ROUTE_TCL) \
+		eco/access_nets.txt \
 		$(SDC_INPUTS) $(foreach mode,$(ECO_MODES),constraints/$(DESIGN)_$(mode).sdc) $(RELEASE_BUILD)/stack/set_rc.tcl \
 		$(PLATFORM)/rcx_patterns.rules --settings $(SETTINGS) eco --settings $(SETTINGS) route \
 		--settings $(SETTINGS) grt --settings $(SETTINGS) cts --settings $(SETTINGS) place \
@@ -75,6 +86,10 @@ $(ECO_SOURCES)/patched.txt: $(ECO_H)/sources
 		patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 		echo $$patch >> $@.part; \
 	done
+	rm -rf build/eco/reference
+	mkdir -p build/eco/reference
+	cp -r rtl build/eco/reference/
+	patch -d build/eco/reference -p1 --forward --no-backup-if-mismatch < eco/rtl_points.patch
 	mv $@.part $@
 
 # SYNTHESIS
@@ -85,12 +100,19 @@ $(ECO_BUILD)/synth.v: $(ECO_H)/synth
 	$(call eco_run,synth,$(ECO_ENV) FLOW_RTL_FILES="$(ECO_RTL)" \
 		TMPDIR=$(abspath $(ECO_BUILD)/tmp/yosys) sh -c 'mkdir -p $$TMPDIR && yosys -c $(FLOW_LIB)/synth.tcl')
 
+# The release RTL with the points kept, for their release functions
+$(ECO_REFERENCE)/synth.v: $(ECO_H)/reference
+	@mkdir -p $(ECO_REFERENCE)/reports $(ECO_REFERENCE)/tmp
+	@rm -rf $(ECO_REFERENCE)/tmp/yosys
+	$(call eco_run,reference,$(ECO_ENV) FLOW_BUILD=$(ECO_REFERENCE) FLOW_RTL_FILES="$(REFERENCE_RTL)" \
+		TMPDIR=$(abspath $(ECO_REFERENCE)/tmp/yosys) sh -c 'mkdir -p $$TMPDIR && yosys -c $(FLOW_LIB)/synth.tcl')
+
 # PATCH
 # Also writes eco_changes.txt, the changed registers and the cells and nets
 # that the patch adds, removes and reconnects.
 $(ECO_BUILD)/eco_patch.tcl: $(ECO_H)/patch
 	$(call eco_run,patch,python3 eco/eco_patch.py $(RELEASE_BUILD)/final.def $(ECO_BUILD)/synth.v $(ECO_BUILD) \
-		--liberty $(ECO_LIBS) --lef $(ECO_LEFS))
+		--liberty $(ECO_LIBS) --lef $(ECO_LEFS) --points $(ECO_POINTS) --reference $(ECO_REFERENCE)/synth.v)
 
 # PLACEMENT, ROUTING AND TIMING
 # Also writes final.def, final.v, eco.spef and reports/eco_hash.txt. Every
@@ -101,9 +123,13 @@ $(ECO_BUILD)/eco_patch.tcl: $(ECO_H)/patch
 # ECO_ROUTE_ATTEMPTS times.
 ECO_ROUTE_ATTEMPTS ?= 6
 
+# eco/access_nets.txt holds the nets that earlier runs found so, and each
+# starts without wires.
 $(ECO_BUILD)/final.odb: $(ECO_H)/route
-	rm -rf $(ECO_BUILD)/stack $(ECO_BUILD)/eco_access_nets.txt
+	rm -rf $(ECO_BUILD)/stack
 	cp -r $(RELEASE_BUILD)/stack $(ECO_BUILD)/stack
+	cp $(RELEASE_BUILD)/scan_chains.json $(ECO_BUILD)/scan_chains.json
+	cp eco/access_nets.txt $(ECO_BUILD)/eco_access_nets.txt
 	@mkdir -p $(ECO_LOGS)
 	@attempt=1; start=$$(date +%s); \
 	while true; do \

@@ -488,6 +488,9 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--points", nargs="*", default=[],
+                        help="nets that the patched RTL keeps ahead of a late selection")
+    parser.add_argument("--reference", help="the release RTL synthesised with the same nets kept")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -598,6 +601,60 @@ def main():
         return resolved[net]
 
     reconnections = []
+    all_changed = list(changed)
+
+    # RECTIFICATION POINTS
+    # A point is a net that the patched RTL keeps by name ahead of a late
+    # selection. Its release function comes from the release RTL synthesised
+    # with the same nets kept, and the release net that carries it is found
+    # by signature. That net is then driven from a copy of the point's cone
+    # in the new netlist, and its loads, the late selection among them, stay
+    # as they are. Endpoints that still differ get their own cones below.
+    if arguments.points:
+        if not arguments.reference:
+            raise SystemExit("eco_patch: --points needs --reference")
+        reference_cells, reference_ports = read_verilog(arguments.reference)
+        reference = Netlist(reference_cells, reference_ports, library)
+        reference_values = reference.simulate()
+        for point in arguments.points:
+            bits = sorted(net for net in new.driver if net == point or net.startswith(point + "\\["))
+            if not bits:
+                raise SystemExit(f"eco_patch: point {point} is not a net of the new netlist")
+            for bit in bits:
+                if bit not in reference.driver:
+                    raise SystemExit(f"eco_patch: point {bit} is not a net of the reference netlist")
+                old_value = reference_values[bit]
+                inverted = old_value not in by_value
+                release_nets = by_value.get(MASK ^ old_value if inverted else old_value, [])
+                if len(release_nets) != 1:
+                    raise SystemExit(f"eco_patch: point {bit} has {len(release_nets)} release nets, not one")
+                release_net = release_nets[0]
+                loads = [point_load for point_load in old.loads.get(release_net, []) if point_load[0] != "port"]
+                target = places.get(loads[0][0]) if loads else None
+                net = resolve(bit, target)
+                if inverted:
+                    name = new_name(CELL_PREFIX)
+                    output = new_name(NET_PREFIX)
+                    added_cells[name] = (INVERTER, {"A": net, "Y": output})
+                    added_nets.append(output)
+                    net = output
+                for instance, pin in loads:
+                    reconnections.append((instance, pin, release_net, net))
+                print(f"eco_patch: point {bit} is release net {release_net}{' inverted' if inverted else ''}, "
+                      f"{len(loads)} loads moved")
+
+        # Endpoints that the points already put right drop out.
+        patched_cells = {name: (master, dict(pins)) for name, (master, pins) in old_cells.items()}
+        patched_cells.update(added_cells)
+        for instance, pin, old_net, net in reconnections:
+            patched_cells[instance][1][pin] = net
+        patched = Netlist(patched_cells, old_ports, library)
+        patched_values = patched.simulate()
+        patched_points = patched.endpoints()
+        changed = [point for point in changed
+                   if patched_values.get(patched_points[point], 0) != new_values.get(new_points[point], 0)]
+        print(f"eco_patch: {len(changed)} endpoints still differ after the points")
+
     for instance, pin in changed:
         if instance == "port":
             raise SystemExit(f"eco_patch: output port {pin} changed; only registers are patched")
@@ -607,7 +664,7 @@ def main():
 
     # new-netlist cone size, back to leaves
     cone = set()
-    stack = [new_points[point] for point in changed]
+    stack = [new_points[point] for point in all_changed]
     while stack:
         net = stack.pop()
         driver = new.driver.get(net)
@@ -720,7 +777,7 @@ def main():
         for net in removed_nets:
             out.write(f"eco_remove_net {{{net}}}\n")
     with open(os.path.join(arguments.out_dir, "eco_changes.txt"), "w") as out:
-        out.write(f"changed_endpoints {len(changed)}\n")
+        out.write(f"changed_endpoints {len(all_changed)}\n")
         out.write(f"cone_cells {len(cone)}\n")
         out.write(f"reused_nets {len(reused)}\n")
         out.write(f"cells_added {len(added_cells)}\n")
@@ -728,7 +785,7 @@ def main():
         out.write(f"nets_added {len(added_nets)}\n")
         out.write(f"nets_removed {len(removed_nets)}\n")
         out.write(f"nets_changed {len(touched_nets)}\n")
-        for instance, pin in changed:
+        for instance, pin in all_changed:
             out.write(f"changed {instance} {pin}\n")
         for name, (master, _) in added_cells.items():
             out.write(f"added {name} {master}\n")
@@ -738,7 +795,7 @@ def main():
             out.write(f"changed_net {net}\n")
         for net in sorted(reused):
             out.write(f"reused_net {net}\n")
-    print(f"eco_patch: {len(changed)} changed endpoints, cone of {len(cone)} cells, "
+    print(f"eco_patch: {len(all_changed)} changed endpoints, cone of {len(cone)} cells, "
           f"{len(reused)} nets reused, {len(added_cells)} cells added, {len(removed_cells)} removed, "
           f"{len(touched_nets)} existing nets changed")
 

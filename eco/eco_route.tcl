@@ -150,6 +150,7 @@ dict for {name _} $changed_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
+
 # A pin can lose its access point (DRT-1231) on a net that was not touched,
 # also far from the new cells. The router then stops, and a second
 # detailed_route in the same session keeps the first one's markers, so the
@@ -170,38 +171,12 @@ if {[file exists $access_file]} {
 }
 global_route -end_incremental
 
-set route_args [list -output_drc $reports_dir/eco_hash_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1]
-utl::teeStringBegin
-set failed [catch {detailed_route {*}$route_args} message]
-set log [utl::teeStringEnd]
-if {$failed && [regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
-    set slash [string last / $pin_name]
-    set inst [find_object Inst [string range $pin_name 0 [expr {$slash - 1}]]]
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    set channel [open $access_file a]
-    puts $channel [$net getName]
-    close $channel
-    utl::error FLW 207 "$pin_name has no access point, [$net getName] added to $access_file"
-} elseif {$failed} {
-    utl::error FLW 210 "detailed_route: $message"
-}
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-    utl::error FLW 208 "detailed_route left $violations violations"
-}
-
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/$route(rc_rules)
-write_spef $build_dir/eco.spef
-read_spef -corner slow $build_dir/eco.spef
-read_spef -corner fast $build_dir/eco.spef
-report_corner_timing eco_hash_routed
-
 # CONE SIZING
-# A new cell on a path that misses setup at SS takes the SLVT version of its
-# master, whose outline and pins are those of the LVT cell, so the wires and
-# parasitics stand. The release cells are left as they are.
+# A new cell on a path that misses setup at SS, on global-route parasitics,
+# takes the SLVT version of its master. Its outline and pins are those of the
+# LVT cell, so placement and routes stand. The release cells stay as they are.
+estimate_parasitics -global_routing
+report_corner_timing eco_hash_global_route
 set resized {}
 for {set round 0} {$round < 4} {incr round} {
     set swaps 0
@@ -226,7 +201,28 @@ for {set round 0} {$round < 4} {incr round} {
     puts "eco: round $round, $swaps new cells swapped to SLVT"
     if {!$swaps} break
 }
-report_corner_timing eco_hash_after
+report_corner_timing eco_hash_sized
+
+# DETAILED ROUTE
+set route_args [list -output_drc $reports_dir/eco_hash_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1]
+utl::teeStringBegin
+set failed [catch {detailed_route {*}$route_args} message]
+set log [utl::teeStringEnd]
+if {$failed && [regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+    set slash [string last / $pin_name]
+    set inst [find_object Inst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    set channel [open $access_file a]
+    puts $channel [$net getName]
+    close $channel
+    utl::error FLW 207 "$pin_name has no access point, [$net getName] added to $access_file"
+} elseif {$failed} {
+    utl::error FLW 210 "detailed_route: $message"
+}
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0} {
+    utl::error FLW 208 "detailed_route left $violations violations"
+}
 
 # FILL
 filler_placement $finish(fill_cells)
@@ -238,10 +234,19 @@ check_supplies
 check_wires eco_hash
 
 # VIEWS
+# Written before extraction, which drops the router's patches.
 write_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells $finish(fill_cells) $build_dir/final.v.part
 file rename -force $build_dir/final.v.part $build_dir/final.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/$route(rc_rules)
+write_spef $build_dir/eco.spef
+read_spef -corner slow $build_dir/eco.spef
+read_spef -corner fast $build_dir/eco.spef
+report_corner_timing eco_hash_routed
 
 # REPORT
 set channel [open $reports_dir/eco_hash.txt w]

@@ -86,6 +86,38 @@
    endfunction
  
    // PIPELINE REGISTERS
+@@ -867,17 +875,28 @@
+ 
+   logic [SET_BITS-1:0] next_set;
+ 
++  // The set of each insert source is a net of its own, kept through
++  // synthesis. The op selection below arrives late, so the ECO that brought
++  // the hash shift rewires these nets ahead of it and leaves it as it was.
++  (* keep *) logic [SET_BITS-1:0] held_set;
++  (* keep *) logic [SET_BITS-1:0] refill_set;
++  (* keep *) logic [SET_BITS-1:0] note_set;
++
++  assign held_set   = set_of(held_shader[held_read], hash_key);
++  assign refill_set = set_of(refill_insert_shader, hash_key);
++  assign note_set   = set_of(note_shader, hash_key);
++
+   always_comb begin
+     if (held_go) begin
+-      next_set = set_of(held_shader[held_read], hash_key);
++      next_set = held_set;
+     end else if (issue_go) begin
+       next_set = want_bin[BIN_BITS-1:2];
+     end else if (pop_go) begin
+       next_set = pop_bin[BIN_BITS-1:2];
+     end else if (refill_go) begin
+-      next_set = set_of(refill_insert_shader, hash_key);
++      next_set = refill_set;
+     end else begin
+-      next_set = set_of(note_shader, hash_key);
++      next_set = note_set;
+     end
+   end
+ 
 --- a/rtl/fafe_csp.sv
 +++ b/rtl/fafe_csp.sv
 @@ -266,7 +266,7 @@

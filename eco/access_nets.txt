@@ -1,0 +1,3 @@
+net22356
+net22625
+net22429
