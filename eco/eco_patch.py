@@ -27,6 +27,7 @@ CLOCK_PINS = {"CLK", "clk", "rclk", "wclk"}
 INVERTER = "INVx1_ASAP7_75t_L"
 CELL_PREFIX = "eco_hash_"
 NET_PREFIX = "eco_hash_net_"
+DEPTH_MARGIN = 1
 
 
 # LIBERTY
@@ -462,6 +463,33 @@ class Netlist:
                 points[("port", port)] = port
         return points
 
+    def depths(self):
+        """Logic gates from a leaf or port to each net; buffers and inverters count as none."""
+        depth = {}
+        for start in self.driver:
+            stack = [start]
+            while stack:
+                net = stack[-1]
+                if net in depth:
+                    stack.pop()
+                    continue
+                instance, _ = self.driver[net]
+                master, pins = self.cells[instance]
+                cell = self.library[master]
+                if cell["eval"] is None:
+                    depth[net] = 0
+                    stack.pop()
+                    continue
+                inputs = [pins[p] for p in cell["inputs"] if p in pins]
+                missing = [i for i in inputs if i not in depth and i in self.driver]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                step = 0 if len(inputs) == 1 else 1
+                depth[net] = step + max([depth.get(i, 0) for i in inputs] or [0])
+                stack.pop()
+        return depth
+
     def fanout_of(self, start):
         """Nets reached from a net through combinational cells."""
         reached = {start}
@@ -561,20 +589,31 @@ def main():
         counter[0] += 1
         return f"{prefix}{counter[0]}"
 
+    # A release net is reused only if it lies no deeper in logic than the
+    # new net that it stands for, plus DEPTH_MARGIN. A deeper one carries a
+    # late path: in the first patch a shader bit was taken from the release's
+    # op selection and the new logic missed setup at SS by 251 ps.
+    old_depth = old.depths()
+    new_depth = new.depths()
+
+    def early(candidates, net):
+        limit = new_depth.get(net, 0) + DEPTH_MARGIN
+        return [candidate for candidate in candidates if old_depth.get(candidate, 0) <= limit]
+
     def resolve(net, target):
         if net in resolved:
             return resolved[net]
         if net.startswith("1'b"):
             raise SystemExit(f"eco_patch: constant {net} in a changed cone")
         value = new_values.get(net, 0)
-        if value in by_value:
-            result = nearest(by_value[value], target)
+        if early(by_value.get(value, []), net):
+            result = nearest(early(by_value[value], net), target)
             reused.add(result)
             resolved[net] = result
             return result
         driver = new.driver.get(net)
-        if (MASK ^ value) in by_value:
-            source = nearest(by_value[MASK ^ value], target)
+        if early(by_value.get(MASK ^ value, []), net):
+            source = nearest(early(by_value[MASK ^ value], net), target)
             reused.add(source)
             name = new_name(CELL_PREFIX)
             output = new_name(NET_PREFIX)
