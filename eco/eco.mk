@@ -9,6 +9,12 @@ ECO_SOURCES   := build/eco/src
 # release functions
 ECO_REFERENCE := build/$(DESIGN)_eco_reference
 ECO_POINTS    := u_gather.held_set u_gather.refill_set u_gather.note_set
+# Each point is built from eco/set_point.sv, synthesised on its own, with its
+# ports on these nets (reg: a register's output)
+ECO_POINT_INPUTS := u_gather.held_set=shader:u_gather.held_source,key:reg:hash_key \
+                    u_gather.refill_set=shader:reg:refill_insert_shader,key:reg:hash_key \
+                    u_gather.note_set=shader:reg:note_shader,key:reg:hash_key
+ECO_POINT_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib.gz))
 ECO_H       := $(ECO_BUILD)/hash
 ECO_LOGS    := $(ECO_BUILD)/logs
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
@@ -57,9 +63,13 @@ ECO_LEFS = $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x6
 $(ECO_H)/reference: $(RELEASE_BUILD)/hash/kit $(ECO_SOURCES)/patched.txt FORCE
 	@$(HASH) $@ $(RELEASE_BUILD)/hash/kit $(REFERENCE_RTL) $(FLOW_LIB)/synth.tcl $(BLOCK_DIR)/setup.tcl --settings $(SETTINGS) synth
 
-$(ECO_H)/patch: $(RELEASE_BUILD)/final.odb $(ECO_BUILD)/synth.v $(ECO_REFERENCE)/synth.v FORCE
-	@$(HASH) $@ $(RELEASE_BUILD)/final.def $(ECO_BUILD)/synth.v $(ECO_REFERENCE)/synth.v eco/eco_patch.py \
-		$(ECO_LIBS) $(ECO_LEFS) --value "points $(ECO_POINTS)"
+$(ECO_H)/point: FORCE
+	@mkdir -p $(ECO_H)
+	@$(HASH) $@ eco/set_point.sv $(ECO_POINT_LIBS) --command "yosys -V"
+
+$(ECO_H)/patch: $(RELEASE_BUILD)/final.odb $(ECO_BUILD)/synth.v $(ECO_REFERENCE)/synth.v $(ECO_BUILD)/set_point.v FORCE
+	@$(HASH) $@ $(RELEASE_BUILD)/final.def $(ECO_BUILD)/synth.v $(ECO_REFERENCE)/synth.v $(ECO_BUILD)/set_point.v \
+		eco/eco_patch.py $(ECO_LIBS) $(ECO_LEFS) --value "points $(ECO_POINTS) $(ECO_POINT_INPUTS)"
 
 ECO_ROUTE_TCL := eco/eco_route.tcl eco/eco_timing.tcl $(FLOW_LIB)/common.tcl $(FLOW_LIB)/corners.tcl \
 	$(FLOW_LIB)/repair.tcl $(FLOW_LIB)/wires.tcl $(BLOCK_DIR)/setup.tcl --value "threads $(ECO_THREADS)"
@@ -107,12 +117,21 @@ $(ECO_REFERENCE)/synth.v: $(ECO_H)/reference
 	$(call eco_run,reference,$(ECO_ENV) FLOW_BUILD=$(ECO_REFERENCE) FLOW_RTL_FILES="$(REFERENCE_RTL)" \
 		TMPDIR=$(abspath $(ECO_REFERENCE)/tmp/yosys) sh -c 'mkdir -p $$TMPDIR && yosys -c $(FLOW_LIB)/synth.tcl')
 
+# The set of one insert source, mapped by ABC to the LVT cells at SS
+$(ECO_BUILD)/set_point.v: $(ECO_H)/point
+	@mkdir -p $(ECO_BUILD)
+	$(call eco_run,point,yosys -p "read_slang eco/set_point.sv --top set_point; synth -top set_point -flatten; \
+		abc $(addprefix -liberty ,$(ECO_POINT_LIBS)) -dont_use *xp*; opt_clean -purge; \
+		write_verilog -noattr -noexpr $@.part")
+	@mv $@.part $@
+
 # PATCH
 # Also writes eco_changes.txt, the changed registers and the cells and nets
 # that the patch adds, removes and reconnects.
 $(ECO_BUILD)/eco_patch.tcl: $(ECO_H)/patch
 	$(call eco_run,patch,python3 eco/eco_patch.py $(RELEASE_BUILD)/final.def $(ECO_BUILD)/synth.v $(ECO_BUILD) \
-		--liberty $(ECO_LIBS) --lef $(ECO_LEFS) --points $(ECO_POINTS) --reference $(ECO_REFERENCE)/synth.v)
+		--liberty $(ECO_LIBS) --lef $(ECO_LEFS) --points $(ECO_POINTS) --reference $(ECO_REFERENCE)/synth.v \
+		--point-netlist $(ECO_BUILD)/set_point.v --point-inputs $(ECO_POINT_INPUTS))
 
 # PLACEMENT, ROUTING AND TIMING
 # Also writes final.def, final.v, eco.spef and reports/eco_hash.txt. Every

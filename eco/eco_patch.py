@@ -519,6 +519,9 @@ def main():
     parser.add_argument("--points", nargs="*", default=[],
                         help="nets that the patched RTL keeps ahead of a late selection")
     parser.add_argument("--reference", help="the release RTL synthesised with the same nets kept")
+    parser.add_argument("--point-netlist", help="the point's function synthesised on its own")
+    parser.add_argument("--point-inputs", nargs="*", default=[],
+                        help="POINT=PORT:NET,... nets of the new netlist on the point netlist's input ports")
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -649,6 +652,92 @@ def main():
     # by signature. That net is then driven from a copy of the point's cone
     # in the new netlist, and its loads, the late selection among them, stay
     # as they are. Endpoints that still differ get their own cones below.
+    # A point's cone in the new netlist may be built from late nets, since
+    # synthesis shares logic with the selection after it. Such a point is
+    # built from its function synthesised on its own instead, one copy per
+    # point, with each input port on a net of the new netlist.
+    point_inputs = {}
+    for entry in arguments.point_inputs:
+        point, _, mapping = entry.partition("=")
+        point_inputs[point] = dict(pair.split(":", 1) for pair in mapping.split(","))
+    point_cells, point_ports = read_verilog(arguments.point_netlist) if point_inputs else ({}, {})
+    point_outputs = {}
+
+    # A point input is a kept net of the new netlist, or the output of a
+    # register, named reg:NAME, whose Q the new netlist may only have inverted.
+    def point_source(name):
+        if name.startswith("reg:"):
+            register = name[4:]
+            for instance, (master, pins) in new_cells.items():
+                if instance.startswith(register + "$") and new.is_leaf(instance):
+                    if "Q" in pins:
+                        return new_values[pins["Q"]]
+                    if "QN" in pins:
+                        return MASK ^ new_values[pins["QN"]]
+            raise SystemExit(f"eco_patch: no register {register} in the new netlist")
+        if name not in new_values:
+            raise SystemExit(f"eco_patch: {name} is not a net of the new netlist")
+        return ("net", name)
+
+    value_nets = {}
+
+    def value_net(source, target):
+        if isinstance(source, tuple):
+            return resolve(source[1], target)
+        if source in value_nets:
+            return value_nets[source]
+        value_nets[source] = register_net(source, target)
+        return value_nets[source]
+
+    def register_net(source, target):
+        early_nets = [net for net in by_value.get(source, []) if old_depth.get(net, 0) <= DEPTH_MARGIN]
+        if early_nets:
+            result = nearest(early_nets, target)
+            reused.add(result)
+            return result
+        early_nets = [net for net in by_value.get(MASK ^ source, []) if old_depth.get(net, 0) <= DEPTH_MARGIN]
+        if not early_nets:
+            raise SystemExit("eco_patch: a register output of the point netlist is not in the release layout")
+        result = nearest(early_nets, target)
+        reused.add(result)
+        name = new_name(CELL_PREFIX)
+        output = new_name(NET_PREFIX)
+        added_cells[name] = (INVERTER, {"A": result, "Y": output})
+        added_nets.append(output)
+        return output
+
+    def point_net(point, bit, target):
+        if point not in point_outputs:
+            nets = {}
+            for port, direction in point_ports.items():
+                if direction != "input":
+                    continue
+                name, _, index = port.partition("[")
+                if name not in point_inputs[point]:
+                    raise SystemExit(f"eco_patch: no net for port {name} of the point netlist")
+                nets[port] = point_inputs[point][name] + ("\\[" + index[:-1] + "\\]" if index else "")
+            local = {}
+
+            def local_net(name):
+                if name in nets:
+                    return value_net(point_source(nets[name]), target)
+                if name.startswith("1'b"):
+                    return name
+                if name not in local:
+                    local[name] = new_name(NET_PREFIX)
+                    added_nets.append(local[name])
+                return local[name]
+
+            for instance, (master, pins) in point_cells.items():
+                added_cells[new_name(CELL_PREFIX)] = (master, {pin: local_net(net) for pin, net in pins.items()})
+            point_outputs[point] = {port: local_net(port) for port, direction in point_ports.items()
+                                    if direction == "output"}
+        index = bit[bit.rindex("\\[") + 2:-2]
+        outputs = [net for port, net in point_outputs[point].items() if port.endswith(f"[{index}]")]
+        if len(outputs) != 1:
+            raise SystemExit(f"eco_patch: the point netlist has no output bit {index} for {bit}")
+        return outputs[0]
+
     if arguments.points:
         if not arguments.reference:
             raise SystemExit("eco_patch: --points needs --reference")
@@ -670,7 +759,7 @@ def main():
                 release_net = release_nets[0]
                 loads = [point_load for point_load in old.loads.get(release_net, []) if point_load[0] != "port"]
                 target = places.get(loads[0][0]) if loads else None
-                net = resolve(bit, target)
+                net = point_net(point, bit, target) if point in point_inputs else resolve(bit, target)
                 if inverted:
                     name = new_name(CELL_PREFIX)
                     output = new_name(NET_PREFIX)

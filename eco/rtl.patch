@@ -86,18 +86,20 @@
    endfunction
  
    // PIPELINE REGISTERS
-@@ -867,17 +875,28 @@
+@@ -867,17 +875,30 @@
  
    logic [SET_BITS-1:0] next_set;
  
 +  // The set of each insert source is a net of its own, kept through
 +  // synthesis. The op selection below arrives late, so the ECO that brought
 +  // the hash shift rewires these nets ahead of it and leaves it as it was.
++  (* keep *) logic [15:0]         held_source;
 +  (* keep *) logic [SET_BITS-1:0] held_set;
 +  (* keep *) logic [SET_BITS-1:0] refill_set;
 +  (* keep *) logic [SET_BITS-1:0] note_set;
 +
-+  assign held_set   = set_of(held_shader[held_read], hash_key);
++  assign held_source = held_shader[held_read];
++  assign held_set    = set_of(held_source, hash_key);
 +  assign refill_set = set_of(refill_insert_shader, hash_key);
 +  assign note_set   = set_of(note_shader, hash_key);
 +
