@@ -741,3 +741,62 @@ notification, a refill or a notification). ``n1_set`` becomes a 4:1
 selection of two shader bit pairs by ``t``, their XOR, and the XOR with
 ``hash_key[1:0]``. The other twelve key flops are gone from the release
 netlist and stay so.
+
+The ECO
+~~~~~~~
+
+``rtl/`` and ``tb/`` stay as release 1.0 has them, so ``make`` still
+rebuilds the release database. The change is a set of patches under
+``eco/`` that ``make eco-sources`` applies to copies in ``build/eco/``:
+``rtl.patch`` (the RTL), ``tb.patch`` (the reference model and
+``test=hash``) and ``rtl_points.patch`` (the release RTL with the
+rectification points named, see below). ``make eco-gds`` then runs these
+steps on the release database (``build/fafe_csp``) into
+``build/fafe_csp_eco``:
+
+- **Resynthesis.** The flow's own synthesis script reads the patched RTL
+  (``synth.v``) and, as a reference, the release RTL with the points named
+  (``build/fafe_csp_eco_reference``).
+- **Patch.** ``eco/eco_patch.py`` gives every net of the release layout and
+  of both netlists a signature, by bit-parallel simulation of 512 random
+  values at the same register outputs, macro outputs and input ports.
+  Registers keep their names, gates and nets do not. A register whose
+  input signature differs has changed, and ten have: ``hash_key[1:0]``,
+  ``hash_key[9:8]``, ``n1_set[1:0]`` and ``n1_set_hot[3:0]``.
+- **Rectification points.** The op selection in front of ``n1_set`` is the
+  release's critical path (+5.3 ps at SS). A cone copied from the
+  registers back to it put the new set logic behind that selection and
+  missed setup by 251 ps after routing. The patched RTL therefore keeps the
+  set of each insert source (``held_set``, ``refill_set``, ``note_set``) and
+  the held shader (``held_source``) as nets of their own. Each point's
+  release function comes from the reference netlist, and the release net
+  that carries it is found by signature. Synthesis still derived the kept
+  set nets through the op selection (a routed trial missed by 309 ps), so
+  each point is built instead from ``eco/set_point.sv``, the set of one
+  source under the shift, which ABC maps on its own. Its shader and key
+  ports go to the held shader, the refill or notification shader and the
+  key flops. The op selection after the point stays as it was. The four
+  key flops, which still differ, get their whole new cone.
+- **Reuse.** A cone is copied from the resynthesised netlist gate by gate,
+  and stops at every net whose function the release layout already has,
+  provided that the release net lies no deeper in logic than the new one
+  plus one gate. Cells that then drive nothing are removed. The patched
+  release netlist must give every register, macro and output the new
+  netlist's signature, or the step fails. The signatures are no proof:
+  sign-off's ``equiv`` check compares the final netlist with the
+  resynthesised RTL.
+- **Placement.** Fill is removed, every release cell is locked, and the new
+  cells go from the mean of their neighbours to the nearest free sites,
+  with one free site on each side. A start cell that moved stops the step.
+- **Routing.** Global routing runs in its incremental mode, and only the
+  nets whose pins changed lose their wires. A new cell on a path that
+  misses setup at SS on the global route takes the SLVT version of its
+  master, which has the same outline and pins. Detailed routing then routes
+  the open nets. A pin of an untouched net can lose its access point
+  (DRT-1231), and the router then stops. The step then fails, names the net in
+  ``eco_access_nets.txt`` and runs again with that net unrouted as well.
+  ``eco/access_nets.txt`` holds the nets found so by earlier runs.
+- **Views.** Fill, the final database, DEF and netlist are written before
+  extraction, since extraction dropped the router's patch shapes from the
+  database. Every mode is then timed at SS and FF on the release layout and
+  on the ECO's, one session each, and ``make eco-gds`` writes the GDS.

@@ -80,17 +80,46 @@ reason = "FIFO words are read only after the write pointer that covers them has 
 [frozen]
 start = "$release/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "the cells of the old set logic that drive nothing after the change are removed"
+except = [
+  "_109311_",
+  "_109312_",
+  "_109313_",
+  "_109332_",
+  "_109333_",
+  "_109334_",
+  "_109340_",
+  "_109341_",
+  "_109345_",
+  "_109401_",
+  "_109402_",
+  "_109403_",
+  "_109405_",
+  "_109406_",
+  "_109407_",
+  "_109416_",
+  "_109419_",
+  "_109420_",
+  "_141121_",
+  "_141122_",
+  "_141146_",
+  "_141147_",
+  "_141150_",
+  "_141151_",
+  "_194100_",
+  "_194101_",
+]
+reason = "the gates of the release's set and key logic that drive nothing once the ECO's cells drive the rectification points and the key flops are removed (eco_changes.txt of the ECO stage lists them)"
 
 # ECO GOALS
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# Twice the nets whose pins the patch changes (148 new, 64 existing, 3 without
+# pin access), see the design plan, section Release 1.1
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 430
 
 [[goal]]
 figure = "bench_hash_set_load"
