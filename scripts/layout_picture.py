@@ -10,6 +10,7 @@ parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("lef_files", nargs="+")
 parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--mark", help="prefix of instance names drawn enlarged in orange")
 args = parser.parse_args()
 
 # LAYOUT
@@ -23,6 +24,7 @@ options.lefdef_config.produce_special_routing = False
 options.lefdef_config.produce_via_geometry = False
 options.lefdef_config.produce_pins = False
 options.lefdef_config.produce_labels = False
+options.lefdef_config.instance_property_name = 1
 options.warn_level = 0
 source = db.Layout()
 source.read(args.def_file, options)
@@ -32,11 +34,18 @@ top = source.top_cell()
 picture = db.Layout()
 picture.dbu = source.dbu
 canvas = picture.create_cell("fafe_csp")
-kinds = ["notch", "filler", "cells", "macros", "outline"]
+kinds = ["notch", "filler", "cells", "macros", "marked", "outline"]
 layer_of = {kind: picture.layer(index, 0, kind) for index, kind in enumerate(kinds)}
 
+# Marked cells are drawn 4 um wide, so that single gates show at this scale.
+marked = 0
+grow = round(2.0 / source.dbu)
 for instance in top.each_inst():
     name = instance.cell.name
+    if args.mark and str(instance.property(1) or "").startswith(args.mark):
+        canvas.shapes(layer_of["marked"]).insert(instance.bbox().enlarged(grow, grow))
+        marked += 1
+        continue
     if name.startswith("fake"):
         kind = "macros"
     elif name.startswith(("FILLER", "DECAP", "TAPCELL")):
@@ -65,6 +74,7 @@ style = {
     "filler": (0xe6e8ee, 0xe6e8ee, 0),
     "cells": (0x4a5f8c, 0x4a5f8c, 0),
     "macros": (0x4fa35f, 0x1f5f2c, 0),
+    "marked": (0xff8c00, 0xb35a00, 0),
     "outline": (0xffffff, 0x000000, 1),
 }
 view = lay.LayoutView()
@@ -82,4 +92,6 @@ view.zoom_fit()
 box = outline.bbox()
 height = round(args.width * box.height() / box.width())
 view.save_image(args.png_file, args.width, height)
-print(f"layout_picture: {args.png_file}, {args.width} x {height}")
+if args.mark and not marked:
+    raise SystemExit(f"layout_picture: no instance named {args.mark}* in {args.def_file}")
+print(f"layout_picture: {args.png_file}, {args.width} x {height}" + (f", {marked} cells marked" if args.mark else ""))
