@@ -14,10 +14,15 @@ HANDOFF_SESSION  = env HANDOFF_VIEW=$(1) HANDOFF_OUT=$@.part $(OPENROAD) $(FLOW_
 HANDOFF_MANIFEST := $(HANDOFF)/MANIFEST.txt
 RUN             ?= unrecorded
 
-.PHONY: handoff handoff-check handoff-check-fault
-.NOTPARALLEL: handoff handoff-check handoff-check-fault
+.PHONY: handoff handoff-views handoff-check handoff-check-fault
+.NOTPARALLEL: handoff handoff-views handoff-check handoff-check-fault
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
+# The views of the layout in BUILD, release 1.0's by default. make handoff
+# builds those of release 1.1, from the ECO's layout.
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
+
+handoff:
+	+$(ECO_SUBMAKE) handoff-views
 
 # Written by the ECO stage together with eco.odb
 $(BUILD)/eco.spef: $(BUILD)/eco.odb ;
