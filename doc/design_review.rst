@@ -9,7 +9,9 @@ and power plans, and the design's own hazards) and reported only faults that
 they could show. Each finding was checked against the plan before the plan
 changed. A second review of the changed plan gave R1 to R5. The third table
 lists later changes to the architecture, each with the case that it avoids,
-and the last one findings on run r08, its constraints and the RTL as built.
+the fourth findings on run r08, its constraints and the RTL as built, the
+fifth the review of the hash-shift change after release 1.0 (E1 to E3), and
+the last the findings of the release review of 1.0 (H1 to H3).
 
 Bench runs are named ``test=<name>``. ``ir``, ``slack`` and ``size`` are
 checks of sign-off.
@@ -386,3 +388,51 @@ only. The planned change was at first a fixed fold of all 16 shader bits.
      - ``make eco-bins-check``: elaboration stops at 24 and passes at 16
        and 32; ``make eco-bins-check-fault`` sees the check fail on the
        release RTL
+
+
+Findings of the release review of 1.0
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A clean ``make signoff`` at the release commit passed sign-off but
+       did not give r10's layout. Synthesis, placement and the clock trees
+       repeated r10 by their figures. From global routing on every figure
+       differed (setup at SS +10.7 ps against +5.3 ps at sign-off, 132,961
+       cells against 133,061), and an ECO must patch the layout that was
+       handed off.
+     - serious
+     - ``optimize_mirroring`` at the end of the clock tree session flipped
+       two flops differently from run to run (ties of equal wire length).
+       It now runs on the tree's database read afresh, where it repeats,
+       and the two ties are set as r10 has them.
+     - ``make digest`` on two clean builds and on r10; record *Release 1.0
+       rebuilt: mirroring made repeatable*
+   * - H2
+     - The integration notes gave no input setup and hold or
+       clock-to-output from the timing models.
+     - minor
+     - The notes give the worst figures of each interface and corner from
+       the release's models, written by
+       ``scripts/timing_model_figures.py``, with their limits (no early
+       clock-to-output in the models).
+     - *Integration notes*, section Timing model figures
+   * - H3
+     - The ``clk_core`` root buffer's input slew is 191.9 ps at SS, 85% of
+       the 227 ps limit, and r10's tree reaches its last sinks 38 ps later
+       than r09's.
+     - minor
+     - Traced to the ``BUFx4`` on 148 um of unbuffered port net and to one
+       clock gate's longer output wire. The fix (a fixed buffer at each
+       clock port, a wide rule on the port net, gated trees started beside
+       their gates) belongs to the next base-layer release, since the ECO
+       freezes the tree.
+     - record *Clock root of release 1.0*; open in the README
