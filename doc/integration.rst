@@ -8,7 +8,24 @@ traversal unit's stack memory. These notes give what the chip level needs to
 place, feed, clock, time and test it. Encodings and protocol rules are in
 *Interface specification*, and the floorplan is derived in *Design plan*.
 
-Every figure names the run that it comes from. Run r10 is the release run.
+Every figure names the run that it comes from. Run r10 is the layout of
+release 1.0, and run r11 is release 1.1, the hash-shift ECO on that layout.
+
+Release 1.1
+-----------
+
+Release 1.1 changes only logic inside the block: the hash key packet gains
+the hash shift (``value[17:16]``, *Interface specification*, Gather). Its
+layout is r10's with 148 cells added, 26 removed and no other cell moved,
+so the outline, the pins, the supply grid, the clock trees and the scan
+chains are r10's, and every figure below that r10 gives stands for 1.1.
+
+- ``make handoff RUN=r11`` writes the views of 1.1 into
+  ``build/fafe_csp_eco/handoff/``. Their abstract has the pins of release
+  1.0's, shapes included (``handoff-pins-release``).
+- Software that writes zeros in ``value[17:16]`` sees release 1.0's hash.
+  A shader table in steps of a power of two sets the shift to the step's
+  trailing zero bits.
 
 
 Outline and placement
