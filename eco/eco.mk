@@ -15,7 +15,8 @@ ECO_POINT_INPUTS := u_gather.held_set=shader:u_gather.held_source,key:reg:hash_k
                     u_gather.refill_set=shader:reg:refill_insert_shader,key:reg:hash_key \
                     u_gather.note_set=shader:reg:note_shader,key:reg:hash_key
 ECO_POINT_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib.gz))
-ECO_H       := $(ECO_BUILD)/hash
+# Not hash/: the own checks run with BUILD set to the ECO folder
+ECO_H       := $(ECO_BUILD)/hash_eco
 ECO_LOGS    := $(ECO_BUILD)/logs
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 RTL_LIST    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
