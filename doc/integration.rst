@@ -22,7 +22,11 @@ chains are r10's, and every figure below that r10 gives stands for 1.1.
 
 - ``make handoff RUN=r11`` writes the views of 1.1 into
   ``build/fafe_csp_eco/handoff/``. Their abstract has the pins of release
-  1.0's, shapes included (``handoff-pins-release``).
+  1.0's, shapes included (``handoff-pins-release``, 1,856 pins on r11).
+- The timing models of r11 differ from those of r10 in the table of Timing
+  model figures by at most 1.1 ps (the hold of ``res_wave_ready`` at SS,
+  260.7 ps against 261.8 ps), as ``scripts/timing_model_figures.py`` reads
+  both.
 - Software that writes zeros in ``value[17:16]`` sees release 1.0's hash.
   A shader table in steps of a power of two sets the shift to the step's
   trailing zero bits.
