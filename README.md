@@ -9,17 +9,104 @@ ASAP7 on a seven-layer stack (M1 to M7) with a 1.1 GHz core clock, eight
 256x128 register banks and four 128x64 header macros. The chip places 96 of
 them.
 
-![Placed cells and macros of run r10](runs/r10_final.png)
+![Placed cells and macros of release 1.1, run r11](runs/r11_eco.png)
 
-Final layout of run r10: the L outline with the traversal unit's notch at the
-northeast (hatched), the register banks of pairs 0 and 1 along the top of the
-west arm and those of pairs 2 and 3 in the south arm (green), the four header
-macros stacked at the elbow, and the placed logic (blue) between them.
-Filler, decap and tap cells are pale.
+Final layout of release 1.1 (run r11): the L outline with the traversal
+unit's notch at the northeast (hatched), the register banks of pairs 0 and 1
+along the top of the west arm and those of pairs 2 and 3 in the south arm
+(green), the four header macros stacked at the elbow, and the placed logic
+(blue) between them. The 148 cells of the release 1.1 ECO are drawn
+enlarged in orange: the key fold beside the suspend input and the set logic
+in the gather. Filler, decap and tap cells are pale.
 
-## Status
+## Release 1.1
 
-The design is signed off. Run r10, the closing run, was built from a fresh
+Release 1.1 adds the hash shift, a functional change made as an ECO on the
+routed layout of release 1.0 (run r10). The hash key packet (select 0)
+takes a shift `t` in `value[17:16]`, and the set of a shader becomes
+`((s ^ key) >> t)[7:0] ^ ((s ^ key) >> t)[15:8]` mod 4. With `t` = 0, the
+reset value, the block behaves exactly as release 1.0. With `t` set to the
+trailing zero bits of the shader step, sixteen shaders below 256 in any
+step from 1 to 8 put four shaders in each set, where steps of four used to
+land in one set and evict (*Interface specification*, Gather; *Design
+plan*, section Release 1.1).
+
+`rtl/` and `tb/` stay as release 1.0 has them, and `make gds` still
+rebuilds r10's layout exactly. The RTL and testbench changes are patches
+under `eco/`, and `make eco-gds` makes the ECO on the rebuilt database:
+148 cells added, 26 removed, no cell moved, and the clock trees, pins,
+outline, grid and scan chains unchanged. The ECO reuses the four key
+flops that the release netlist kept and adds no register. On a clean build,
+`make gds` and `make eco-gds` gave the same ECO database as the ECO on
+r10's own database (record *Release 1.1: the hash-shift ECO on the r10
+layout*).
+
+- **Sign-off of the ECO** (`signoff/fafe_csp_eco.toml`, the locked limits
+  with a `[frozen]` table against the r10 database and the ECO's goals),
+  whole `signoff run --record`, run r11: **SIGNOFF PASS**, 29 passed, in
+  2 h 5 min on 8 threads. The layout was built by `make eco-gds` at commit
+  353e110 and signed off at commit 20841e9, which changes only the ECO's
+  configuration and the plan. The run wrote the ECO's rows of
+  `runs/signoff.csv`.
+- **Sign-off of release 1.0** (`signoff/fafe_csp.toml`): the layout that
+  `make gds` now builds equals r10's at every stage database (record
+  *Release 1.0 rebuilt*), and r10's whole run gave **SIGNOFF PASS**. That
+  run was not repeated for 1.1.
+- **Own checks on the ECO's GDS** (`make signoff-own-eco`): all passed (bin-count guard, reset X, SLVT share, stack, scan shift through all 16 chains, hand-off pins and manifest, pins against release 1.0's abstract, clock slew, clock report), and `make signoff-own-eco-fault` saw each fail on its bad input.
+- Pending: none.
+
+| target | specification | release 1.1 (r11) | release 1.0 (r10) |
+| --- | --- | --- | --- |
+| core clock | 909 ps (1.1 GHz) | setup +5.3 ps at SS in func and capture, +8.1 ps in shift; +118.9 ps at TT, +162.4 ps at FF | +5.3 ps, +9.6 ps in shift; +118.4 ps at TT, +162.3 ps at FF |
+| hold | met | +2.6 ps at FF in every mode, +7.0 ps at TT, +7.2 ps at SS | the same |
+| port skew (clk_core) | at most 45.45 ps | 40.5 ps at SS (clk_mem 21.4 ps) | 40.4 ps |
+| clock-pin slew | at most 60 ps | 59.4 ps at TT | 59.4 ps |
+| clock-tree slew | at most 227 ps (own limit) | 191.9 ps at SS, at the clk_core root buffer | 191.9 ps |
+| hash set load, steps 1 to 8 with the shift | at most 4 shaders in a set | 4 | no shift (steps of four: 16 in one set) |
+| hash evictions, same runs | 0 | 0 | no shift |
+| ECO: cells moved | 0 | 0 | |
+| ECO: nets rerouted | at most 430 (*Design plan*, Release 1.1) | 317 | |
+| suspend and resume wave, 32 rays all live | 32 cycles | 32 cycles | 32 cycles |
+| resume latency | at most 9 cycles | 8 cycles | 8 cycles |
+| die area | at most 82,620 um2 | 66,096 um2 (the L in a 306 x 270 um box) | the same |
+| SLVT share | at most 25% | 0.85% (1,134 of 133,184 cells) | 0.85% (1,134 of 133,062) |
+| static IR drop | at most 3% per rail | 1.99% (12.5 mV) | 1.99% |
+| power | no limit set | 131.1 mW at SS on the workload test | 131.1 mW |
+| size | about 50,000 cells (estimate) | 112,385 at synthesis, 133,184 placed | 112,420 and 133,062 |
+| coverage | 90% of lines and branches | 99.87% and 99.34% | the same |
+| mutants | 85% caught | 27 of 30, control 18 of 20 | the same |
+
+Figures of r11 come from its whole sign-off run (record *Release 1.1: the
+hash-shift ECO on the r10 layout*), the clock-tree slew from `make
+clock-slew` on its layout; those of r10 from r10's whole run (release 1.0
+below). Every margin of r10 moved by 0.5 ps or less, except setup in shift
+at SS (+8.1 ps against +9.6 ps).
+
+### Still open
+
+- `make signoff` was not run as one command from a clean checkout. The
+  release 1.0 database was built by `make gds` in a fresh clone (build c4,
+  equal to r10 at every stage), the ECO by `make eco-gds` on r10's own
+  database and again on c4, and the sign-off run and the own checks as
+  separate commands (run r11). Release 1.0's whole sign-off was not run
+  again.
+- The `clk_core` root buffer reads 191.9 ps at SS against the 227 ps limit,
+  because the specification's `BUFx4` drives 148 um of unbuffered wire from
+  the west-edge port to the root (record *Clock root of release 1.0*). A
+  fixed buffer at each clock port, a wide rule on the port net and gated
+  trees started beside their gates belong to the next base-layer release,
+  since the ECO freezes the tree.
+- Thin margins, as in r10: clock-pin slew 59.4 ps against 60 ps at TT,
+  port skew 40.4 ps against 45.45 ps at SS, hold +2.6 ps at FF.
+- SRAM timing and power are estimates, because the macro views are typical
+  only. The timing models hold no early clock-to-output (*Integration
+  notes*, Timing model figures).
+- The earliest valid edges of the reset-exit table are the fastest that a
+  probe found, not a proof.
+
+## Release 1.0
+
+Release 1.0 is signed off. Run r10, its closing run, was built from a fresh
 clone with an empty build folder and an empty `HOME`. Its whole `signoff
 run --record` gave **SIGNOFF PASS** (28 checks passed, the rest not
 applicable), and `signoff run --release` on the same build gave **SIGNOFF
@@ -39,8 +126,8 @@ PASS** (29 passed, the record check included). No item is pending, so
   the chip level, with the block's parasitics in flat timing, may read a
   few ps worse than the block alone.
 
-The project's own checks passed on the same layout (see Release 1.0 for
-the two that had to run again). The table gives r10's figures.
+The project's own checks passed on the same layout (see below for the two
+that had to run again). The table gives r10's figures.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -72,13 +159,15 @@ size check passes. The outline was sized from the measured cells and macros
 (45.1% of the 64,849 um2 core at placement). *Design plan*, section Size,
 gives the breakdown.
 
-## Release 1.0
+### How release 1.0 was run
 
-Release 1.0 is the commit that carries this README. Its layout is run r10
+Release 1.0 is commit 01dfc68. Its layout is run r10
 (row r10 in `runs/runs.rst`, record *Closing run: release constraints and
 the macro-enable check* in `runs/r10_closing.rst`), built by the flow of
-commit c9a65cf. Every later commit changes only the testbench, the macro
-models and documents, none of which the flow reads.
+commit c9a65cf. Every commit from there to 01dfc68 changes only the
+testbench, the macro models and documents, none of which the flow reads.
+Release 1.0 stays buildable from commit 01dfc68, and the flow of release
+1.1 builds the same database (record *Release 1.0 rebuilt*).
 
 - Whole `signoff run --record` (`build/signoff/full`, 8 threads, inside
   `make signoff RUN=r10`): **SIGNOFF PASS**, 2 h 4 min.
@@ -139,19 +228,28 @@ The test command, as CI runs it:
     make ci
 
 It checks the lock, builds and runs the testbench with coverage and mutants,
-runs the flow from synthesis through detailed placement with its own checks
+runs `lock`, `design` and `bench` on the ECO's configuration (the patched
+copies of the RTL and testbench) and the bin-count check, runs the flow
+from synthesis through detailed placement with its own checks
 (unconstrained endpoints, unmatched constraints, illegal macros, unconnected
 supplies, and the floorplan and scan targets), then `signoff run --early` on
-the placed database. The testbench checks run on 7 threads beside the flow
+the placed database. The function checks run on 7 threads beside the flow
 and its early run on 8, each part with its own log in `build/ci/`, and both
 logs are printed when both parts have ended. It takes about 15 minutes, set
 by the flow and its early run.
 
-`make signoff` runs outside CI. It builds every stage from a clean checkout to
-the GDS (`synth`, `scan`, `floorplan`, `pdn`, `global_place`, `place`, `cts`,
-`global_route`, `route`, `eco`, `eco_vt`, `finish`, `gds`), then runs the
-whole `signoff run --record` into `build/signoff/full` and, beside it, the
-project's own checks (`make signoff-own`, log in `build/signoff/own.log`):
+`make signoff` runs outside CI. It builds every stage of release 1.0 from a
+clean checkout to the GDS (`synth`, `scan`, `floorplan`, `pdn`,
+`global_place`, `place`, `cts`, `global_route`, `route`, `eco`, `eco_vt`,
+`finish`, `gds`) and the ECO of release 1.1 on it (`make eco-gds`: patched
+sources, resynthesis, patch, placement and incremental routing, timing, GDS,
+in `build/fafe_csp_eco`). It then runs the whole `signoff run --record` of
+both configurations side by side (`build/signoff/full`,
+`build/signoff/eco_full`) and the project's own checks on both layouts
+(`make signoff-own` and `make signoff-own-eco`, logs in
+`build/signoff/own.log` and `own_eco.log`), and fails when any of them
+fails. Plan about 2 h 15 min for the release flow on 8 threads, 40 minutes
+for the ECO and 2 h for the sign-off runs. The own checks are:
 
 - `reset-x`: a four-state Icarus simulation of the final netlist with the
   kit's cell models, in which no valid or ready output is unknown after both
@@ -176,8 +274,17 @@ project's own checks (`make signoff-own`, log in `build/signoff/own.log`):
   `build/checks/clock_report.txt`. It fails on an unclocked register or
   SRAM clock pin.
 
-`make signoff-own-fault` runs each of these checks on a bad input and passes
-only when each fails for the intended reason. The block has one flat level,
+On the ECO's layout they run with `BUILD` set to its folder, without
+`check-floorplan` (the ECO leaves `place.odb` alone) and with two more:
+
+- `eco-bins-check`: the patched RTL elaborates at 16 and 32 bins and stops
+  at 24.
+- `handoff-pins-release`: the abstract of 1.1 has the pins of release 1.0's
+  abstract, shapes included.
+
+`make signoff-own-fault` and `make signoff-own-eco-fault` run each of these
+checks on a bad input and pass only when each fails for the intended
+reason. The block has one flat level,
 so flat timing across a hierarchy does not apply.
 
 Run make with `TERM` set, as `.ci/run` does. Twice under `env -i` without
@@ -190,7 +297,9 @@ it, Yosys's ABC process stopped at its first mapping and never returned. With
 | --- | --- |
 | derived seven-layer stack | `make setup` (`scripts/derive_stack.tcl`) writes the technology LEF, tracks and RC settings for M1 to M7 into `build/fafe_csp/stack/` |
 | GDS, M1 to M7 | `make gds` writes `build/fafe_csp/final.gds`; `make check-stack` fails on any M8 or M9 shape |
-| hand-off views | `make handoff RUN=<run>` writes GDS, abstract LEF, netlist, SPEF, an SDC for each mode, Liberty at SS and FF and `MANIFEST.txt` into `build/fafe_csp/handoff/`; `make handoff-check` holds them to each other and to the manifest (see *Integration notes*) |
+| hand-off views | `make handoff RUN=<run>` writes the views of release 1.1 (GDS, abstract LEF, netlist, SPEF, an SDC for each mode, Liberty at SS and FF and `MANIFEST.txt`) into `build/fafe_csp_eco/handoff/`, and `make handoff-views` those of release 1.0 into `build/fafe_csp/handoff/`; `make handoff-check` holds them to each other and to the manifest (see *Integration notes*) |
+| ECO of release 1.1 | `make eco-gds` writes `build/fafe_csp_eco/final.gds` from the release database and the patches in `eco/` |
+| repeatable build | `make digest` prints a content digest of every stage database, for comparing two builds |
 | layout picture | `make picture` draws `build/fafe_csp/final.png` |
 | run records | `runs/runs.rst` (run table), one record per run, `runs/signoff.csv` |
 
@@ -221,5 +330,6 @@ Other targets: `make place`, `make check-floorplan`, `make scan-sim`
 | `scripts/` | the stack derivation, content hashes and the project's own checks |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | interface specification, design plan, review table, models, integration notes |
+| `eco/` | the patches of release 1.1, the ECO's scripts, its design file and the set function it maps |
 | `runs/` | run table and run records |
 
