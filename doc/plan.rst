@@ -800,3 +800,22 @@ steps on the release database (``build/fafe_csp``) into
   extraction, since extraction dropped the router's patch shapes from the
   database. Every mode is then timed at SS and FF on the release layout and
   on the ECO's, one session each, and ``make eco-gds`` writes the GDS.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO's configuration (``signoff/fafe_csp_eco.toml``) includes the
+locked limits unchanged and adds:
+
+- ``[frozen]`` against the release database: ports, pins, pin order,
+  outline, clock tree and placement. The 26 gates that the patch removes
+  are listed under ``except``.
+- ``cells_moved`` at most 0.
+- ``nets_rerouted`` at most 430. The patch changes the pins of 215 nets:
+  148 driven by new cells, 64 existing nets that gain or lose a pin, and
+  the 3 nets of ``eco/access_nets.txt``. Detailed routing also moves
+  neighbours of the new wires while it clears their violations, and the
+  bound allows one such net for each net that the patch changes.
+- ``bench_hash_set_load`` at most 4 and ``bench_hash_evictions`` at most 0,
+  from ``test=hash`` over sixteen shaders in each step from 1 to 8 with the
+  matching shift.
