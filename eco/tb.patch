@@ -44,10 +44,12 @@
      bit [15:0]   age_limit;
      bit [31:0]   base_active;
      bit [31:0]   base_pending;
-@@ -226,6 +230,19 @@
+@@ -225,6 +229,20 @@
+     int          rp_beat;
      int          outstanding_reads;
      bit          rewrite_expected [bit [31:0]];
- 
++    int          refill_pair;            // pair that every refill must take, -1 where any may
++
 +    // gather bins, followed only while bins_followed is set
 +    bit          bins_followed;
 +    bit          way_used [SETS][4];
@@ -60,11 +62,18 @@
 +    int          bin_evictions;
 +    int          bin_hits;               // inserts that found a bin of their shader
 +    int          bin_opened;             // inserts that tagged a way
-+
+ 
      // statistics
      int          stat_rays;
-     int          stat_taken;
-@@ -278,6 +295,9 @@
+@@ -246,6 +264,7 @@
+       check_rate = 0;
+       check_latency = 0;
+       strict_waves = 0;
++      refill_pair = -1;
+       max_latency = 0;
+       max_resume_wave_cycles = 0;
+       max_suspend_wave_cycles = 0;
+@@ -278,6 +297,9 @@
        quad_count = 0;
        sus_beats = 0;
        hash_key = 16'd0;
@@ -74,7 +83,7 @@
        age_limit = 16'd1024;
        base_active = 32'd0;
        base_pending = 32'd0;
-@@ -372,13 +392,19 @@
+@@ -372,13 +394,19 @@
        bit [31:0] value;
        value = data[63:32];
        case (data[1:0])
@@ -96,7 +105,7 @@
          default: ;
        endcase
      endfunction
-@@ -534,6 +560,7 @@
+@@ -534,6 +562,7 @@
        ray.notify_cycle = cycle;
        lists[4*int'(shader) + slot / 128].push_back(ray.id);
        stat_taken++;
@@ -104,7 +113,7 @@
      endfunction
  
      // RESUME WAVE HEADER ACCEPTED
-@@ -553,6 +580,10 @@
+@@ -553,6 +582,10 @@
        if (count == 0 || count > 32) error($sformatf("res_wave_count %0d out of 1..32", count));
        if (groups == 4'b0000) error("res_wave_groups is zero");
        waves.push_back(w);
@@ -115,7 +124,7 @@
        last_wave_cycle[int'(shader)] = cycle;
        stat_waves++;
      endfunction
-@@ -582,7 +613,8 @@
+@@ -582,7 +615,8 @@
  
      // Takes a notified ray off its list. A list pop and a wave take are seen at
      // different delays, so a younger ray may be seen first; the older ones are
@@ -125,7 +134,7 @@
      function void take_from_list(csp_ray ray, bit by_wave);
        int key;
        int pos;
-@@ -595,9 +627,11 @@
+@@ -595,9 +629,11 @@
          error($sformatf("%s not found in the list of shader %0h pair %0d", ray.name(), ray.shader, ray.slot / 128));
          return;
        end
@@ -139,7 +148,7 @@
          if (by_wave) begin
            if (older.skipped_by_spill) error($sformatf("%s was passed by both a wave and a spill pop", older.name()));
            older.skipped_by_wave = 1;
-@@ -605,9 +639,8 @@
+@@ -605,9 +641,8 @@
            if (older.skipped_by_wave) error($sformatf("%s was passed by both a wave and a spill pop", older.name()));
            older.skipped_by_spill = 1;
          end
@@ -150,7 +159,16 @@
      endfunction
  
      // RESUME BEAT ACCEPTED
-@@ -738,8 +771,22 @@
+@@ -718,6 +753,8 @@
+           take_from_list(ray, 1);
+         end
+       end else begin
++        if (refill_pair >= 0 && p != refill_pair)
++          error($sformatf("refilled %s resumed in lane %0d, pair %0d had the most free slots", ray.name(), p, refill_pair));
+         remove_from_refilled(ray);
+         stat_refilled_resumed++;
+       end
+@@ -738,8 +775,22 @@
        for (int p = 0; p < 4; p++) if (w.lane_count[p] > 8) error($sformatf("wave takes %0d rays of pair %0d", w.lane_count[p], p));
        if (strict_waves) begin
          int match;
@@ -174,7 +192,7 @@
          if (match < 0) begin
            error($sformatf("unexpected wave of shader %0h (%0d/%0d/%0d/%0d)", w.shader, w.lane_count[0], w.lane_count[1], w.lane_count[2], w.lane_count[3]));
          end else begin
-@@ -913,6 +960,7 @@
+@@ -913,6 +964,7 @@
        if (ray.in_wave) error($sformatf("%s spilled while in a resume wave", ray.name()));
        case (ray.state)
          RAY_READY: begin
@@ -182,7 +200,7 @@
            if (!ray.refilled) begin
              if (ray.skipped_by_wave) begin
                // older ray that a wave passed: expected here
-@@ -983,6 +1031,7 @@
+@@ -983,6 +1035,7 @@
          rp_addr = next_entry(entry);
        end
        if (!ray.refill_seen) begin
@@ -190,7 +208,7 @@
          ray.refill_seen = 1;
          refilled_rays[int'(ray.shader)].push_back(ray.id);
        end
-@@ -1018,11 +1067,88 @@
+@@ -1018,11 +1071,88 @@
        return text;
      endfunction
  
@@ -282,7 +300,27 @@
        e.count[2] = c2;
 --- a/tb/fafe_csp_tb.sv
 +++ b/tb/fafe_csp_tb.sv
-@@ -916,11 +916,11 @@
+@@ -760,6 +760,7 @@
+   int      core_exit_edge = -1;
+   int      mem_exit_edge = -1;
+   int      exit_windows = 0;
++  int      request_edge = -1;       // first edge of the window with spl_req_valid high
+ 
+   always @(posedge rst_core_n) core_rise_ns = $realtime;
+   always @(posedge rst_mem_n) mem_rise_ns = $realtime;
+@@ -813,9 +814,11 @@
+     end else if (mem_exit_edge >= 0) begin
+       mem_exit_edge = mem_exit_edge < EXIT_WINDOW ? mem_exit_edge + 1 : -1;
+     end
++    if (mem_exit_edge == 0) request_edge = -1;
+     if (mem_exit_edge >= 0) begin
+       check_exit(EXIT_SPL_RSP_READY, spl_rsp_ready, mem_exit_kind, mem_exit_edge);
+       check_exit(EXIT_SPL_REQ_VALID, spl_req_valid, mem_exit_kind, mem_exit_edge);
++      if (spl_req_valid && request_edge < 0) request_edge = mem_exit_edge;
+     end
+     mem_edge_ns = $realtime;
+   end
+@@ -916,11 +919,11 @@
      cycles(settle);
    endtask
  
@@ -296,7 +334,7 @@
          shader = 16'(s);
          if (way-- == 0) return shader;
        end
-@@ -936,7 +936,7 @@
+@@ -936,7 +939,7 @@
  
    function automatic void use_shaders(int n, int first_set = 0);
      ntf_shaders.delete();
@@ -305,10 +343,250 @@
    endfunction
  
    task automatic ensure_waiting(int per_pair, bit [15:0] mask = 16'hffff);
-@@ -2383,6 +2383,200 @@
+@@ -1728,7 +1731,72 @@
+     if (model.stat_refilled_resumed == 0) model.error("no refill after a core reset");
    endtask
  
-   //--------------------------------------------------------------------------
++  // EARLIEST REQUEST AFTER A MEMORY RESET
++  // One ray sits in the ring and every pair has more than 32 free slots, but
++  // the L1 takes no request, so the refill's first read stays presented.
++  // Every memory reset abandons that refill, and the next one is presented
++  // as early as the crossing allows. The releases step through the phases
++  // of both clocks, sixteen steps each, and the earliest edge seen must be the
++  // one of the reset exit table, which is the least over all phases.
++  localparam int PHASE_STEPS = 16;
++
++  // First time after 'after' that lies 'mem_offset' past a clk_mem edge and
++  // whose clk_core phase falls in [core_from, core_from + period / PHASE_STEPS).
++  function automatic realtime release_time(realtime after, real mem_offset, real core_from);
++    real core_first;
++    real mem_first;
++    realtime mem_edge;
++    core_first = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
++    mem_first = mem_phase_ns + mem_period_ns / 2.0;
++    mem_edge = mem_first + $ceil((after - mem_first) / mem_period_ns) * mem_period_ns;
++    for (int n = 0; n < 4 * PHASE_STEPS; n++) begin
++      realtime t;
++      real phase;
++      t = mem_edge + n * mem_period_ns + mem_offset;
++      phase = t - core_first - $floor((t - core_first) / period_ns) * period_ns;
++      if (phase >= core_from && phase < core_from + period_ns / PHASE_STEPS) return t;
++    end
++    return mem_edge + mem_offset;
++  endfunction
++
++  task automatic earliest_request_after_mem_reset();
++    int earliest;
++    int expected;
++    int hits;
++    case_start("earliest_request_after_mem_reset");
++    pair0_spill_one(16'h0d20);
++    l1_req_budget = 0;
++    notify_all_waiting(0, 16'h0d21);
++    cfg(2, 32'd40);
++    wait_waves();
++    while (model.rays_in_state(RAY_READY) > 0) @(posedge clk_core);
++    cycles(100);
++    if (!spl_req_valid) model.error("earliest_request_after_mem_reset: no refill read presented");
++
++    expected = model.exit_edge(EXIT_SPL_REQ_VALID, EXIT_MEM, test_mode);
++    earliest = EXIT_WINDOW;
++    hits = 0;
++    for (int core_step = 0; core_step < PHASE_STEPS; core_step++) begin
++      for (int mem_step = 0; mem_step < PHASE_STEPS; mem_step++) begin
++        realtime release_ns;
++        release_ns = release_time($realtime + reset_ns + 1.0, (mem_step + 0.5) * mem_period_ns / PHASE_STEPS, core_step * period_ns / PHASE_STEPS);
++        #(release_ns - reset_ns - 0.1 - $realtime);
++        pulse_reset(0, 1, reset_ns);
++        mem_cycles(16);
++        if (request_edge < 0) model.error("no refill read within 16 edges of a memory reset");
++        else if (request_edge < earliest) earliest = request_edge;
++        if (request_edge == expected) hits++;
++      end
++    end
++    $display("case earliest_request_after_mem_reset: spl_req_valid high at edge %0d at best, at edge %0d in %0d of %0d releases",
++             earliest, expected, hits, PHASE_STEPS * PHASE_STEPS);
++    if (earliest != expected)
++      model.error($sformatf("spl_req_valid first high at edge %0d at best after a memory reset, the earliest edge is %0d", earliest, expected));
++    l1_req_budget = -1;
++  endtask
++
+   task automatic test_reset_mem();
++    earliest_request_after_mem_reset();
+     l1_req_ready_pct = 50;
+     l1_rsp_pct = 50;
+     l1_latency_min = 4;
+@@ -2380,12 +2448,371 @@
+       end
+     end
+     $display("pairs: longest spill of one ray with the banks idle %0d cycles (limit %0d)", longest, IDLE_SPILL_LIMIT);
++    for (int pair = 0; pair < 4; pair++) spill_beside_stream(pair);
++    for (int pair = 0; pair < 4; pair++) refill_to_emptiest(pair);
++  endtask
++
++  // SPILL BESIDE A RESUME STREAM
++  // Twelve bins hold eight all-live rays of one pair each while the pair has
++  // 16 free slots. They age out together, so the resume stream reads a bank
++  // of that pair in every cycle for about 380 cycles. One more quad, sent
++  // right behind the age limit, leaves the pair at 15 free slots. Each of
++  // the four group reads of the spill that follows can wait the access
++  // bound, so the spill may take that much longer than with idle banks, and
++  // it is still done while the stream runs.
++  localparam int STREAM_BINS = 12;
++  localparam int STREAM_SPILL_LIMIT = IDLE_SPILL_LIMIT + 4 * ACCESS_BOUND;
++
++  task automatic spill_beside_stream(int pair);
++    int spilled;
++    int resumed;
++    longint sent_at;
++    case_start($sformatf("spill_beside_stream pair %0d", pair));
++    pair_fill(pair, 112, 16'hffff);
++    use_shaders(STREAM_BINS);
++    foreach (ntf_shaders[i]) for (int r = 0; r < 8; r++) void'(notify_pair(pair, ntf_shaders[i]));
++    while (ntf_q.size() > 0) @(posedge clk_core);
++    cycles(50);
++
++    spilled = model.stat_spilled;
++    resumed = model.stat_resumed;
++    cfg(2, 32'd1);
++    void'(send_wave(lanes_for_pair(pair, 1), 16'hffff));
++    while (sus_q.size() > 0) @(posedge clk_core);
++    sent_at = core_cycle;
++    wait_for($sformatf("spill of pair %0d beside a resume stream", pair), STREAM_SPILL_LIMIT, COUNT_SPILLED, spilled + 1);
++    $display("case spill_beside_stream pair %0d: spill done %0d cycles after the quad, %0d rays resumed meanwhile",
++             pair, core_cycle - sent_at, model.stat_resumed - resumed);
++    if (model.waves_open() == 0 || model.stat_resumed - resumed > 8 * STREAM_BINS - 16)
++      model.error($sformatf("spill_beside_stream pair %0d: the resume stream was nearly over before the spill", pair));
++    wait_waves();
++  endtask
++
++  // REFILL INTO THE PAIR WITH THE MOST FREE SLOTS
++  // The pair after the target spills one ray, while the two others hold 40
++  // waiting rays and the target none. Waves of another shader then give
++  // back the spilling pair's slots, until every pair has more than 32 free.
++  // The refill must take a slot of the target, so the ray resumes in its lane.
++  task automatic refill_to_emptiest(int target);
++    int spilling;
++    int spilled;
++    int reads;
++    int resumed;
++    bit [15:0] shader;
++    case_start($sformatf("refill_to_emptiest pair %0d", target));
++    spilling = (target + 1) % 4;
++    shader = 16'h0b10 + 16'(target);
++    for (int p = 0; p < 4; p++) if (p != target && p != spilling) pair_fill(p, 40);
++    pair_fill(spilling, 113);
++    spilled = model.stat_spilled;
++    void'(notify_pair(spilling, shader));
++    wait_for($sformatf("spill of pair %0d", spilling), 2000, COUNT_SPILLED, spilled + 1);
++
++    reads = model.stat_refill_reads;
++    resumed = model.stat_refilled_resumed;
++    model.refill_pair = target;
++    for (int i = 0; i < 60; i++) void'(notify_pair(spilling, 16'h0b20));
++    wait_for($sformatf("refill with pair %0d emptiest", target), 4000, COUNT_REFILL_READS, reads + 3);
++    cfg(2, 32'd60);
++    for (int waited = 0; waited < 2000 && model.stat_refilled_resumed == resumed; waited++) @(posedge clk_core);
++    if (model.stat_refilled_resumed == resumed) model.error($sformatf("refill_to_emptiest pair %0d: the refilled ray did not resume", target));
++    wait_waves();
++    model.refill_pair = -1;
++  endtask
++
++  //--------------------------------------------------------------------------
++  // EVERY WAY OF EVERY SET
++  //--------------------------------------------------------------------------
++  // Each shader of a set holds one ray in the next pair, so the four shaders
++  // sit in the four ways. The pair itself is kept at 15 free slots, and a
++  // ray notified to each shader in turn is its only ready ray and must spill.
++  task automatic spill_from_every_way(int pair);
++    int helper;
++    case_start($sformatf("spill_from_every_way pair %0d", pair));
++    helper = (pair + 1) % 4;
++    pair_fill(helper, 4 * SETS);
++    pair_fill(pair, 113);
++    for (int set = 0; set < SETS; set++) begin
++      bit [15:0] shaders [4];
++      for (int way = 0; way < WAYS; way++) begin
++        shaders[way] = shader_in_set(set, way + 1, model.hash_key, model.hash_shift);
++        void'(notify_pair(helper, shaders[way]));
++      end
++      foreach (shaders[way]) begin
++        int spilled;
++        spilled = model.stat_spilled;
++        void'(notify_pair(pair, shaders[way]));
++        wait_for($sformatf("spill of pair %0d from set %0d, shader %0h", pair, set, shaders[way]), 2000, COUNT_SPILLED, spilled + 1);
++        void'(send_wave(lanes_for_pair(pair, 1), 16'h000f));
++        wait_responses();
++      end
++    end
++  endtask
++
++  // EVICTION WHILE A LIST IS WALKED
++  // Victim k of a set takes 12 rays in pair k/4 and 8, 8 and 4 in the
++  // following pairs, so its 32nd ray issues a wave that leaves four rays
++  // behind in pair k/4 alone. The list head there is unknown until the
++  // wave's rays have been walked. Meanwhile one more ray starts an empty list
++  // of the bin, and the next shader of the set evicts the bin, which was
++  // tagged first. The eviction wave must carry exactly the rays left behind.
++  // Each evicting shader takes the victim's way, so sixteen victims walk
++  // every way of the set in every pair. Shader j of the chain keeps its
++  // first ray in pair (j/4 + 3) mod 4.
++  // The extra ray follows the 32nd by WALK_GAP cycles, so that it reaches
++  // the bin after the wave has emptied that list and before the walk ends.
++  localparam int WALK_GAP = 3;
++
++  function automatic void expect_rotated(bit [15:0] shader, int first, int c0, int c1, int c2, int c3);
++    int counts [4];
++    counts[first] = c0;
++    counts[(first + 1) % 4] = c1;
++    counts[(first + 2) % 4] = c2;
++    counts[(first + 3) % 4] = c3;
++    model.expect_wave(shader, counts[0], counts[1], counts[2], counts[3]);
++  endfunction
++
++  task automatic evict_while_walking(int set);
++    bit [15:0] chain [4 * WAYS + WAYS];
++    int slots [$];
++    case_start($sformatf("evict_while_walking set %0d", set));
++    model.strict_waves = 1;
++    foreach (chain[j]) chain[j] = shader_in_set(set, j + 1, model.hash_key, model.hash_shift);
++    ensure_waiting(8);
++    for (int j = 0; j < WAYS; j++) begin
++      void'(notify_pair(3, chain[j]));
++      cycles(10);
++    end
++
++    for (int k = 0; k < 4 * WAYS; k++) begin
++      int walked;
++      int counts [4];
++      walked = k / WAYS;
++      counts[walked] = 12;
++      counts[(walked + 1) % 4] = 8;
++      counts[(walked + 2) % 4] = 8;
++      counts[(walked + 3) % 4] = 3;
++      ensure_waiting(14);
++      expect_rotated(chain[k], walked, 8, 8, 8, 4);
++      notify_counts(chain[k], counts[0], counts[1], counts[2], counts[3], slots);
++      while (ntf_q.size() > 0) @(posedge clk_core);
++      cycles(WALK_GAP);
++      expect_rotated(chain[k], walked, 4, 0, 0, 1);
++      void'(notify_pair((walked + 3) % 4, chain[k]));
++      void'(notify_pair(((k + WAYS) / WAYS + 3) % 4, chain[k + WAYS]));
++      wait_waves();
++    end
++
++    cfg(2, 32'd40);
++    for (int j = 4 * WAYS; j < $size(chain); j++) model.expect_wave(chain[j], 0, 0, 0, 1);
++    close_case();
++    model.strict_waves = 0;
++  endtask
++
++  task automatic test_ways();
++    for (int pair = 0; pair < 4; pair++) spill_from_every_way(pair);
++    for (int set = 0; set < SETS; set++) evict_while_walking(set);
++  endtask
++
++  //--------------------------------------------------------------------------
 +  // HASH SHIFT (E2)
 +  //--------------------------------------------------------------------------
 +  // An eviction window runs from the insert that evicts to the handshake of
@@ -500,17 +778,22 @@
 +    model.strict_waves = 0;
 +    cfg(0, 32'd0);
 +    wait_responses();
-+  endtask
-+
-+  //--------------------------------------------------------------------------
+   endtask
+ 
+   //--------------------------------------------------------------------------
    // CAPTURE MODE
    //--------------------------------------------------------------------------
    task automatic test_capture();
-@@ -2444,6 +2638,7 @@
++    earliest_request_after_mem_reset();
+     core_reset_rounds(1, "capture");
+     core_reset_rounds(0, "capture");
+     use_shaders(NUM_BINS);
+@@ -2444,6 +2871,8 @@
        "reset_sweep":  test_reset_sweep();
        "pairs":        test_pairs();
        "capture":      test_capture();
 +      "hash":         test_hash();
++      "ways":         test_ways();
        default:        model.error($sformatf("unknown test %s", test));
      endcase
      drain();
