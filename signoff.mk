@@ -146,9 +146,11 @@ signoff-own-eco:
 signoff-own-eco-fault:
 	+$(ECO_SUBMAKE) OWN_FAULTS="$(ECO_OWN_FAULTS)" signoff-own-fault
 
-# Release 1.0 and its ECO are signed off side by side, each configuration
-# by a whole run of its own, with the own checks of both layouts beside them.
-SIGNOFF_RUN_THREADS ?= 6
+# Release 1.0 and its ECO are each signed off by a whole run of their own,
+# one after the other, with the own checks of both layouts beside them. Run
+# side by side, the two runs took up to 20 GB each and the kernel killed one
+# of them on this 47 GB machine.
+SIGNOFF_RUN_THREADS ?= 8
 
 signoff:
 	@failed=""; \
@@ -159,14 +161,13 @@ signoff:
 	( $(SUBMAKE) KEEP_FLOW=1 signoff-own > build/signoff/own.log 2>&1; echo $$? > build/signoff/own.status; \
 	  $(SUBMAKE) signoff-own-eco > build/signoff/own_eco.log 2>&1; echo $$? > build/signoff/own_eco.status ) & \
 	own=$$!; \
-	( signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_RUN_THREADS) --record --out build/signoff/eco_full \
-		> build/signoff/eco_full.log 2>&1; echo $$? > build/signoff/eco_full.status ) & \
-	eco=$$!; \
-	{ signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_RUN_THREADS) --record --out build/signoff/full; \
-		echo $$? > build/signoff/full.status; } 2>&1 | tee build/signoff/full.log; \
-	wait $$eco; \
+	for run in full eco_full; do \
+		case $$run in full) config=$(DESIGN);; *) config=$(DESIGN)_eco;; esac; \
+		{ signoff run signoff/$$config.toml -j $(SIGNOFF_RUN_THREADS) --record --out build/signoff/$$run; \
+			echo $$? > build/signoff/$$run.status; } 2>&1 | tee build/signoff/$$run.log; \
+	done; \
 	wait $$own; \
-	cat build/signoff/eco_full.log build/signoff/own.log build/signoff/own_eco.log; \
+	cat build/signoff/own.log build/signoff/own_eco.log; \
 	for run in full eco_full; do \
 		verdict=$$(grep -E '^SIGNOFF [A-Z]+' build/signoff/$$run.log | tail -n 1); \
 		echo "signoff: $$run: $$verdict"; \

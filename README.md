@@ -244,12 +244,15 @@ clean checkout to the GDS (`synth`, `scan`, `floorplan`, `pdn`,
 `finish`, `gds`) and the ECO of release 1.1 on it (`make eco-gds`: patched
 sources, resynthesis, patch, placement and incremental routing, timing, GDS,
 in `build/fafe_csp_eco`). It then runs the whole `signoff run --record` of
-both configurations side by side (`build/signoff/full`,
-`build/signoff/eco_full`) and the project's own checks on both layouts
-(`make signoff-own` and `make signoff-own-eco`, logs in
+both configurations one after the other on 8 threads
+(`SIGNOFF_RUN_THREADS`, folders `build/signoff/full` and
+`build/signoff/eco_full`), with the project's own checks on both layouts
+beside them (`make signoff-own` and `make signoff-own-eco`, logs in
 `build/signoff/own.log` and `own_eco.log`), and fails when any of them
 fails. Plan about 2 h 15 min for the release flow on 8 threads, 40 minutes
-for the ECO and 2 h for the sign-off runs. The own checks are:
+for the ECO and 2 h for each sign-off run, about 7 h in all. The two runs
+do not fit side by side in 47 GB: each `signoff` process alone took up to
+20 GB, and in run r12 the kernel killed the ECO's run. The own checks are:
 
 - `reset-x`: a four-state Icarus simulation of the final netlist with the
   kit's cell models, in which no valid or ready output is unknown after both
