@@ -339,9 +339,9 @@ be read back.
      - hash key, hash shift
      - ``value[15:0]`` key, ``value[17:16]`` shift
      - 0, 0
-     - Bin set hash (see Gather). Applies to every insert that is looked up
-       after the packet. Bins already in use keep their tags. Release 1.0
-       ignores the shift and always hashes with shift 0.
+     - Bin set hash (see Gather), for inserts from the cycles given below.
+       Bins already in use keep their tags. Release 1.0 ignores the shift
+       and always hashes with shift 0.
    * - 1
      - spill base
      - ``value[31:7]``, so the base is 128-byte aligned
@@ -360,6 +360,26 @@ be read back.
      -
      -
      - Ignored
+
+A new hash key or shift applies to notifications by the edge at which they
+are taken. We count rising edges of ``clk_core`` and call the edge of the
+packet's handshake n.
+
+- A notification taken at edge n + 1 or later is hashed with the new
+  setting when ``sus_ready`` is high at edge n + 1. When it is low there,
+  suspend beats accepted before the packet may still hold the packet back.
+  The new setting is then certain from the next edge at which ``sus_ready``
+  is high, and until then either setting can apply.
+- A notification taken at edge n or earlier is hashed with the old setting,
+  unless the block holds it back (see ``ntf_ready`` in Notification). It is
+  then hashed when it goes in, so one taken at edges n - 7 to n, or earlier
+  while an eviction holds notifications back, can get the new setting.
+- A notification that waits for an eviction is hashed again when the
+  eviction ends, with the setting in effect then.
+
+A refilled ray is hashed with the setting in effect when it is inserted. The
+insert follows the ray's last read response through the clock crossing, which
+has no fixed length, so a refill near the packet can get either setting.
 
 Slot response
 ~~~~~~~~~~~~~
@@ -488,7 +508,23 @@ that has since been freed and given to another ray acts on the new ray (see
 *Integration notes*, section SM obligations).
 
 ``ntf_ready`` is low while an insert waits for a free entry in the wave queue
-or for an evicted bin to drain (see Gather).
+or for an evicted bin to drain (see Gather). Apart from that, the block holds
+a notification back while another operation takes the bin lookup, and
+``ntf_ready`` is low for those cycles when the next notification has
+arrived. This happens for one cycle at each of these:
+
+- a wave issue,
+- a spill pop,
+- the insert of a refilled ray,
+- the insert of a shader that has no bin in its set while at most one way of
+  the set is free.
+
+It also happens while four inserts of one pair wait for their list links to
+be written, which takes place only when notifications of one pair come
+faster than the pair's header macro accepts them beside suspend and refill
+header writes. These waits can follow one another. Outside an eviction and
+a wait for list links, ``ntf_ready`` is never low for more than 8 cycles in
+a row.
 
 
 Gather
@@ -728,6 +764,9 @@ Where requests meet
    * - Configuration packet during traffic
      - Taken between waves and applied as in the register table. Resume,
        notification and spill traffic go on.
+   * - Select 0 packet and a notification or refill near it
+     - The insert gets the old or the new setting by the edges given under
+       Configuration packets.
    * - Fifth shader in a set (set conflict)
      - The oldest way is evicted as in Gather. Its waves are partial.
    * - Notification for a free, ready or spilled slot

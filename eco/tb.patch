@@ -1,6 +1,14 @@
 --- a/tb/csp_ref_model.sv
 +++ b/tb/csp_ref_model.sv
-@@ -27,9 +27,9 @@
+@@ -9,6 +9,7 @@
+   localparam int RING_BYTES    = RING_ENTRIES * ENTRY_BYTES;
+   localparam int LATENCY_LIMIT = 9;
+   localparam int WAVE_BEATS    = 32;
++  localparam int HASH_PACKET_DELAY = 1;  // cycles from a select 0 packet to the first notification it hashes
+ 
+   typedef enum {RAY_FILLING, RAY_WAITING, RAY_READY, RAY_SPILLED} ray_state_e;
+ 
+@@ -27,9 +28,9 @@
      return int'(bits[0]) + int'(bits[1]) + int'(bits[2]) + int'(bits[3]);
    endfunction
  
@@ -12,7 +20,7 @@
      return int'(hashed[7:0] ^ hashed[15:8]) % SETS;
    endfunction
  
-@@ -68,6 +68,7 @@
+@@ -68,6 +69,7 @@
      bit         skipped_by_spill;// a younger ray of its list spilled first, so it must resume
      bit [31:0]  entry_addr;
      longint     notify_cycle;
@@ -20,7 +28,7 @@
  
      function new(int id, bit [7:0] wave, bit [4:0] lane, bit [15:0] mask);
        this.id = id;
-@@ -77,6 +78,7 @@
+@@ -77,6 +79,7 @@
        this.groups = live_groups(mask);
        this.state = RAY_FILLING;
        this.slot = -1;
@@ -28,7 +36,7 @@
        foreach (regs[i]) regs[i] = '0;
      endfunction
  
-@@ -127,6 +129,7 @@
+@@ -127,6 +130,7 @@
    class csp_wave_expect;
      bit [15:0] shader;
      int        count [4];
@@ -36,15 +44,18 @@
    endclass
  
    // RING ENTRY WHILE ITS WRITE BEATS ARRIVE
-@@ -199,6 +202,7 @@
+@@ -199,6 +203,10 @@
  
      // configuration
      bit [15:0]   hash_key;
 +    bit [1:0]    hash_shift;
++    bit [15:0]   hash_key_before;        // setting of the notifications in the packet's own cycle
++    bit [1:0]    hash_shift_before;
++    longint      hash_packet_cycle;
      bit [15:0]   age_limit;
      bit [31:0]   base_active;
      bit [31:0]   base_pending;
-@@ -225,6 +229,20 @@
+@@ -225,6 +233,20 @@
      int          rp_beat;
      int          outstanding_reads;
      bit          rewrite_expected [bit [31:0]];
@@ -65,7 +76,7 @@
  
      // statistics
      int          stat_rays;
-@@ -246,6 +264,7 @@
+@@ -246,6 +268,7 @@
        check_rate = 0;
        check_latency = 0;
        strict_waves = 0;
@@ -73,22 +84,28 @@
        max_latency = 0;
        max_resume_wave_cycles = 0;
        max_suspend_wave_cycles = 0;
-@@ -278,6 +297,9 @@
+@@ -278,6 +301,12 @@
        quad_count = 0;
        sus_beats = 0;
        hash_key = 16'd0;
 +      hash_shift = 2'd0;
++      hash_key_before = 16'd0;
++      hash_shift_before = 2'd0;
++      hash_packet_cycle = -1;
 +      bins_followed = 0;
 +      evicted_waves.delete();
        age_limit = 16'd1024;
        base_active = 32'd0;
        base_pending = 32'd0;
-@@ -372,13 +394,19 @@
+@@ -372,13 +401,22 @@
        bit [31:0] value;
        value = data[63:32];
        case (data[1:0])
 -        2'd0: hash_key = value[15:0];
 +        2'd0: begin
++          hash_key_before = hash_key;
++          hash_shift_before = hash_shift;
++          hash_packet_cycle = now;
 +          hash_key = value[15:0];
 +          hash_shift = value[17:16];
 +        end
@@ -105,7 +122,7 @@
          default: ;
        endcase
      endfunction
-@@ -534,6 +562,7 @@
+@@ -534,6 +572,7 @@
        ray.notify_cycle = cycle;
        lists[4*int'(shader) + slot / 128].push_back(ray.id);
        stat_taken++;
@@ -113,7 +130,7 @@
      endfunction
  
      // RESUME WAVE HEADER ACCEPTED
-@@ -553,6 +582,10 @@
+@@ -553,6 +592,10 @@
        if (count == 0 || count > 32) error($sformatf("res_wave_count %0d out of 1..32", count));
        if (groups == 4'b0000) error("res_wave_groups is zero");
        waves.push_back(w);
@@ -124,7 +141,7 @@
        last_wave_cycle[int'(shader)] = cycle;
        stat_waves++;
      endfunction
-@@ -582,7 +615,8 @@
+@@ -582,7 +625,8 @@
  
      // Takes a notified ray off its list. A list pop and a wave take are seen at
      // different delays, so a younger ray may be seen first; the older ones are
@@ -134,7 +151,7 @@
      function void take_from_list(csp_ray ray, bit by_wave);
        int key;
        int pos;
-@@ -595,9 +629,11 @@
+@@ -595,9 +639,11 @@
          error($sformatf("%s not found in the list of shader %0h pair %0d", ray.name(), ray.shader, ray.slot / 128));
          return;
        end
@@ -148,7 +165,7 @@
          if (by_wave) begin
            if (older.skipped_by_spill) error($sformatf("%s was passed by both a wave and a spill pop", older.name()));
            older.skipped_by_wave = 1;
-@@ -605,9 +641,8 @@
+@@ -605,9 +651,8 @@
            if (older.skipped_by_wave) error($sformatf("%s was passed by both a wave and a spill pop", older.name()));
            older.skipped_by_spill = 1;
          end
@@ -159,7 +176,7 @@
      endfunction
  
      // RESUME BEAT ACCEPTED
-@@ -718,6 +753,8 @@
+@@ -718,6 +763,8 @@
            take_from_list(ray, 1);
          end
        end else begin
@@ -168,7 +185,7 @@
          remove_from_refilled(ray);
          stat_refilled_resumed++;
        end
-@@ -738,8 +775,22 @@
+@@ -738,8 +785,22 @@
        for (int p = 0; p < 4; p++) if (w.lane_count[p] > 8) error($sformatf("wave takes %0d rays of pair %0d", w.lane_count[p], p));
        if (strict_waves) begin
          int match;
@@ -192,7 +209,7 @@
          if (match < 0) begin
            error($sformatf("unexpected wave of shader %0h (%0d/%0d/%0d/%0d)", w.shader, w.lane_count[0], w.lane_count[1], w.lane_count[2], w.lane_count[3]));
          end else begin
-@@ -913,6 +964,7 @@
+@@ -913,6 +974,7 @@
        if (ray.in_wave) error($sformatf("%s spilled while in a resume wave", ray.name()));
        case (ray.state)
          RAY_READY: begin
@@ -200,7 +217,7 @@
            if (!ray.refilled) begin
              if (ray.skipped_by_wave) begin
                // older ray that a wave passed: expected here
-@@ -983,6 +1035,7 @@
+@@ -983,6 +1045,7 @@
          rp_addr = next_entry(entry);
        end
        if (!ray.refill_seen) begin
@@ -208,7 +225,7 @@
          ray.refill_seen = 1;
          refilled_rays[int'(ray.shader)].push_back(ray.id);
        end
-@@ -1018,11 +1071,88 @@
+@@ -1018,11 +1081,96 @@
        return text;
      endfunction
  
@@ -246,11 +263,19 @@
 +      for (int p = 0; p < PAIRS; p++) way_count[set][way][p] = 0;
 +    endfunction
 +
++    // A notification taken HASH_PACKET_DELAY cycles or more after a select 0
++    // packet is hashed with the packet's setting, an earlier one with the
++    // setting before it.
++    function int insert_set(bit [15:0] shader);
++      if (now < hash_packet_cycle + HASH_PACKET_DELAY) return set_of(shader, hash_key_before, hash_shift_before);
++      return set_of(shader, hash_key, hash_shift);
++    endfunction
++
 +    function longint bin_insert(bit [15:0] shader, int pair);
 +      int set;
 +      int way;
 +      int total;
-+      set = set_of(shader, hash_key, hash_shift);
++      set = insert_set(shader);
 +      way = -1;
 +      for (int w = 0; w < 4; w++) if (way_used[set][w] && way_tag[set][w] == shader) way = w;
 +      if (way < 0) for (int w = 3; w >= 0; w--) if (!way_used[set][w]) way = w;
@@ -300,7 +325,64 @@
        e.count[2] = c2;
 --- a/tb/fafe_csp_tb.sv
 +++ b/tb/fafe_csp_tb.sv
-@@ -760,6 +760,7 @@
+@@ -639,6 +639,56 @@
+     end
+   end
+ 
++  // NOTIFICATION READY
++  // Apart from an eviction, ntf_ready falls only for the short waits that the
++  // specification lists, and for at most NTF_WAIT_BOUND cycles in a row. The
++  // signals are read at the falling edge, after the model has taken the
++  // rising edge's transfers.
++  localparam int NTF_WAIT_BOUND = 8;
++  int  ntf_wait_bound = NTF_WAIT_BOUND;   // +ntf_wait_bound=N tightens it to show the check failing
++  int  ntf_low_cycles = 0;
++  int  ntf_low_longest = 0;
++  bit  ntf_low_excused = 0;
++  bit  ntf_low_reported = 0;
++
++  initial void'($value$plusargs("ntf_wait_bound=%d", ntf_wait_bound));
++
++  // Five shaders in one set under the setting before or after the last
++  // select 0 packet, or an eviction that the followed bins expect.
++  function automatic bit eviction_possible();
++    int shaders [int];
++    int load [2][SETS];
++    if (model.bins_followed) return model.evicted_waves.size() > 0;
++    foreach (model.rays[id]) begin
++      if (model.rays[id].state == RAY_READY || (model.rays[id].state == RAY_SPILLED && model.rays[id].refill_seen))
++        shaders[int'(model.rays[id].shader)] = 1;
++    end
++    foreach (load[i, set]) load[i][set] = 0;
++    foreach (shaders[shader]) begin
++      load[0][set_of(16'(shader), model.hash_key, model.hash_shift)]++;
++      load[1][set_of(16'(shader), model.hash_key_before, model.hash_shift_before)]++;
++    end
++    foreach (load[i, set]) if (load[i][set] > 4) return 1;
++    return 0;
++  endfunction
++
++  always @(negedge clk_core) begin
++    if (!rst_core_n || core_since_reset < 8 || ntf_ready) begin
++      if (ntf_low_cycles > ntf_low_longest && !ntf_low_excused) ntf_low_longest = ntf_low_cycles;
++      ntf_low_cycles = 0;
++      ntf_low_excused = 0;
++    end else begin
++      ntf_low_cycles++;
++      // Two cycles are common without an eviction, so the model is asked
++      // only from the third on.
++      if (ntf_low_cycles > 2 && !ntf_low_excused) ntf_low_excused = eviction_possible();
++      if (ntf_low_cycles == ntf_wait_bound + 1 && !ntf_low_excused && !ntf_low_reported) begin
++        model.error($sformatf("ntf_ready low for more than %0d cycles at core cycle %0d with no eviction possible", ntf_wait_bound, core_cycle));
++        ntf_low_reported = 1;
++      end
++    end
++  end
++
+   // cycles in which both directions moved a beat
+   int duplex_cycles = 0;
+   always @(posedge clk_core) begin
+@@ -760,6 +810,7 @@
    int      core_exit_edge = -1;
    int      mem_exit_edge = -1;
    int      exit_windows = 0;
@@ -308,7 +390,7 @@
  
    always @(posedge rst_core_n) core_rise_ns = $realtime;
    always @(posedge rst_mem_n) mem_rise_ns = $realtime;
-@@ -813,9 +814,11 @@
+@@ -813,9 +864,11 @@
      end else if (mem_exit_edge >= 0) begin
        mem_exit_edge = mem_exit_edge < EXIT_WINDOW ? mem_exit_edge + 1 : -1;
      end
@@ -320,7 +402,7 @@
      end
      mem_edge_ns = $realtime;
    end
-@@ -916,11 +919,11 @@
+@@ -916,11 +969,11 @@
      cycles(settle);
    endtask
  
@@ -334,7 +416,7 @@
          shader = 16'(s);
          if (way-- == 0) return shader;
        end
-@@ -936,7 +939,7 @@
+@@ -936,7 +989,7 @@
  
    function automatic void use_shaders(int n, int first_set = 0);
      ntf_shaders.delete();
@@ -343,7 +425,7 @@
    endfunction
  
    task automatic ensure_waiting(int per_pair, bit [15:0] mask = 16'hffff);
-@@ -1728,7 +1731,72 @@
+@@ -1728,7 +1781,72 @@
      if (model.stat_refilled_resumed == 0) model.error("no refill after a core reset");
    endtask
  
@@ -416,7 +498,7 @@
      l1_req_ready_pct = 50;
      l1_rsp_pct = 50;
      l1_latency_min = 4;
-@@ -2380,12 +2448,371 @@
+@@ -2380,12 +2498,472 @@
        end
      end
      $display("pairs: longest spill of one ray with the banks idle %0d cycles (limit %0d)", longest, IDLE_SPILL_LIMIT);
@@ -726,6 +808,106 @@
 +    wait_waves();
 +  endtask
 +
++  // The cycle of every select 0 packet and notification taken, for the
++  // offsets below
++  longint hash_packet_taken = -1;
++  longint notification_taken = -1;
++
++  always @(posedge clk_core) begin
++    if (sus_valid && sus_ready && sus_config && sus_data[1:0] == 2'd0) hash_packet_taken = core_cycle;
++    if (ntf_valid && ntf_ready) notification_taken = core_cycle;
++  end
++
++  // One notification taken k cycles after a select 0 packet, k = -2 to 4.
++  // Four bins fill one set under the old setting, and the probe shader falls
++  // in that set under the old setting and in an empty set under the new one.
++  // The probe therefore evicts a bin, and brings a wave before age-out, only
++  // where the model hashes it with the old setting.
++  task automatic hash_packet_offsets();
++    int slots [$];
++    int checked = 0;
++    for (int change = 0; change < 2; change++) begin
++      for (int k = -2; k <= 4; k++) begin
++        bit [15:0] key_old;
++        bit [15:0] key_new;
++        bit [1:0]  shift_old;
++        bit [1:0]  shift_new;
++        bit [15:0] probe;
++        int        set;
++        int        waves_before;
++        int        evictions_before;
++        int        offset;
++
++        // The key changes with the shift kept, or the shift with the key
++        // kept. Two keys can give every shader the same set, so the pair is
++        // drawn again until some shader leaves the set.
++        probe = 16'hffff;
++        for (int tries = 0; tries < 1000 && probe == 16'hffff; tries++) begin
++          bit [15:0] candidate;
++          if (tries % 50 == 0) begin
++            key_old = 16'($urandom());
++            shift_old = 2'($urandom());
++            key_new = change == 0 ? 16'($urandom()) : key_old;
++            shift_new = change == 0 ? shift_old : shift_old + 2'(1 + $urandom_range(2));
++            set = $urandom_range(SETS - 1);
++          end
++          candidate = 16'($urandom());
++          if (set_of(candidate, key_old, shift_old) == set && set_of(candidate, key_new, shift_new) != set) probe = candidate;
++        end
++        if (probe == 16'hffff) begin
++          model.error($sformatf("stimulus: no shader leaves set %0d between keys %h and %h", set, key_old, key_new));
++          continue;
++        end
++
++        cfg(2, 32'd0);
++        cfg(0, {14'd0, shift_old, key_old});
++        wait_responses();
++        ensure_waiting(8);
++        cycles(8);
++        model.follow_bins();
++        for (int way = 0; way < 4; way++) begin
++          bit [15:0] shader;
++          shader = shader_from(16'($urandom_range(16'hfff0)), set, key_old, shift_old);
++          if (shader == probe) shader = shader_from(shader + 16'd1, set, key_old, shift_old);
++          notify_counts(shader, way == 0, way == 1, way == 2, way == 3, slots);
++        end
++        wait_waves();
++        cycles(16);
++        waves_before = model.stat_waves;
++        evictions_before = model.bin_evictions;
++
++        // Each driver presents its entry at the next rising edge and is taken
++        // at the one after, so both handshakes keep the offset in edges.
++        @(negedge clk_core);
++        if (k < 0) begin
++          notify_counts(probe, 1, 0, 0, 0, slots);
++          repeat (-k) @(negedge clk_core);
++          cfg(0, {14'd0, shift_new, key_new});
++        end else begin
++          cfg(0, {14'd0, shift_new, key_new});
++          repeat (k) @(negedge clk_core);
++          notify_counts(probe, 1, 0, 0, 0, slots);
++        end
++        wait_responses();
++        wait_waves();
++        cycles(64);
++        offset = int'(notification_taken - hash_packet_taken);
++        if (offset != k) model.error($sformatf("stimulus: probe taken %0d cycles after the packet, %0d intended", offset, k));
++        if (model.stat_waves - waves_before != model.bin_evictions - evictions_before)
++          model.error($sformatf("hash packet, %s changed, probe %0d cycles after it: %0d waves before age-out, the model evicts %0d bins",
++                                change == 0 ? "key" : "shift", k, model.stat_waves - waves_before, model.bin_evictions - evictions_before));
++        if (model.bin_evictions - evictions_before != (k < HASH_PACKET_DELAY))
++          model.error($sformatf("stimulus: probe %0d cycles after the packet evicts %0d bins in the model", k, model.bin_evictions - evictions_before));
++        checked++;
++
++        cfg(2, 32'd40);
++        wait_responses();
++        wait_waves();
++      end
++    end
++    $display("hash: %0d notifications placed -2 to 4 cycles from a select 0 packet", checked);
++  endtask
++
 +  task automatic test_hash();
 +    hash_result_t result;
 +    bit [15:0] keys [8] = '{16'h5a3c, 16'hc3a5, 16'h0f0f, 16'h9e37, 16'h7b1d, 16'he4c2, 16'h3c5a, 16'h1248};
@@ -775,6 +957,7 @@
 +    end
 +
 +    hash_key_change();
++    hash_packet_offsets();
 +    model.strict_waves = 0;
 +    cfg(0, 32'd0);
 +    wait_responses();
@@ -788,7 +971,7 @@
      core_reset_rounds(1, "capture");
      core_reset_rounds(0, "capture");
      use_shaders(NUM_BINS);
-@@ -2444,6 +2871,8 @@
+@@ -2444,6 +3022,8 @@
        "reset_sweep":  test_reset_sweep();
        "pairs":        test_pairs();
        "capture":      test_capture();
@@ -797,3 +980,11 @@
        default:        model.error($sformatf("unknown test %s", test));
      endcase
      drain();
+@@ -2456,6 +3036,7 @@
+     $display("sram enables: %0d bank, %0d header; %0d edges in reset and %0d idle edges checked",
+              bank_enables_total, header_enables_total, reset_edges_checked, idle_edges_checked);
+     if (core_transfer_in_reset > 0) $display("note: %0d core transfers in the first cycles of a reset, ignored", core_transfer_in_reset);
++    $display("ntf_ready: longest wait %0d cycles outside evictions, %0d allowed", ntf_low_longest, ntf_wait_bound);
+     model.print_stats();
+     $display("spill port: %0d writes, %0d responses; core cycles %0d", spill_writes, refill_responses, core_cycle);
+     if (model.errors == 0) $display("BENCH PASS");
