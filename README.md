@@ -41,18 +41,29 @@ flops that the release netlist kept and adds no register. On a clean build,
 r10's own database (record *Release 1.1: the hash-shift ECO on the r10
 layout*).
 
+- **One command from a clean checkout** (run r12, record *Release 1.1
+  signed off from a clean checkout*): `make signoff` at commit 4ae818e
+  rebuilt r10's and r11's layouts exactly (same `final.v`), and release
+  1.0's whole `signoff run --record` gave **SIGNOFF PASS**, 28 passed,
+  with r10's figures. The ECO's whole run, side by side with it, was killed
+  by the kernel when memory ran out, so the command failed. The ECO's whole run was then started again
+  alone on the same build.
 - **Sign-off of the ECO** (`signoff/fafe_csp_eco.toml`, the locked limits
   with a `[frozen]` table against the r10 database and the ECO's goals),
   whole `signoff run --record`, run r11: **SIGNOFF PASS**, 29 passed, in
-  2 h 5 min on 8 threads. The layout was built by `make eco-gds` at commit
-  353e110 and signed off at commit 20841e9, which changes only the ECO's
-  configuration and the plan. The run wrote the ECO's rows of
-  `runs/signoff.csv`.
-- **Sign-off of release 1.0** (`signoff/fafe_csp.toml`): the layout that
-  `make gds` now builds equals r10's at every stage database (record
-  *Release 1.0 rebuilt*), and r10's whole run gave **SIGNOFF PASS**. That
-  run was not repeated for 1.1.
-- **Own checks on the ECO's GDS** (`make signoff-own-eco`): all passed (bin-count guard, reset X, SLVT share, stack, scan shift through all 16 chains, hand-off pins and manifest, pins against release 1.0's abstract, clock slew, clock report), and `make signoff-own-eco-fault` saw each fail on its bad input.
+  2 h 5 min on 8 threads, on r10's own database.
+- **Own checks** on both layouts (`make signoff-own`, `make
+  signoff-own-eco`, inside r12's `make signoff`): all passed (bin-count
+  guard, reset X, SLVT share, stack, floorplan, scan shift through all 16
+  chains, hand-off pins and manifest, pins against release 1.0's abstract,
+  clock slew, clock report), and `make signoff-own-eco-fault` saw each fail
+  on its bad input (r11).
+- **Testbench after the run**: commits 71ba930 and 44d95cd change only
+  the ECO's testbench patch and the interface specification. On the ECO
+  configuration at 44d95cd, `signoff run --only
+  lock,design,bench,coverage,mutants,gatesim` passed with the ECO netlist
+  of r11. The bench catches 28 of 30 mutants (control 18 of 20), and the
+  draw with seed 3, which caught 25 of 30 before, catches 29 of 30.
 - Pending: none.
 
 | target | specification | release 1.1 (r11) | release 1.0 (r10) |
@@ -74,7 +85,7 @@ layout*).
 | power | no limit set | 131.1 mW at SS on the workload test | 131.1 mW |
 | size | about 50,000 cells (estimate) | 112,385 at synthesis, 133,184 placed | 112,420 and 133,062 |
 | coverage | 90% of lines and branches | 99.87% and 99.34% | the same |
-| mutants | 85% caught | 27 of 30, control 18 of 20 | the same |
+| mutants | 85% caught | 28 of 30, control 18 of 20, with the bench of 44d95cd (27 of 30 in r11) | 27 of 30, control 18 of 20 |
 
 Figures of r11 come from its whole sign-off run (record *Release 1.1: the
 hash-shift ECO on the r10 layout*), the clock-tree slew from `make
@@ -84,12 +95,9 @@ at SS (+8.1 ps against +9.6 ps).
 
 ### Still open
 
-- `make signoff` was not run as one command from a clean checkout. The
-  release 1.0 database was built by `make gds` in a fresh clone (build c4,
-  equal to r10 at every stage), the ECO by `make eco-gds` on r10's own
-  database and again on c4, and the sign-off run and the own checks as
-  separate commands (run r11). Release 1.0's whole sign-off was not run
-  again.
+- `make signoff` has not passed as one command. In r12 the two whole runs
+  side by side ran out of memory. The target now runs them one after the
+  other (about 7 h) and has not yet run in that form.
 - The `clk_core` root buffer reads 191.9 ps at SS against the 227 ps limit,
   because the specification's `BUFx4` drives 148 um of unbuffered wire from
   the west-edge port to the root (record *Clock root of release 1.0*). A
@@ -103,6 +111,18 @@ at SS (+8.1 ps against +9.6 ps).
   notes*, Timing model figures).
 - The earliest valid edges of the reset-exit table are the fastest that a
   probe found, not a proof.
+- A notification held for an eviction is hashed again, with the setting in
+  effect when the eviction ends (*Interface specification*, Configuration
+  packets). A select 0 packet taken during an eviction can therefore evict
+  a bin of the old set and then insert into another set. The reference
+  model does not follow this, and no test reaches it. Nor does any test
+  reach a refill near a select 0 packet or the wait for list links, whose
+  length the specification leaves without a bound.
+- The test of the earliest refill request after a memory reset reaches the
+  table's edge in only 6 of 256 release phases in test mode (23 in func),
+  and the test of an eviction during a list walk relies on a 3-cycle gap.
+  Both must be checked again if the bench's clocks or the gather's pipeline
+  change.
 
 ## Release 1.0
 
