@@ -8,8 +8,8 @@ layouts, and started the whole ``signoff run --record`` of both
 configurations side by side on 6 threads each. Release 1.0's run gave
 SIGNOFF PASS. The ECO's run was killed by the kernel when the machine ran
 out of memory, so the command ended in failure after 4 h 53 min. The ECO's
-whole run was then started again alone, on the same build and commit, with
-the command line that ``make signoff`` uses.
+whole run was then started again on the same build and commit, with the
+command line that ``make signoff`` uses.
 
 Build
 -----
@@ -44,21 +44,21 @@ Release 1.0, whole run
 applicable. Its recorded figures equal r10's rows of ``signoff.csv``, which
 the run left unchanged.
 
-==================================  ==========  ==========
-figure                              r12         r10
-==================================  ==========  ==========
-setup, func and capture, SS         +5.3 ps     +5.3 ps
-setup, shift, SS                    +9.6 ps     +9.6 ps
-setup, func, TT and FF              +118.4 ps, +162.3 ps   the same
-hold, FF, TT and SS                 +2.6 ps, +7.0 ps, +7.2 ps   the same
-clock-pin slew, TT                  59.4 ps     59.4 ps
-placed cells                        133,062     133,062
-wire length                         985,799 um  985,799 um
-power, SS workload                  131.1 mW    131.1 mW
-static drop                         1.99%       1.99%
-mutants, all and control            27 of 30, 18 of 20   the same
-coverage, lines and branches        99.87%, 99.34%   the same
-==================================  ==========  ==========
+================================  ==========================  ==========================
+figure                            r12                         r10
+================================  ==========================  ==========================
+setup, func and capture, SS       +5.3 ps                     +5.3 ps
+setup, shift, SS                  +9.6 ps                     +9.6 ps
+setup, func, TT and FF            +118.4 ps, +162.3 ps        +118.4 ps, +162.3 ps
+hold, FF, TT and SS               +2.6 ps, +7.0 ps, +7.2 ps   +2.6 ps, +7.0 ps, +7.2 ps
+clock-pin slew, TT                59.4 ps                     59.4 ps
+placed cells                      133,062                     133,062
+wire length                       985,799 um                  985,799 um
+power, SS workload                131.1 mW                    131.1 mW
+static drop                       1.99%                       1.99%
+mutants, all and control          27 of 30, 18 of 20          27 of 30, 18 of 20
+coverage, lines and branches      99.87%, 99.34%              99.87%, 99.34%
+================================  ==========================  ==========================
 
 The longest checks were routing (7,459 s) and clocks (7,275 s).
 
@@ -76,8 +76,11 @@ after the other on 8 threads, with the own checks beside them (commit
 ECO of release 1.1, whole run
 -----------------------------
 
-``signoff run signoff/fafe_csp_eco.toml -j 6 --record`` started again
-alone at 20:35 (folder ``build/signoff/eco_full2``). Its result follows.
+``signoff run signoff/fafe_csp_eco.toml -j 6 --record`` started again at
+20:35 (folder ``build/signoff/eco_full2``), beside the last 74 minutes of
+release 1.0's run. Its processes were marked as the kernel's first choice
+to kill (``oom_score_adj`` 1000), so that a second shortage would end this
+run and keep release 1.0's.
 
 The rerun had passed 23 checks, and failed none, when this record was
 first committed.

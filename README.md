@@ -47,7 +47,7 @@ layout*).
   1.0's whole `signoff run --record` gave **SIGNOFF PASS**, 28 passed,
   with r10's figures. The ECO's whole run, side by side with it, was killed
   by the kernel when memory ran out, so the command failed. The ECO's whole run was then started again
-  alone on the same build.
+  on the same build.
 - **Sign-off of the ECO** (`signoff/fafe_csp_eco.toml`, the locked limits
   with a `[frozen]` table against the r10 database and the ECO's goals),
   whole `signoff run --record`, run r11: **SIGNOFF PASS**, 29 passed, in
