@@ -82,8 +82,28 @@ release 1.0's run. Its processes were marked as the kernel's first choice
 to kill (``oom_score_adj`` 1000), so that a second shortage would end this
 run and keep release 1.0's.
 
-The rerun had passed 23 checks, and failed none, when this record was
-first committed.
+It gave **SIGNOFF PASS**, 29 passed, with ``antenna``, ``rebuilt``,
+``levels``, ``faults`` and ``record`` not applicable, and ended at 22:39
+after 2 h 4 min. Every figure equals r11's, and ``signoff.csv`` was left
+unchanged.
+
+================================  ==========================
+figure                            r12, as r11
+================================  ==========================
+setup, func and capture, SS       +5.3 ps
+setup, shift, SS                  +8.1 ps
+setup, func, TT and FF            +118.9 ps, +162.4 ps
+hold, FF, TT and SS               +2.6 ps, +7.0 ps, +7.2 ps
+clock-pin slew, TT                59.4 ps
+cells added, removed, resized     148, 26, 0
+cells moved, nets rerouted        0, 317
+placed cells                      133,184
+wire length                       988,206 um
+mutants, all and control          27 of 30, 18 of 20
+================================  ==========================
+
+Both configurations therefore passed their whole runs on one clean build
+of commit 4ae818e, but not inside one command.
 
 Own checks
 ----------

@@ -45,9 +45,10 @@ layout*).
   signed off from a clean checkout*): `make signoff` at commit 4ae818e
   rebuilt r10's and r11's layouts exactly (same `final.v`), and release
   1.0's whole `signoff run --record` gave **SIGNOFF PASS**, 28 passed,
-  with r10's figures. The ECO's whole run, side by side with it, was killed
-  by the kernel when memory ran out, so the command failed. The ECO's whole run was then started again
-  on the same build.
+  with r10's figures. The ECO's whole run, side by side with it, was
+  killed by the kernel when memory ran out, so the command failed. Started
+  again on the same build and commit, the ECO's whole run gave **SIGNOFF
+  PASS**, 29 passed, with r11's figures.
 - **Sign-off of the ECO** (`signoff/fafe_csp_eco.toml`, the locked limits
   with a `[frozen]` table against the r10 database and the ECO's goals),
   whole `signoff run --record`, run r11: **SIGNOFF PASS**, 29 passed, in
