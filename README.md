@@ -55,9 +55,10 @@ layout*).
   2 h 5 min on 8 threads, on r10's own database.
 - **Own checks** on both layouts (`make signoff-own`, `make
   signoff-own-eco`, inside r12's `make signoff`): all passed (bin-count
-  guard, reset X, SLVT share, stack, floorplan, scan shift through all 16
-  chains, hand-off pins and manifest, pins against release 1.0's abstract,
-  clock slew, clock report), and `make signoff-own-eco-fault` saw each fail
+  guard, reset X, SLVT share, stack, floorplan of release 1.0, scan shift
+  through all 16 chains, hand-off pins and manifest, pins against release
+  1.0's abstract, clock slew, clock report), and `make
+  signoff-own-eco-fault` saw each fail
   on its bad input (r11).
 - **Testbench after the run**: commits 71ba930 and 44d95cd change only
   the ECO's testbench patch and the interface specification. On the ECO
