@@ -58,8 +58,7 @@ layout*).
   guard, reset X, SLVT share, stack, floorplan of release 1.0, scan shift
   through all 16 chains, hand-off pins and manifest, pins against release
   1.0's abstract, clock slew, clock report), and `make
-  signoff-own-eco-fault` saw each fail
-  on its bad input (r11).
+  signoff-own-eco-fault` saw each fail on its bad input (r11).
 - **Testbench after the run**: commits 71ba930 and 44d95cd change only
   the ECO's testbench patch and the interface specification. On the ECO
   configuration at 44d95cd, `signoff run --only
