@@ -112,13 +112,17 @@ at SS (+8.1 ps against +9.6 ps).
   notes*, Timing model figures).
 - The earliest valid edges of the reset-exit table are the fastest that a
   probe found, not a proof.
-- A notification held for an eviction is hashed again, with the setting in
-  effect when the eviction ends (*Interface specification*, Configuration
-  packets). A select 0 packet taken during an eviction can therefore evict
-  a bin of the old set and then insert into another set. The reference
-  model does not follow this, and no test reaches it. Nor does any test
-  reach a refill near a select 0 packet or the wait for list links, whose
-  length the specification leaves without a bound.
+- The interface specification says nothing of a notification taken in the
+  cycles behind an insert that evicts a bin. The block lets one of the
+  evicted bin's shader join that bin and leave in the eviction's waves,
+  while the reference model holds it back and hashes it again. The release
+  1.1 bench therefore fails `+test=hash` with 11 of the seeds 2 to 33
+  (`+seed=2`, 14 to 17, 20, 26 and 28 to 31), and seeds 15 and 30 also
+  draw one shader twice in the test of packet offsets. Sign-off runs seed 1,
+  which passes.
+- The longest wait for list links that the bench has seen is 1 cycle, in a
+  burst of 64 notifications of one pair beside one-beat quads of that pair.
+  The specification gives this wait no bound.
 - The test of the earliest refill request after a memory reset reaches the
   table's edge in only 6 of 256 release phases in test mode (23 in func),
   and the test of an eviction during a list walk relies on a 3-cycle gap.
