@@ -375,7 +375,10 @@ packet's handshake n.
   then hashed when it goes in, so one taken at edges n - 7 to n, or earlier
   while an eviction holds notifications back, can get the new setting.
 - A notification that waits for an eviction is hashed again when the
-  eviction ends, with the setting in effect then.
+  eviction ends, with the setting in effect then. This includes the insert
+  right behind an evicting one (see Gather) when it finds its own set full.
+  When it goes in as usual instead, it keeps the setting of the two rules
+  above.
 
 A refilled ray is hashed with the setting in effect when it is inserted. The
 insert follows the ray's last read response through the clock crossing, which
@@ -547,6 +550,34 @@ rays for each pair.
   (``ntf_ready`` low, or the refill held). Spill pops go on.
 - A bin's age counts core cycles from the insert that made it non-empty, and
   restarts at every wave that it issues.
+
+The bin lookup of an insert takes two cycles, and an eviction starts in the
+second. The insert that the block takes in during the next cycle, right
+behind the evicting one, has been looked up before the eviction starts, so
+it goes in as if there were none:
+
+- If its set has a bin of its shader, the ray is added to that bin. This can
+  be the bin being evicted, and the ray then leaves in one of its eviction
+  waves, which count it.
+- If its set has a free way, it takes that way.
+- If its set is full of other shaders, it waits like the evicting insert.
+
+Every later insert waits until the eviction ends. The inserts that waited
+then go in one at a time, in the order in which they were taken, and each is
+hashed again (see Configuration packets). Only one eviction runs at a time,
+so an insert that waits on a full set of its own starts its eviction when it
+goes in again. When the first of them evicts, the insert right behind it is
+treated as above.
+
+For notifications, we call the edge at which the evicting one is taken n.
+The next notification is right behind it when it is taken at edge n + 1 and
+none of the holds listed under ``ntf_ready`` in Notification, such as a
+refill insert, keeps it out for a cycle. Where the block held the evicting
+notification back, the next one can be taken after edge n + 1 and still be
+right behind it. Otherwise it waits, as does every notification taken after
+it. A dropped notification also takes the place right behind. Whether the
+insert goes in or waits, every ray leaves exactly once, in a wave of its own
+shader.
 
 The hash shift serves shader tables that number their callback shaders in
 steps of a power of two. At 16 bins only bits 1:0 and 9:8 of ``s ^ key``

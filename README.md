@@ -112,14 +112,14 @@ at SS (+8.1 ps against +9.6 ps).
   notes*, Timing model figures).
 - The earliest valid edges of the reset-exit table are the fastest that a
   probe found, not a proof.
-- The interface specification says nothing of a notification taken in the
-  cycles behind an insert that evicts a bin. The block lets one of the
-  evicted bin's shader join that bin and leave in the eviction's waves,
-  while the reference model holds it back and hashes it again. The release
-  1.1 bench therefore fails `+test=hash` with 11 of the seeds 2 to 33
-  (`+seed=2`, 14 to 17, 20, 26 and 28 to 31), and seeds 15 and 30 also
-  draw one shader twice in the test of packet offsets. Sign-off runs seed 1,
-  which passes.
+- A sweep of seeds 1 to 33 over the twelve bench runs of release 1.1 fails
+  4 of 396 runs. In `+test=capture` with `+seed=33`, an old notification
+  taken two edges before the slot response of a new quad in its slot acts
+  on the new ray, because the block reads the slot state when the gather
+  takes the notification. The specification does not give that edge. In
+  `+test=spill` with seeds 5, 16 and 24, the bench reports an empty ring at
+  the spill base change. The release 1.0 bench fails the same three spill
+  runs, and sign-off runs seed 1, which passes.
 - The longest wait for list links that the bench has seen is 1 cycle, in a
   burst of 64 notifications of one pair beside one-beat quads of that pair.
   The specification gives this wait no bound.
