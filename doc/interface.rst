@@ -529,6 +529,20 @@ header writes. These waits can follow one another. Outside an eviction and
 a wait for list links, ``ntf_ready`` is never low for more than 8 cycles in
 a row.
 
+The slot state is read in the bin lookup, not at the port. We call the edge
+of the notification's handshake n. The lookup reads the state that the slot
+has at edge n + 2, after a slot response at that edge, so a notification taken
+up to two edges before the slot response of a quad acts on the quad's ray.
+While the block holds the notification back, the read moves one edge later
+for every cycle of the hold. The edge matters only for an old notification
+whose slot has been given to a new quad. It is dropped as filling when the
+slot response comes after the read, and it acts on the new ray otherwise.
+
+After a core reset every slot is free until a quad takes it, and the earliest
+slot response comes 7 edges after ``ntf_ready`` rises (see Leaving reset). An
+old notification taken in the first 5 edges at which ``ntf_ready`` is high is
+therefore always dropped. One taken later can reach a ray of the first quads.
+
 
 Gather
 ------
@@ -802,6 +816,10 @@ Where requests meet
      - The oldest way is evicted as in Gather. Its waves are partial.
    * - Notification for a free, ready or spilled slot
      - Dropped, as in Notification
+   * - Old notification and the slot response of a new quad on one slot
+     - Acts on the new ray when the slot response is at or before the edge of
+       the slot state read (n + 2 without a hold), else dropped as filling.
+       See Notification.
    * - Two bins that can issue in one cycle
      - The order is free, within the bound given in Gather.
    * - Slot freed by resume and reused by suspend

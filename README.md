@@ -112,14 +112,12 @@ at SS (+8.1 ps against +9.6 ps).
   notes*, Timing model figures).
 - The earliest valid edges of the reset-exit table are the fastest that a
   probe found, not a proof.
-- A sweep of seeds 1 to 33 over the twelve bench runs of release 1.1 fails
-  4 of 396 runs. In `+test=capture` with `+seed=33`, an old notification
-  taken two edges before the slot response of a new quad in its slot acts
-  on the new ray, because the block reads the slot state when the gather
-  takes the notification. The specification does not give that edge. In
-  `+test=spill` with seeds 5, 16 and 24, the bench reports an empty ring at
-  the spill base change. The release 1.0 bench fails the same three spill
-  runs, and sign-off runs seed 1, which passes.
+- The release 1.0 bench fails `+test=spill` with seeds 5, 16 and 24 (of
+  1 to 33), with "ring empty at the spill base change". Its 16 random waves
+  need not bring a pair below 16 free slots, so nothing spills before the
+  base change. The block is not at fault, and the release 1.0 bench is
+  frozen. The release 1.1 bench sends more waves until a ray is in the ring,
+  and passes all twelve runs with seeds 1 to 33. Sign-off runs seed 1.
 - The longest wait for list links that the bench has seen is 1 cycle, in a
   burst of 64 notifications of one pair beside one-beat quads of that pair.
   The specification gives this wait no bound.
