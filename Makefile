@@ -329,6 +329,22 @@ eco-bins-check: eco-sources
 eco-bins-check-fault:
 	$(call own_fault,$(FAULT_DIR)/bins_check.log,scripts/bins_check.sh . $(FAULT_DIR)/bins,^BINS CHECK FAIL NUM_BINS=24 elaborated)
 
+# BENCH SEED SWEEP
+# Every bench run with seeds 1 to 33, where sign-off runs seed 1 alone. It
+# stands outside CI and make signoff. The frozen bench of release 1.0 finds
+# the ring empty at the spill base change with seeds 5, 16 and 24 of the
+# spill test, a fault of its stimulus that release 1.1's bench corrects, so
+# the fault target runs those three.
+.PHONY: eco-bench-seeds eco-bench-seeds-fault
+SEEDS_DIR   := build/bench_seeds
+BENCH_SEEDS := scripts/bench_seeds.sh -j $(NUM_THREADS)
+
+eco-bench-seeds: eco-sources
+	$(call own_check,$(SEEDS_DIR)/eco.log,$(BENCH_SEEDS) eco/design.json $(SEEDS_DIR)/eco,bench_seeds|BENCH SEEDS|FAIL ,^BENCH SEEDS PASS)
+
+eco-bench-seeds-fault:
+	$(call own_fault,$(FAULT_DIR)/bench_seeds_release.log,$(BENCH_SEEDS) --only +test=spill --seeds '5 16 24' design.json $(SEEDS_DIR)/release,^BENCH SEEDS FAIL 3 of 3 runs)
+
 early: $(BUILD)/place.odb
 	$(SIGNOFF) --early $(BUILD)/place.odb --out build/signoff/early
 

@@ -117,7 +117,8 @@ at SS (+8.1 ps against +9.6 ps).
   need not bring a pair below 16 free slots, so nothing spills before the
   base change. The block is not at fault, and the release 1.0 bench is
   frozen. The release 1.1 bench sends more waves until a ray is in the ring,
-  and passes all twelve runs with seeds 1 to 33. Sign-off runs seed 1.
+  and `make eco-bench-seeds` passes all twelve runs with seeds 1 to 33.
+  Sign-off runs seed 1.
 - The longest wait for list links that the bench has seen is 1 cycle, in a
   burst of 64 notifications of one pair beside one-beat quads of that pair.
   The specification gives this wait no bound.
@@ -312,6 +313,23 @@ On the ECO's layout they run with `BUILD` set to its folder, without
 checks on a bad input and pass only when each fails for the intended
 reason. The block has one flat level,
 so flat timing across a hierarchy does not apply.
+
+Two more checks stand outside CI and `make signoff`. `make
+eco-bench-seeds` builds release 1.1's testbench with Verilator and the
+flags of the signoff command's bench check, and runs each of its 12 runs
+with seeds 1 to 33 (`scripts/bench_seeds.sh`, build in
+`build/bench_seeds/eco`), where sign-off runs seed 1 only. It fails on any
+run that does not end in BENCH PASS, crashes or runs past its 300 s time-out,
+and prints the first error line of each. On 4 threads (`NUM_THREADS=4`) all
+396 runs passed in 2 min 9 s, 45 s of it for the build.
+`make eco-bench-seeds-fault` runs release 1.0's frozen testbench with the
+spill test at seeds 5, 16 and 24, where it finds the ring empty at the spill
+base change, and passes only when the sweep ends in `BENCH SEEDS FAIL 3 of
+3 runs` (37 s on 4 threads). The sweep's build is not exactly the signoff
+command's, which adds its own clock probe and compiles only the long
+functions without optimisation. The script takes `verilator` from `PATH`
+and prints its version, because Debian's Verilator 5.032 fails every run of
+release 1.0's bench with a null pointer in the reference model.
 
 Run make with `TERM` set, as `.ci/run` does. Twice under `env -i` without
 it, Yosys's ABC process stopped at its first mapping and never returned. With
