@@ -19,6 +19,7 @@ r09    50c81c1   GDS after ECO     +6.7       0          +2.2    0         0    
 r10    c9a65cf   GDS after ECO     +5.3       0          +2.6    0         0      31,779 (cells 19,420)
 r11    20841e9   GDS, hash ECO     +5.3       0          +2.6    n/a       0      31,788 (cells 19,429)
 r12    4ae818e   both GDS, clean   +5.3       0          +2.6    0         0      31,779 (cells 19,420)
+r13    b7bb5e5   make signoff      +5.3       0          +2.6    0         0      31,779 (cells 19,420)
 =====  ========  ================  =========  =========  ======  ========  =====  ===================
 
 Records: *First synthesis at full size* (r01), *Placement at NUM_BINS = 16*
@@ -30,7 +31,8 @@ hold by threshold swaps* (r09), *Closing run: release constraints and the
 macro-enable check* (r10), *Release 1.0 rebuilt: mirroring made
 repeatable* (the flow's clock tree stage, on r10), *Clock root of release
 1.0* (r10), *Release 1.1: the hash-shift ECO on the r10 layout* (r11), *Release 1.1
-signed off from a clean checkout* (r12). Run r04
+signed off from a clean checkout* (r12), *Release 1.1: make signoff as one
+command* (r13). Run r04
 gives the RTL's commit; its flow is that of commit ea0e5be, and its timing
 is that of the whole sign-off run on the routed database.
 Run r03 started from a placed database of the 32-bin RTL, not a commit.
@@ -51,6 +53,9 @@ clean build of the fixed flow reproduces exactly. Its timing is that of its
 whole sign-off run, and no global route of the whole block ran. Run r12
 is ``make signoff`` at commit 4ae818e in a fresh clone. It rebuilt the
 layouts of r10 and r11 exactly, and its row gives release 1.0's whole run.
+Run r13 is ``make signoff`` at commit b7bb5e5 in a fresh clone, with the
+two whole runs one after the other, and its row gives release 1.0's whole
+run as well.
 
 ``signoff.csv`` holds the main figures of the last ``signoff run --record``
 of each configuration, which writes them; the record check compares each

@@ -41,30 +41,32 @@ flops that the release netlist kept and adds no register. On a clean build,
 r10's own database (record *Release 1.1: the hash-shift ECO on the r10
 layout*).
 
-- **One command from a clean checkout** (run r12, record *Release 1.1
-  signed off from a clean checkout*): `make signoff` at commit 4ae818e
-  rebuilt r10's and r11's layouts exactly (same `final.v`), and release
-  1.0's whole `signoff run --record` gave **SIGNOFF PASS**, 28 passed,
-  with r10's figures. The ECO's whole run, side by side with it, was
-  killed by the kernel when memory ran out, so the command failed. Started
-  again on the same build and commit, the ECO's whole run gave **SIGNOFF
-  PASS**, 29 passed, with r11's figures.
+- **One command from a clean checkout** (run r13, record *Release 1.1:
+  make signoff as one command*): `make signoff NUM_THREADS=8` at commit
+  b7bb5e5 rebuilt the layouts of r10 and r11 exactly (equal digests at
+  every stage, same `final.v`) in 3 h 4 min, and release 1.0's whole
+  `signoff run --record` gave **SIGNOFF PASS**, 28 passed, with r10's
+  figures. The ECO's whole run, which follows it in the same command, was
+  still running when this was written. In r12 both configurations passed
+  their whole runs on one clean build, but not inside one command.
 - **Sign-off of the ECO** (`signoff/fafe_csp_eco.toml`, the locked limits
   with a `[frozen]` table against the r10 database and the ECO's goals),
   whole `signoff run --record`, run r11: **SIGNOFF PASS**, 29 passed, in
   2 h 5 min on 8 threads, on r10's own database.
 - **Own checks** on both layouts (`make signoff-own`, `make
-  signoff-own-eco`, inside r12's `make signoff`): all passed (bin-count
+  signoff-own-eco`, inside r13's `make signoff`): all passed (bin-count
   guard, reset X, SLVT share, stack, floorplan of release 1.0, scan shift
   through all 16 chains, hand-off pins and manifest, pins against release
   1.0's abstract, clock slew, clock report), and `make
   signoff-own-eco-fault` saw each fail on its bad input (r11).
-- **Testbench after the run**: commits 71ba930 and 44d95cd change only
-  the ECO's testbench patch and the interface specification. On the ECO
-  configuration at 44d95cd, `signoff run --only
-  lock,design,bench,coverage,mutants,gatesim` passed with the ECO netlist
-  of r11. The bench catches 28 of 30 mutants (control 18 of 20), and the
-  draw with seed 3, which caught 25 of 30 before, catches 29 of 30.
+- **Testbench after the run**: commits 71ba930 and 44d95cd before r13,
+  and 3fd2f7b, 65a7961, 6851d22 and a703e2f after it, change only the
+  ECO's testbench patch, the interface specification and make targets
+  outside `make signoff`. On the ECO configuration at a703e2f, `signoff
+  run --only lock,design,bench,coverage,mutants,gatesim` passed with the
+  ECO netlist of r11, which equals r13's. The bench catches 28 of 30
+  mutants (control 18 of 20), and `make eco-bench-seeds` passes every
+  bench run with seeds 1 to 33.
 - Pending: none.
 
 | target | specification | release 1.1 (r11) | release 1.0 (r10) |
@@ -96,9 +98,8 @@ at SS (+8.1 ps against +9.6 ps).
 
 ### Still open
 
-- `make signoff` has not passed as one command. In r12 the two whole runs
-  side by side ran out of memory. The target now runs them one after the
-  other (about 7 h) and has not yet run in that form.
+- `make signoff` in its sequential form (run r13) had passed release
+  1.0's whole run and was running the ECO's when this was written.
 - The `clk_core` root buffer reads 191.9 ps at SS against the 227 ps limit,
   because the specification's `BUFx4` drives 148 um of unbuffered wire from
   the west-edge port to the root (record *Clock root of release 1.0*). A
