@@ -123,6 +123,13 @@ at SS (+8.1 ps against +9.6 ps).
 - The longest wait for list links that the bench has seen is 1 cycle, in a
   burst of 64 notifications of one pair beside one-beat quads of that pair.
   The specification gives this wait no bound.
+- The ports do not show the one-cycle holds of the bin lookup, so the
+  reference model accepts either of two outcomes in two places and checks
+  that the waves match one of them exactly. One is whether the insert right
+  behind an evicting one goes in or waits. The other is whether an old
+  notification whose slot response comes 3 to 10 edges later acts on the
+  new ray. Only the directed case after a core reset pins the edge of the
+  slot state read, and it runs in func mode only.
 - The test of the earliest refill request after a memory reset reaches the
   table's edge in only 6 of 256 release phases in test mode (23 in func),
   and the test of an eviction during a list walk relies on a 3-cycle gap.
