@@ -6,9 +6,14 @@ commit b7bb5e5, with an empty build folder and an empty ``HOME`` under
 ``env -i``. It built release 1.0 and the ECO of release 1.1, ran the own
 checks of both layouts, and ran the whole ``signoff run --record`` of the
 two configurations one after the other on 8 threads each.
-Release 1.0's run gave **SIGNOFF PASS**. The ECO's run was still running
-when this record was first written, and its result is added below when
-it ends.
+Both runs gave **SIGNOFF PASS**, both own-check sets passed, and the
+command ended with status 0 after 7 h 32 min (23:05 to 06:37).
+
+::
+
+    signoff: full: SIGNOFF PASS fafe_csp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: eco_full: SIGNOFF PASS fafe_csp_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: both configurations signed off, own checks passed
 
 Build
 -----
@@ -69,6 +74,27 @@ power, SS workload                131.1 mW                    131.1 mW
 mutants, all and control          27 of 30, 18 of 20          27 of 30, 18 of 20
 ================================  ==========================  ==========================
 
+ECO of release 1.1, whole run
+-----------------------------
+
+``signoff run signoff/fafe_csp_eco.toml -j 8 --record`` (folder
+``build/signoff/eco_full``) ran from 04:21 to 06:37 and gave **SIGNOFF
+PASS**, 29 passed, with ``antenna``, ``rebuilt``, ``levels``, ``faults``
+and ``record`` not applicable. Every figure equals r11's, and
+``signoff.csv`` was left unchanged. The longest checks were routing
+(8,306 s) and clocks (7,862 s).
+
+================================  ==========================
+figure                            r13, as r11
+================================  ==========================
+setup, func and capture, SS       +5.3 ps
+setup, shift, SS                  +8.1 ps
+hold, FF, TT and SS               +2.6 ps, +7.0 ps, +7.2 ps
+port skew, clk_core, SS           40.5 ps
+clock-pin slew, TT                59.4 ps
+cells moved, nets rerouted        0, 317 (at most 430)
+================================  ==========================
+
 Own checks
 ----------
 
@@ -98,7 +124,9 @@ Memory
 Memory was sampled every 30 s. During release 1.0's run the ``signoff``
 process held up to 19.8 GB, and the machine never had less than 19.3 GB
 available, with the own checks, a CI trial of a later commit and function
-checks of the ECO configuration running beside it.
+checks of the ECO configuration running beside it. The ECO's run held up to
+21.3 GB, with at least 20.2 GB available. Run one after the other, neither
+run came near the memory shortage that ended r12's command.
 
 Testbench of release 1.1 after the run
 --------------------------------------

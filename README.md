@@ -46,9 +46,10 @@ layout*).
   b7bb5e5 rebuilt the layouts of r10 and r11 exactly (equal digests at
   every stage, same `final.v`) in 3 h 4 min, and release 1.0's whole
   `signoff run --record` gave **SIGNOFF PASS**, 28 passed, with r10's
-  figures. The ECO's whole run, which follows it in the same command, was
-  still running when this was written. In r12 both configurations passed
-  their whole runs on one clean build, but not inside one command.
+  figures. The ECO's whole run, which follows it in the same command, gave
+  **SIGNOFF PASS**, 29 passed, with r11's figures. Both own-check sets
+  passed, and the command ended with status 0 after 7 h 32 min on one
+  machine of 15 cores and 47 GB.
 - **Sign-off of the ECO** (`signoff/fafe_csp_eco.toml`, the locked limits
   with a `[frozen]` table against the r10 database and the ECO's goals),
   whole `signoff run --record`, run r11: **SIGNOFF PASS**, 29 passed, in
@@ -98,8 +99,8 @@ at SS (+8.1 ps against +9.6 ps).
 
 ### Still open
 
-- `make signoff` in its sequential form (run r13) had passed release
-  1.0's whole run and was running the ECO's when this was written.
+- `make signoff` takes 7 h 32 min on this machine (run r13), because
+  the two whole runs cannot share its 47 GB of memory.
 - The `clk_core` root buffer reads 191.9 ps at SS against the 227 ps limit,
   because the specification's `BUFx4` drives 148 um of unbuffered wire from
   the west-edge port to the root (record *Clock root of release 1.0*). A
