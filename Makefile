@@ -45,10 +45,11 @@ global_route: $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 eco_vt: $(BUILD)/eco_vt.odb
+eco_clock: $(BUILD)/eco_clock.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-.PHONY: cts global_route route eco eco_vt finish gds picture check-stack check-stack-fault digest
+.PHONY: cts global_route route eco eco_vt eco_clock finish gds picture check-stack check-stack-fault digest
 
 # STAGE RUNNER
 # $(call run,STAGE,COMMAND) logs to $(LOGS)/STAGE.log and records the time.
@@ -136,8 +137,14 @@ $(H)/eco_vt: $(BUILD)/eco.odb FORCE
 		--settings $(SETTINGS) eco_vt --settings $(SETTINGS) grt \
 		--settings $(SETTINGS) cts --settings $(SETTINGS) place --settings $(SETTINGS) synth
 
-$(H)/finish: $(BUILD)/eco_vt.odb FORCE
-	@$(HASH) $@ $(H)/kit $(BUILD)/eco_vt.odb $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/wires.tcl $(STAGE_TCL) \
+$(H)/eco_clock: $(BUILD)/eco_vt.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/eco_vt.odb $(BUILD)/eco.spef $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl \
+		$(FLOW_LIB)/eco_clock.tcl $(FLOW_LIB)/wires.tcl $(PLATFORM)/rcx_patterns.rules $(POST_PLACE_TCL) \
+		--settings $(SETTINGS) eco_clock --settings $(SETTINGS) route --settings $(SETTINGS) grt \
+		--settings $(SETTINGS) cts --settings $(SETTINGS) place --settings $(SETTINGS) synth
+
+$(H)/finish: $(BUILD)/eco_clock.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/eco_clock.odb $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/wires.tcl $(STAGE_TCL) \
 		--settings $(SETTINGS) finish
 
 $(H)/gds: $(BUILD)/final.odb FORCE
@@ -194,6 +201,11 @@ $(BUILD)/eco.odb: $(H)/eco
 $(BUILD)/eco_vt.odb: $(H)/eco_vt
 	$(call run,eco_vt,$(OPENROAD) $(FLOW_LIB)/eco_vt.tcl)
 	$(call run,eco_vt_apply,$(OPENROAD) $(FLOW_LIB)/eco_vt_apply.tcl)
+
+# Moves a register off a trunk net where its clock pin slew is over the
+# limit, and routes the two nets again. Also writes eco_clock.spef.
+$(BUILD)/eco_clock.odb: $(H)/eco_clock
+	$(call run,eco_clock,$(OPENROAD) $(FLOW_LIB)/eco_clock.tcl)
 
 # Also writes final.def and final.v.
 $(BUILD)/final.odb: $(H)/finish
@@ -394,7 +406,7 @@ include handoff.mk
 # DATABASE DIGESTS
 # One line per stage database, for comparing two builds with diff. Four
 # sessions run at a time, each on one thread.
-DIGEST_STAGES := scan floorplan pdn global_place place cts global_route route eco eco_vt final
+DIGEST_STAGES := scan floorplan pdn global_place place cts global_route route eco eco_vt eco_clock final
 DIGEST_DIR    ?= $(BUILD)/tmp/digest
 DIGEST_FILE   ?= $(BUILD)/reports/digest.txt
 

@@ -22,14 +22,14 @@ handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_MANIFEST)
 handoff: handoff-views
 
 # Written by the ECO stage together with eco.odb, and by the place stage
-$(BUILD)/eco.spef: $(BUILD)/eco.odb ;
+$(BUILD)/eco_clock.spef: $(BUILD)/eco_clock.odb ;
 $(BUILD)/spares.txt: $(BUILD)/place.odb ;
 
 # FLOW OUTPUTS
 # The views follow the content of the final layout. The own checks hold the
 # flow's outputs with make -o, which would also keep views built from an
 # earlier layout, so the views depend on this hash instead of the files.
-HANDOFF_INPUTS := $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/eco.spef $(BUILD)/spares.txt
+HANDOFF_INPUTS := $(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/eco_clock.spef $(BUILD)/spares.txt
 
 $(H)/handoff: $(HANDOFF_INPUTS) FORCE
 	@$(HASH) $@ $(HANDOFF_INPUTS)
@@ -49,7 +49,7 @@ $(HANDOFF)/$(DESIGN).gds: $(H)/handoff
 	$(call handoff_view,gds,cp $(BUILD)/final.gds $@.part)
 
 $(HANDOFF)/$(DESIGN).spef: $(H)/handoff
-	$(call handoff_view,spef,cp $(BUILD)/eco.spef $@.part)
+	$(call handoff_view,spef,cp $(BUILD)/eco_clock.spef $@.part)
 
 # SPARE CELLS
 # The place stage's list of spare groups, for a later metal-only change.

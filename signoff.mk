@@ -66,7 +66,7 @@ slvt-share-fault: $(FINAL_DB)
 # threshold swaps after it leave valid. Each runs nine OpenROAD sessions, one
 # per corner and mode, three at a time.
 .PHONY: clock-slew clock-slew-fault clock-report clock-report-fault clock-latency-release clock-latency-fault
-FINAL_SPEF   := $(BUILD)/eco.spef
+FINAL_SPEF   := $(BUILD)/eco_clock.spef
 CLOCK_CHECK   = scripts/clock_sessions.sh scripts/$(1).tcl "$(2)" $(3) $(FINAL_SPEF) $(4)
 CLOCK_EDIT    = env EDIT_DB_IN=$(FINAL_DB) EDIT_DB_OUT=$(2).odb CLOCK_FAULT=$(1) $(OPENROAD) scripts/clock_fault_db.tcl > $(2)_edit.log 2>&1
 SLEW_FAULT   := $(FAULT_DIR)/clock_buffer_downsized

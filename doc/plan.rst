@@ -895,6 +895,17 @@ trials, for about 280 more tree buffers. In release 1.2's build the tree
 stage reads 82.0 ps at the worst pin and one pin over 60 ps at SS, where
 release 1.0 had 29.
 
+That pin stayed over the limit to the end: the tree builder left register
+``g_pair[3].u_pair.read_word[0][4]`` on a ``BUFx24`` net that reaches
+leaf buffers 80 um apart, and its clock pin read 65.9 ps at SS in the flow
+and 63.2 ps at TT in the whole sign-off run of r14, over the 60 ps limit.
+The ``eco_clock`` stage after the threshold swaps moves every register
+whose clock pin reads over ``eco_clock(max_slew_ps)`` (60 ps) at SS or FF,
+on a net that also drives a tree buffer, to the output of the nearest such
+buffer, so that it takes the same clock one buffer later, as its
+neighbours do. It routes again only the nets that lose or gain a pin, and
+those that lose an access point in the router (DRT-1231).
+
 Port latency
 ~~~~~~~~~~~~
 

@@ -261,6 +261,29 @@ Own checks and sign-off
       SPARE CHECK FAIL spare_00_10 moved from (40.824, 10.260) to (45.824, 10.260) um
       SPARE CHECK FAIL flop spare_00_0 is clocked through the clock gate g_pair\[0\].u_pair.g_write_entry\[0\].u_gate.u_icg
 
-The whole sign-off run has not run on release 1.2, so setup, hold,
-clock-pin slew at TT and port skew are the flow's own figures, and DRC,
-LVS, drop and power are not measured.
+Whole sign-off run
+------------------
+
+``make signoff NUM_THREADS=8`` in the working checkout at commit 97186bc
+found every stage's inputs unchanged and ran the whole ``signoff run
+--record`` on r14's GDS (``build/signoff/full``, 8 jobs) with ``make
+signoff-own`` beside it. It took 2 h 8 min, from 14:51 to 16:59. The own
+checks all passed, and the sign-off failed on one item::
+
+    FAIL  clocks       21 of 24 items passed, 7085 s
+            fail slew/func/TT: 63.178 ps (at most 60), g_pair[3].u_pair.read_word[0][4]$_DFFE_PP_/CLK; 1 of 24676 pins over
+    SIGNOFF FAIL fafe_csp (not signed off): 28 passed; failed: clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed: setup +9.1 ps at SS and hold +6.3 ps at FF in
+every mode, port skew 29.7 ps at SS on ``clk_core`` and 32.1 ps on
+``clk_mem``, DRC, LVS, drop 1.99% and 133.0 mW. The failing pin is the one
+register clock pin over 60 ps at SS in the flow's own report (65.9 ps). It
+sits on ``clknet_6_47__leaf_clk_core_tree_regs``, the net of a ``BUFx24``
+whose ten leaf buffers lie from x = 182 to 267 um; the far ones read 76 ps
+at their inputs at TT. The register is 4.4 um from one of them,
+``clkbuf_leaf_520_clk_core_tree_regs``. The next register clock pins read
+57.5 ps at SS, on a gated leaf net.
+
+The ``eco_clock`` stage (*Design plan*, Leaves) moves that register behind
+the nearest leaf buffer on its net and routes the changed nets again. Its
+layout is run r15 (*Release 1.2 signed off*).

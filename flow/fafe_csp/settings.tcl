@@ -133,6 +133,12 @@ set eco_vt(setup_margin) 7
 set eco_vt(hold_margin) 6                       ;# release margin +5 ps at FF; swaps need no new routing
 set eco_vt(hold_endpoints) 100
 
+# CLOCK PIN ECO
+set eco_clock(max_slew_ps) 60                   ;# sign-off's clock-pin limit at TT, read at SS and FF; r14: one register at 65.9 ps SS, 63.2 ps TT
+set eco_clock(access_retries) 10
+set eco_clock(reroute) all                      ;# "changed" on r14's layout: 4,900 violations kept, DRT-1231 three times
+set eco_clock(threads) 14                       ;# pinned for this stage: a whole reroute took 92 min on 8 threads in r14's ECO
+
 # FINISH
 set finish(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set finish(gds_allow_empty) {fake.*}            ;# the kit ships no layout for its SRAM models
