@@ -2,7 +2,8 @@ source $::env(FLOW_LIB_DIR)/common.tcl
 
 set view $::env(HANDOFF_VIEW)
 set output $::env(HANDOFF_OUT)
-set final_spef $build_dir/eco.spef
+# The parasitics of the last stage that routes, eco_clock (eco.spef before it).
+set final_spef $build_dir/eco_clock.spef
 
 # ABSTRACT
 # The tool covers each occupied layer with one rectangle over the bounding
