@@ -39,16 +39,19 @@ Release 1.2
 Release 1.2 is a new layout with release 1.1's function and release 1.0's
 outline, pins and SRAM positions (the frozen table of the sign-off
 configuration holds them). Unless a section names release 1.2, its figures
-are those of releases 1.0 and 1.1. Release 1.2 is built to the GDS in run
-r14 and is not signed off yet. Its views were written by ``make
-handoff-check`` without a run name, and ``handoff-check`` passed on them.
+are those of releases 1.0 and 1.1. Release 1.2's layout is run r15: run
+r14's build with one register moved to a leaf buffer and the block routed
+again (``eco_clock``). Release 1.2 is not signed off: run r14's whole
+sign-off run failed on that one register's clock pin, and no completed
+whole sign-off run of r15 is recorded. The views below are r15's
+(``make handoff RUN=r15``), and ``handoff-check`` passed on them.
 
 - Each clock port drives one ``BUFx24`` entry buffer a few microns inside
   the edge, where it drove two buffers over 148 um of wire. With the
   specification's ``BUFx4`` the pin reaches 37.1 ps of slew at SS, against
   146.8 ps at release 1.0, and its edge arrives about 45 ps earlier at SS.
   The chip must re-time its clock driver to the new pin load. The timing
-  models of run r14 give 7.4 fF at SS and 7.9 fF at FF on each clock pin,
+  models of run r15 give 7.4 fF at SS and 7.9 fF at FF on each clock pin,
   the 5 fF load of the constraints included, against release 1.0's 36.1
   and 37.0 fF on ``clk_core`` and 19.6 and 20.5 fF on ``clk_mem``.
 - The latency from each clock pin to the port registers is held within
@@ -59,19 +62,19 @@ handoff-check`` without a run name, and ``handoff-check`` passed on them.
 
      * - Clock, corner
        - Release 1.0 (r13's build of r10)
-       - Release 1.2 (r14, flow's report on the final layout)
+       - Release 1.2 (r15, ``clock-report`` on the final layout)
      * - ``clk_core`` SS
        - 397.3 ps
-       - 389.4 ps
+       - 389.6 ps
      * - ``clk_core`` FF
        - 246.0 ps
-       - 249.6 ps
+       - 249.8 ps
      * - ``clk_mem`` SS
        - 175.0 ps
-       - 173.7 ps
+       - 173.8 ps
      * - ``clk_mem`` FF
        - 106.0 ps
-       - 108.1 ps
+       - 108.2 ps
 
 - The hand-off adds ``fafe_csp_spares.txt``, the 80 spare-cell groups with
   their positions, clocks and cells (*Design plan*, Spare cells).
@@ -1144,6 +1147,140 @@ stay after the edge.
      - ``clk_mem``
      - FF
      - -27.4 (``rst_core_n``, fall)
+     - none
+     - none
+     - none
+
+Release 1.2's models (run r15, written with the parasitics of its
+``eco_clock`` stage) give the table below, from the same script. Against
+r10, the functional interfaces' setup and hold move by up to 21.2 ps (the
+hold of ``spl_*`` at SS, 119.5 to 140.7 ps), the largest clock-to-output
+of ``res_*`` at SS falls by 61.4 ps (766.3 to 704.9 ps), the scan ports'
+setup and hold at SS move by 32.2 and 24.1 ps, and the resets' setup by up
+to 44.9 ps. The top level must take these figures, not r10's, for release
+1.2. The clock pins read 7.42 fF (``clk_core``) and 7.43 fF (``clk_mem``)
+at SS, 7.88 and 7.89 fF at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 7 16 18 18 18
+
+   * - Ports (r15)
+     - Clock
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Clock to output, largest (ps, 5.76 fF)
+     - Clock to output, smallest (ps, 2.88 fF)
+   * - ``sus_*``
+     - ``clk_core``
+     - SS
+     - -89.8 (``sus_valid``, fall)
+     - 309.8 (``sus_mask[3]``, fall)
+     - 626.0 (``sus_ready``, fall)
+     - 505.6 (``sus_slot_id[34]``, fall)
+   * - ``sus_*``
+     - ``clk_core``
+     - FF
+     - -74.0 (``sus_valid``, fall)
+     - 203.8 (``sus_mask[3]``, fall)
+     - 386.1 (``sus_ready``, fall)
+     - 312.4 (``sus_slot_id[34]``, rise)
+   * - ``res_*``
+     - ``clk_core``
+     - SS
+     - -33.0 (``res_ready``, fall)
+     - 253.5 (``res_wave_ready``, fall)
+     - 704.9 (``res_origin_wave[5]``, rise)
+     - 505.4 (``res_data[368]``, rise)
+   * - ``res_*``
+     - ``clk_core``
+     - FF
+     - -0.2 (``res_ready``, fall)
+     - 171.7 (``res_wave_ready``, fall)
+     - 439.3 (``res_origin_lane[4]``, fall)
+     - 311.1 (``res_data[373]``, fall)
+   * - ``ntf_*``
+     - ``clk_core``
+     - SS
+     - -109.7 (``ntf_data[20]``, fall)
+     - 284.4 (``ntf_valid``, fall)
+     - 517.1 (``ntf_ready``, rise)
+     - 508.8 (``ntf_ready``, fall)
+   * - ``ntf_*``
+     - ``clk_core``
+     - FF
+     - -90.2 (``ntf_data[20]``, fall)
+     - 193.4 (``ntf_valid``, fall)
+     - 312.6 (``ntf_ready``, fall)
+     - 309.7 (``ntf_ready``, rise)
+   * - ``spl_*``
+     - ``clk_mem``
+     - SS
+     - 131.3 (``spl_req_ready``, fall)
+     - 140.7 (``spl_rsp_data[139]``, fall)
+     - 377.7 (``spl_req_mask[31]``, rise)
+     - 284.1 (``spl_req_mask[4]``, fall)
+   * - ``spl_*``
+     - ``clk_mem``
+     - FF
+     - 95.7 (``spl_req_ready``, fall)
+     - 90.5 (``spl_rsp_data[181]``, fall)
+     - 219.8 (``spl_req_mask[31]``, fall)
+     - 166.4 (``spl_req_data[182]``, rise)
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - SS
+     - -174.3 (``scan_in[4]``, fall)
+     - 272.5 (``scan_in[10]``, rise)
+     - 516.9 (``scan_out[11]``, fall)
+     - 461.6 (``scan_out[2]``, rise)
+   * - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - FF
+     - -130.6 (``scan_in[4]``, fall)
+     - 194.3 (``scan_in[10]``, fall)
+     - 324.5 (``scan_out[11]``, rise)
+     - 283.2 (``scan_out[2]``, fall)
+   * - ``scan_in``, ``scan_out``
+     - ``clk_mem``
+     - SS
+     - 1.9 (``scan_in[14]``, fall)
+     - 56.8 (``scan_in[15]``, rise)
+     - 307.1 (``scan_out[15]``, fall)
+     - 286.2 (``scan_out[14]``, rise)
+   * - ``scan_in``, ``scan_out``
+     - ``clk_mem``
+     - FF
+     - -16.8 (``scan_in[14]``, fall)
+     - 48.9 (``scan_in[15]``, fall)
+     - 184.2 (``scan_out[15]``, rise)
+     - 170.3 (``scan_out[14]``, fall)
+   * - ``rst_core_n``, ``rst_mem_n``
+     - ``clk_core``
+     - SS
+     - -231.2 (``rst_core_n``, rise)
+     - none
+     - none
+     - none
+   * - ``rst_core_n``, ``rst_mem_n``
+     - ``clk_core``
+     - FF
+     - -142.7 (``rst_core_n``, fall)
+     - none
+     - none
+     - none
+   * - ``rst_core_n``, ``rst_mem_n``
+     - ``clk_mem``
+     - SS
+     - -27.6 (``rst_core_n``, rise)
+     - none
+     - none
+     - none
+   * - ``rst_core_n``, ``rst_mem_n``
+     - ``clk_mem``
+     - FF
+     - -9.9 (``rst_core_n``, fall)
      - none
      - none
      - none

@@ -903,8 +903,13 @@ The ``eco_clock`` stage after the threshold swaps moves every register
 whose clock pin reads over ``eco_clock(max_slew_ps)`` (60 ps) at SS or FF,
 on a net that also drives a tree buffer, to the output of the nearest such
 buffer, so that it takes the same clock one buffer later, as its
-neighbours do. It routes again only the nets that lose or gain a pin, and
-those that lose an access point in the router (DRT-1231).
+neighbours do. It then removes every signal and clock wire and routes the
+block again along the incremental global route, as the ECO stage does,
+pinned to 14 threads (``eco_clock(threads)``). Routing only the two changed
+nets was tried first on r14: the router read about 4,900 spacing
+violations on M1 and M2 across the block in its first iteration, kept them
+in the second, and stopped three times on pins without an access point
+(DRT-1231) on nets that it had not touched.
 
 Port latency
 ~~~~~~~~~~~~

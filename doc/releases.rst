@@ -14,6 +14,31 @@ Every figure below names its run, and the run table and run records hold
 the tool lines behind it.
 
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout with release 1.1's function in ``rtl/`` and
+release 1.0's pins, outline and SRAM positions (*Design plan*, Release 1.2:
+base layer). It is **not signed off**.
+
+- Run r14 is its first layout. Its whole ``signoff run --record`` (``make
+  signoff NUM_THREADS=8`` on the built stages, 2 h 8 min) passed 28 checks
+  and failed ``clocks``: one register clock pin read 63.2 ps at TT against
+  60 ps. Setup was +9.1 ps at SS, hold +6.3 ps at FF, port skew 29.7 ps at
+  SS, drop 1.99%, power 133.0 mW, and the own checks all passed (run
+  record r14).
+- The ``eco_clock`` stage moves that register behind the nearest leaf
+  buffer and routes the block again; its layout is run r15. Its own checks
+  all passed, and no completed whole sign-off run of it is recorded (run
+  record r15).
+- ``make signoff`` at the release's commit builds every stage and signs
+  off. For r14 the stages took 4 h 25 min on 8 threads (detailed route
+  1 h 29 min, the ECO stage with its whole reroute 1 h 53 min), and
+  ``eco_clock`` added 52 min on 14 threads, so with sign-off the command
+  takes about 7 h 20 min, over G8's 5 h (*Design review*). Routing only the ECO's changed nets was tried on r14's routed
+  database and did not save time: the router restarted on pins without an
+  access point (DRT-1231) and kept thousands of spacing violations.
+
 Rebuilding an old release
 -------------------------
 

@@ -21,6 +21,7 @@ r11    20841e9   GDS, hash ECO     +5.3       0          +2.6    n/a       0    
 r12    4ae818e   both GDS, clean   +5.3       0          +2.6    0         0      31,779 (cells 19,420)
 r13    b7bb5e5   make signoff      +5.3       0          +2.6    0         0      31,779 (cells 19,420)
 r14    dce9cb9   GDS after ECO     +9.1       0          +6.0    0         0      32,265 (cells 19,906)
+r15    a98e707   GDS, clock ECO    +8.2       0          +4.2    0         0      32,265 (cells 19,906)
 =====  ========  ================  =========  =========  ======  ========  =====  ===================
 
 Records: *First synthesis at full size* (r01), *Placement at NUM_BINS = 16*
@@ -33,7 +34,8 @@ macro-enable check* (r10), *Release 1.0 rebuilt: mirroring made
 repeatable* (the flow's clock tree stage, on r10), *Clock root of release
 1.0* (r10), *Release 1.1: the hash-shift ECO on the r10 layout* (r11), *Release 1.1
 signed off from a clean checkout* (r12), *Release 1.1: make signoff as one
-command* (r13), *Release 1.2: clock entry, gates, leaves and spares* (r14). Run r04
+command* (r13), *Release 1.2: clock entry, gates, leaves and spares* (r14),
+*Release 1.2: the clock pin ECO* (r15). Run r04
 gives the RTL's commit; its flow is that of commit ea0e5be, and its timing
 is that of the whole sign-off run on the routed database.
 Run r03 started from a placed database of the 32-bin RTL, not a commit.
@@ -59,7 +61,11 @@ two whole runs one after the other, and its row gives release 1.0's whole
 run as well. Run r14 is the first build of release 1.2, with the flow of
 commit 8416041 up to detailed routing, the ECO stage of commit fc69c44 and
 the threshold swaps of commit dce9cb9. Its row gives the flow's own timing
-on the final layout; no whole sign-off run has timed it yet.
+on the final layout; its whole sign-off run gave setup +9.1 ps and hold
++6.3 ps and failed on one clock pin. Run r15 is r14's build with the
+``eco_clock`` stage of commit a98e707, which moved that register and
+routed the block again; its row gives the flow's own timing after that
+stage.
 
 ``signoff.csv`` holds the main figures of the last ``signoff run --record``
 of each configuration, which writes them; the record check compares each

@@ -10,67 +10,63 @@ ASAP7 on a seven-layer stack (M1 to M7) with a 1.1 GHz core clock, eight
 them. Release 1.2 is a new layout with the function of release 1.1 and the
 pins of release 1.0. It is not signed off yet.
 
-![Layout of release 1.2, spare-cell groups marked](runs/r14_final.png)
+![Layout of release 1.2, spare-cell groups marked](runs/r15_final.png)
 
-Final layout of release 1.2 (run r14), the 80 spare-cell groups in orange.
+Final layout of release 1.2 (run r15), the 80 spare-cell groups in orange.
 
-| target | limit | release 1.2 (run) | release 1.1 (r13) |
+| target | limit | release 1.2 | release 1.1 (r13) |
 | --- | --- | --- | --- |
-| core clock, setup | 909 ps (1.1 GHz), release aim +5 ps at SS | +9.1 ps at SS, func and test mode, flow's own timing on the final layout (r14); whole sign-off run not yet run | +5.3 ps at SS in func and capture, +8.1 ps in shift |
-| hold | met, release aim +5 ps at FF | +6.0 ps at FF, flow's own timing on the final layout (r14) | +2.6 ps at FF in every mode |
-| port skew (clk_core) | at most 45.45 ps, release aim 40 ps at SS | port registers within 19.1 ps of the mean at SS, flow's own report on the final layout (r14) | 40.5 ps at SS (clk_mem 21.4 ps) |
-| clock-pin slew | at most 60 ps, release aim 54 ps at TT | 65.9 ps at SS, flow's own report on the final layout (r14); TT not yet measured | 59.4 ps at TT |
-| clock-tree slew | at most 150 ps (own limit, 227 ps up to release 1.1) | 118.3 ps at SS (`clock-slew`, r14) | 191.9 ps at SS (r11) |
-| pins and outline | equal to release 1.0's | `frozen` passes, 5 of 5 items (r14) | 1,856 pins equal, shapes included |
-| spare-cell groups | a group within about 20 um of every register | 80 groups, farthest register 18.0 um (r14 placement) | none |
-| clock latency to the port registers | within 10 ps of release 1.0's at SS and FF | clk_core -7.9/+3.6 ps and clk_mem -1.3/+2.1 ps at SS/FF from release 1.0's (`clock-report`, r14) | release 1.0's tree |
-| hash, steps 1 to 8 with the shift | at most 4 shaders in a set, no eviction | 4 shaders, 0 evictions (bench at commit 7165dc4) | 4 shaders, 0 evictions |
-| suspend and resume wave, 32 rays all live | 32 cycles | 32 cycles (bench at commit 7165dc4) | 32 cycles |
-| resume latency | at most 9 cycles | 8 cycles (bench at commit 7165dc4) | 8 cycles |
-| die area | at most 82,620 um2 | 66,096 um2, release 1.0's outline | 66,096 um2 (the L in a 306 x 270 um box) |
-| utilisation over the L | 46% at the start | 45.3% (r14 placement) | 45.1% (r10's placement) |
-| SLVT share | at most 25% | 0.75% (`slvt-share`, r14) | 0.85% (1,134 of 133,184 cells) |
-| static IR drop | at most 3% per rail | not yet measured | 1.99% (12.5 mV) |
-| power | no limit set | not yet measured | 131.1 mW at SS on the workload test |
-| size | about 50,000 cells (estimate) | 112,228 at synthesis, 136,945 on the final layout (r14) | 112,385 at synthesis, 133,184 placed |
-| coverage | 90% of lines and branches | 99.87% and 99.34% (commit 7165dc4) | 99.87% and 99.34% |
-| mutants | 85% caught | 28 of 30, control 18 of 20 (commit 7165dc4) | 28 of 30, control 18 of 20 |
+| core clock, setup | 909 ps (1.1 GHz), release aim +5 ps at SS | +9.1 ps at SS in func and capture, +50.0 ps in shift (sign-off, r14) | +5.3 ps at SS |
+| hold | met, release aim +5 ps at FF | +6.3 ps at FF in every mode (sign-off, r14); +4.2 ps in the flow after `eco_clock` (r15) | +2.6 ps at FF |
+| port skew | at most 45.45 ps (clk_core), release aim 40 ps at SS | 29.7 ps at SS (clk_mem 32.1 ps, limit 50 ps) (sign-off, r14) | 40.5 ps at SS |
+| clock-pin slew | at most 60 ps, release aim 54 ps at TT | **63.2 ps at TT on one register, failed** (sign-off, r14); after `eco_clock` no pin over 60 ps, worst 57.3 ps at SS (flow, r15) | 59.4 ps at TT |
+| clock-tree slew | at most 150 ps (own limit, 227 ps up to release 1.1) | 120.6 ps at SS, 123.1 ps at FF (`clock-slew`, r15) | 191.9 ps at SS (r11) |
+| pins, outline, SRAMs | equal to release 1.0's | `frozen` 5 of 5 (sign-off, r14) | 1,856 pins equal |
+| spare-cell groups | a group within about 20 um of every register | 80 groups, farthest register 18.0 um (`spare-check`, r14) | none |
+| clock latency to the port registers | within 10 ps of release 1.0's at SS and FF | clk_core -7.7/+3.8 ps, clk_mem -1.2/+2.2 ps at SS/FF (`clock-report`, r15) | release 1.0's tree |
+| hash, steps 1 to 8 with the shift | at most 4 shaders in a set, no eviction | 4 shaders, 0 evictions (sign-off bench, r14) | 4 shaders, 0 evictions |
+| suspend and resume wave, 32 rays | 32 cycles | 32 cycles (sign-off bench, r14) | 32 cycles |
+| resume latency | at most 9 cycles | 8 cycles (sign-off bench, r14) | 8 cycles |
+| die area | at most 82,620 um2 | 66,096 um2, release 1.0's L | 66,096 um2 |
+| utilisation over the L | about 46% at the start | 45.3% (r14 placement) | 45.1% |
+| SLVT share | at most 25% | 0.75% (`slvt-share`, r14) | 0.85% |
+| static IR drop | at most 3% per rail | 1.99% (12.5 mV) (sign-off, r14) | 1.99% |
+| power | no limit set | 133.0 mW at SS on the workload test (sign-off, r14) | 131.1 mW |
+| size | about 50,000 cells (estimate) | 112,216 at synthesis, 136,945 on the final layout (r14) | 112,385 and 133,184 |
+| coverage, mutants | 90% of lines and branches, 85% caught | 99.87% and 99.34%; 28 of 30, control 18 of 20 (sign-off, r14) | the same |
 
-Release 1.1's figures are run r13's, which rebuilt r11's layout exactly;
-its clock-tree slew is r11's `make clock-slew`. The release aims are our
-margins for release 1.2, since those of release 1.1 were thin.
+The release aims are our margins for release 1.2, since those of release
+1.1 were thin. Release 1.1's figures are run r13's.
 
 ## Status
 
-Closed:
-
 - Releases 1.0 (commit 01dfc68, run r10) and 1.1 (commit b7bb5e5, run r11)
-  are signed off, and run r13 signed both off again from a clean checkout.
-- The hash shift is ordinary RTL in `rtl/`, release 1.1's testbench is
-  `tb/`, and one sign-off configuration covers the block.
-
-Open:
-
-- SRAM timing and power are estimates, because the macro views are typical
-  only, and the timing models hold no early clock-to-output (*Integration
-  notes*, Timing model figures).
-- The earliest valid edges of the reset-exit table are the fastest that a
-  probe found, not a proof.
-- Sign-off runs the bench with seed 1. `make bench-seeds` covers seeds 1 to
-  33 outside CI and `make signoff`.
-- The longest wait for list links seen is 1 cycle, and the specification
-  gives it no bound.
-- The reference model accepts either of two outcomes where the ports do not
-  show the bin lookup's one-cycle holds (the insert behind an evicting one,
-  and an old notification whose slot response comes 3 to 10 edges later).
-- The test of the earliest refill request after a memory reset reaches the
-  table's edge in 6 of 256 phases in test mode (23 in func), and the test of
-  an eviction during a list walk relies on a 3-cycle gap.
-- Release 1.2 is built to the GDS (run r14). `frozen` and the own checks
-  `reset-x`, `slvt-share`, `check-stack`, `scan-sim-final`,
-  `check-floorplan`, `handoff-check`, `clock-slew` (118.3 ps at SS),
-  `clock-report` and `spare-check` pass on it. Its whole sign-off run has
-  not run, so it is not signed off.
+  are signed off; run r13 signed both off again from a clean checkout.
+- Release 1.2 is **not signed off**. The whole sign-off run of its first
+  layout, r14, passed 28 checks and failed `clocks` on one register clock
+  pin, 63.2 ps at TT against 60 ps. The `eco_clock` stage moves that
+  register behind the nearest leaf buffer and routes the block again. Its
+  layout, r15, passes every own check; no completed whole sign-off run of
+  it is recorded.
+- Release aims missed: the clock-pin slew aim of 54 ps at TT (register
+  pins on one gated leaf read up to 57.3 ps at SS), hold +4.2 ps at FF in
+  the flow's figure on r15 (aim +5 ps), and G8's 5 hours for `make
+  signoff` (about 5 h 17 min of stages and 2 h of sign-off on 8 and 14
+  threads, see *Release history*).
+- Open from earlier releases:
+  - SRAM timing and power are estimates, because the macro views are
+    typical only, and the timing models hold no early clock-to-output.
+  - The earliest valid edges of the reset-exit table are the fastest that
+    a probe found, not a proof.
+  - Sign-off runs the bench with seed 1; `make bench-seeds` covers seeds 1
+    to 33 outside CI and `make signoff`.
+  - The longest wait for list links seen is 1 cycle, and the specification
+    gives it no bound.
+  - The reference model accepts either of two outcomes where the ports do
+    not show the bin lookup's one-cycle holds.
+  - The earliest-refill test after a memory reset reaches the table's edge
+    in 6 of 256 phases in test mode (23 in func), and the eviction test
+    during a list walk relies on a 3-cycle gap.
 
 ## RTL freeze
 
@@ -90,37 +86,32 @@ at its first mapping. The test command, as CI runs it:
 
 It runs `make bench` (the signoff command's `lock`, `design`, `bench`,
 `coverage` and `mutants`) and `make bins-check` beside the flow through
-detailed placement, with its constraint, supply, floorplan and scan checks,
-and `signoff run --early` (logs in `build/ci/`). `.ci/run` passed in
-1,000 s on 7 and 8 threads at commit ca09556, in a fresh clone with an
-empty `HOME`.
+detailed placement and its checks, and `signoff run --early` (logs in
+`build/ci/`). @CI@
 
-- `make synth`, `place`, `cts`, `global_route`, `route`, `finish` and `gds`
-  build the stages into `build/fafe_csp/`. A stage reruns only when the
-  content of its inputs changes.
+- `make synth`, `place`, `cts`, `global_route`, `route`, `eco`, `eco_vt`,
+  `eco_clock`, `finish` and `gds` build the stages into `build/fafe_csp/`.
+  A stage reruns only when the content of its inputs changes.
 - `make signoff` builds every stage from a clean checkout to the GDS and
   runs the whole `signoff run --record` (`build/signoff/full`, 8 threads)
-  with `make signoff-own` beside it, and fails when either fails. Release
-  1.0 took 2 h 23 min of flow and 2 h 12 min of sign-off (run record r13).
+  with `make signoff-own` beside it, and fails when either fails. For r15
+  the stages took 5 h 17 min (`eco_clock` on 14 threads, the rest on 8)
+  and r14's sign-off 2 h 8 min.
 - The own checks are `reset-x`, `slvt-share`, `check-stack`,
   `scan-sim-final`, `check-floorplan`, `handoff-check`, `clock-slew`,
-  `clock-report` and `spare-check`. `make signoff-own-fault` runs each
-  one's `-fault` target, which passes only when the check fails on a bad
-  input. Flat timing across a hierarchy does not apply to one flat block.
-- `make bins-check` expects the RTL to elaborate at 16 and 32 bins and stop
-  at 24. `make bench-seeds` runs every bench run with seeds 1 to 33, each
-  with a 300 s time-out. Both have a `-fault` target.
-- `make handoff RUN=<run>` writes GDS, abstract LEF, netlist, SPEF, an SDC
-  for each mode, Liberty at SS and FF and a manifest into
-  `build/fafe_csp/handoff/`, and `make handoff-check` holds them to each
-  other and to their manifest (*Integration notes*).
-- `make digest`, `picture` and `model` print stage digests, draw the layout
-  and run the Murphi models.
+  `clock-report` and `spare-check`; `make signoff-own-fault` shows each
+  failing on a bad input. `make bins-check` (16 and 32 bins elaborate, 24
+  stops) and `make bench-seeds` (seeds 1 to 33) have `-fault` targets too.
+- `make handoff RUN=<run>` writes GDS, abstract, netlist, SPEF, an SDC per
+  mode, Liberty at SS and FF, the spare list and a manifest into
+  `build/fafe_csp/handoff/`; `make handoff-check` holds them to each other
+  (*Integration notes*). `make digest`, `picture` and `model` print stage
+  digests, draw the layout and run the Murphi models.
 
-Releases 1.0 and 1.1 build from their commits in a fresh clone, with
-`git checkout 01dfc68` and `make signoff RUN=r10` for release 1.0, and
-`git checkout b7bb5e5` and `make signoff` for release 1.1, which builds
-release 1.0 and its ECO and signs off both (*Release history*).
+Releases 1.0 and 1.1 build from their commits in a fresh clone:
+`git checkout 01dfc68` and `make signoff RUN=r10`, or `git checkout
+b7bb5e5` and `make signoff`, which builds release 1.0 and its ECO and signs
+off both (*Release history*).
 
 ## Tools
 
