@@ -41,10 +41,9 @@ outline, pins and SRAM positions (the frozen table of the sign-off
 configuration holds them). Unless a section names release 1.2, its figures
 are those of releases 1.0 and 1.1. Release 1.2's layout is run r15: run
 r14's build with one register moved to a leaf buffer and the block routed
-again (``eco_clock``). Release 1.2 is not signed off: run r14's whole
-sign-off run failed on that one register's clock pin, and no completed
-whole sign-off run of r15 is recorded. The views below are r15's
-(``make handoff RUN=r15``), and ``handoff-check`` passed on them.
+again (``eco_clock``). Its whole sign-off run gave SIGNOFF PASS. The
+views below are r15's (``make handoff RUN=r15``), and ``handoff-check``
+passed on them.
 
 - Each clock port drives one ``BUFx24`` entry buffer a few microns inside
   the edge, where it drove two buffers over 148 um of wire. With the

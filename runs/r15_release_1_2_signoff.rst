@@ -69,9 +69,10 @@ register clock pins over 60 ps, SS     1                0
 cells                                  136,945          136,945
 =====================================  ===============  ===============
 
-Routing again took 1.8 ps of hold at FF: the worst path is now
-``sus_mask[3]`` into ``u_suspend_in.entry[4]``, an input port path. The
-release aim of +5 ps is missed in the flow's figure by 0.8 ps.
+Routing again took 1.8 ps of hold at FF in the flow's report: the worst
+path is now ``sus_mask[3]`` into ``u_suspend_in.entry[4]``, an input port
+path, 0.8 ps short of the release aim of +5 ps. The whole sign-off run
+reads +6.9 ps (below).
 
 .. image:: r15_final.png
    :alt: Final layout of run r15, spare-cell groups marked
@@ -80,8 +81,36 @@ Sign-off
 --------
 
 ``make signoff NUM_THREADS=8`` ran ``finish`` (45 s) and ``gds`` (23 s)
-and started the whole ``signoff run --record`` on r15's GDS at 19:24, with
-``make signoff-own`` beside it. Its verdict is not in this record.
+and the whole ``signoff run --record`` on r15's GDS (``build/signoff/full``,
+8 jobs), with ``make signoff-own`` beside it, from 19:24 to 21:26 (2 h
+2 min)::
+
+    PASS  slack        54 of 54 items passed, 2496 s
+    PASS  clocks       24 of 24 items passed, 6770 s
+    PASS  routing      6 of 6 items passed, 7191 s
+    SIGNOFF PASS fafe_csp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: signed off, own checks passed
+
+=====================================  ===============  ===============
+whole sign-off run                     r14              r15
+=====================================  ===============  ===============
+setup at SS, func and capture          +9.1 ps          +8.2 ps
+setup at SS, shift                     +50.0 ps         +51.3 ps
+hold at FF, every mode                 +6.3 ps          +6.9 ps
+hold at SS                             +25.7 ps         +25.8 ps
+port skew at SS, clk_core              29.7 ps          30.1 ps
+port skew at SS, clk_mem               32.1 ps          31.7 ps
+clock-pin slew at TT                   63.2 ps (fail)   56.1 ps
+static drop                            1.99%            1.99%
+power at SS, workload test             133.0 mW         133.0 mW
+verdict                                FAIL (clocks)    PASS
+=====================================  ===============  ===============
+
+The worst clock pin at TT is now
+``g_pair[2].u_pair.g_write_entry[1].entry[16]`` on a gated leaf, 56.1 ps,
+over the release aim of 54 ps. Hold at FF reads +6.9 ps at sign-off,
+against +4.2 ps in the flow's own report; the worst hold path at sign-off
+is ``spl_rsp_data[164]`` into ``u_spill_link.response_data[164]``.
 
 The own checks all passed on r15 (``signoff-own: all passed``):
 ``reset-x``, ``slvt-share`` (0.75%), ``check-stack``, ``scan-sim-final``

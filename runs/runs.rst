@@ -21,7 +21,7 @@ r11    20841e9   GDS, hash ECO     +5.3       0          +2.6    n/a       0    
 r12    4ae818e   both GDS, clean   +5.3       0          +2.6    0         0      31,779 (cells 19,420)
 r13    b7bb5e5   make signoff      +5.3       0          +2.6    0         0      31,779 (cells 19,420)
 r14    dce9cb9   GDS after ECO     +9.1       0          +6.0    0         0      32,265 (cells 19,906)
-r15    a98e707   GDS, clock ECO    +8.2       0          +4.2    0         0      32,265 (cells 19,906)
+r15    a98e707   GDS, sign-off     +8.2       0          +6.9    0         0      32,265 (cells 19,906)
 =====  ========  ================  =========  =========  ======  ========  =====  ===================
 
 Records: *First synthesis at full size* (r01), *Placement at NUM_BINS = 16*
@@ -64,11 +64,13 @@ the threshold swaps of commit dce9cb9. Its row gives the flow's own timing
 on the final layout; its whole sign-off run gave setup +9.1 ps and hold
 +6.3 ps and failed on one clock pin. Run r15 is r14's build with the
 ``eco_clock`` stage of commit a98e707, which moved that register and
-routed the block again; its row gives the flow's own timing after that
-stage.
+routed the block again; its row gives its whole sign-off run (SIGNOFF
+PASS), whose setup equals the flow's and whose hold at FF is 2.7 ps better
+than the flow's +4.2 ps.
 
 ``signoff.csv`` holds the main figures of the last ``signoff run --record``
 of each configuration, which writes them; the record check compares each
 later run of that configuration with them. The rows of ``fafe_csp`` come
-from the whole run on the GDS of r10 inside ``make signoff`` (``full``),
-those of ``fafe_csp_eco`` from the whole run of r11 (``eco_full``).
+from the whole run on the GDS of r15 inside ``make signoff`` (``full``),
+those of ``fafe_csp_eco`` from the whole run of r11 (``eco_full``), whose
+configuration is no longer in the repository.

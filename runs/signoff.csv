@@ -9,16 +9,16 @@ fafe_csp,core_area_um2,81370.9
 fafe_csp,die_area_um2,82620
 fafe_csp,excepted_endpoints,3026
 fafe_csp,exceptions,25
-fafe_csp,hold_slack_ns,0.006328
+fafe_csp,hold_slack_ns,0.006869
 fafe_csp,max_delays_ns,0.909
 fafe_csp,period_ns,0.909
-fafe_csp,power_mw,132.964
+fafe_csp,power_mw,132.958
 fafe_csp,resume_gbps,563.256
-fafe_csp,setup_slack_ns,0.009054
+fafe_csp,setup_slack_ns,0.008209
 fafe_csp,suspend_gbps,563.256
 fafe_csp,synth_cells,112216
 fafe_csp,timed_endpoints,180863
-fafe_csp,wire_length_um,986702
+fafe_csp,wire_length_um,986559
 fafe_csp_eco,bench_hash_evictions,0
 fafe_csp_eco,bench_hash_set_load,4
 fafe_csp_eco,bench_resume_latency_cycles,8

@@ -8,51 +8,51 @@ spills rays to the L1 when its 512 slots run short. It is one flat block in
 ASAP7 on a seven-layer stack (M1 to M7) with a 1.1 GHz core clock, eight
 256x128 register banks and four 128x64 header macros. The chip places 96 of
 them. Release 1.2 is a new layout with the function of release 1.1 and the
-pins of release 1.0. It is not signed off yet.
+pins of release 1.0, signed off in run r15.
 
 ![Layout of release 1.2, spare-cell groups marked](runs/r15_final.png)
 
 Final layout of release 1.2 (run r15), the 80 spare-cell groups in orange.
 
-| target | limit | release 1.2 | release 1.1 (r13) |
+| target | limit | release 1.2 (r15) | release 1.1 (r13) |
 | --- | --- | --- | --- |
-| core clock, setup | 909 ps (1.1 GHz), release aim +5 ps at SS | +9.1 ps at SS in func and capture, +50.0 ps in shift (sign-off, r14) | +5.3 ps at SS |
-| hold | met, release aim +5 ps at FF | +6.3 ps at FF in every mode (sign-off, r14); +4.2 ps in the flow after `eco_clock` (r15) | +2.6 ps at FF |
-| port skew | at most 45.45 ps (clk_core), release aim 40 ps at SS | 29.7 ps at SS (clk_mem 32.1 ps, limit 50 ps) (sign-off, r14) | 40.5 ps at SS |
-| clock-pin slew | at most 60 ps, release aim 54 ps at TT | **63.2 ps at TT on one register, failed** (sign-off, r14); after `eco_clock` no pin over 60 ps, worst 57.3 ps at SS (flow, r15) | 59.4 ps at TT |
-| clock-tree slew | at most 150 ps (own limit, 227 ps up to release 1.1) | 120.6 ps at SS, 123.1 ps at FF (`clock-slew`, r15) | 191.9 ps at SS (r11) |
-| pins, outline, SRAMs | equal to release 1.0's | `frozen` 5 of 5 (sign-off, r14) | 1,856 pins equal |
-| spare-cell groups | a group within about 20 um of every register | 80 groups, farthest register 18.0 um (`spare-check`, r14) | none |
-| clock latency to the port registers | within 10 ps of release 1.0's at SS and FF | clk_core -7.7/+3.8 ps, clk_mem -1.2/+2.2 ps at SS/FF (`clock-report`, r15) | release 1.0's tree |
-| hash, steps 1 to 8 with the shift | at most 4 shaders in a set, no eviction | 4 shaders, 0 evictions (sign-off bench, r14) | 4 shaders, 0 evictions |
-| suspend and resume wave, 32 rays | 32 cycles | 32 cycles (sign-off bench, r14) | 32 cycles |
-| resume latency | at most 9 cycles | 8 cycles (sign-off bench, r14) | 8 cycles |
+| core clock, setup | 909 ps (1.1 GHz), release aim +5 ps at SS | +8.2 ps at SS in func and capture, +51.3 ps in shift | +5.3 ps at SS |
+| hold | met, release aim +5 ps at FF | +6.9 ps at FF in every mode | +2.6 ps at FF |
+| port skew | at most 45.45 ps (clk_core), release aim 40 ps at SS | 30.1 ps at SS (clk_mem 31.7 ps, limit 50 ps) | 40.5 ps at SS |
+| clock-pin slew | at most 60 ps, release aim 54 ps at TT | 56.1 ps at TT (aim missed) | 59.4 ps at TT |
+| clock-tree slew | at most 150 ps (own limit, 227 ps up to release 1.1) | 120.6 ps at SS, 123.1 ps at FF (`clock-slew`) | 191.9 ps at SS (r11) |
+| pins, outline, SRAMs | equal to release 1.0's | `frozen` 5 of 5 | 1,856 pins equal |
+| spare-cell groups | a group within about 20 um of every register | 80 groups, farthest register 18.0 um (`spare-check`) | none |
+| clock latency to the port registers | within 10 ps of release 1.0's at SS and FF | clk_core -7.7/+3.8 ps, clk_mem -1.2/+2.2 ps at SS/FF (`clock-report`) | release 1.0's tree |
+| hash, steps 1 to 8 with the shift | at most 4 shaders in a set, no eviction | 4 shaders, 0 evictions | 4 shaders, 0 evictions |
+| suspend and resume wave, 32 rays | 32 cycles | 32 cycles | 32 cycles |
+| resume latency | at most 9 cycles | 8 cycles | 8 cycles |
 | die area | at most 82,620 um2 | 66,096 um2, release 1.0's L | 66,096 um2 |
 | utilisation over the L | about 46% at the start | 45.3% (r14 placement) | 45.1% |
-| SLVT share | at most 25% | 0.75% (`slvt-share`, r14) | 0.85% |
-| static IR drop | at most 3% per rail | 1.99% (12.5 mV) (sign-off, r14) | 1.99% |
-| power | no limit set | 133.0 mW at SS on the workload test (sign-off, r14) | 131.1 mW |
-| size | about 50,000 cells (estimate) | 112,216 at synthesis, 136,945 on the final layout (r14) | 112,385 and 133,184 |
-| coverage, mutants | 90% of lines and branches, 85% caught | 99.87% and 99.34%; 28 of 30, control 18 of 20 (sign-off, r14) | the same |
+| SLVT share | at most 25% | 0.75% (`slvt-share`) | 0.85% |
+| static IR drop | at most 3% per rail | 1.99% (12.5 mV) | 1.99% |
+| power | no limit set | 133.0 mW at SS on the workload test | 131.1 mW |
+| size | about 50,000 cells (estimate) | 112,216 at synthesis, 136,945 on the final layout | 112,385 and 133,184 |
+| coverage, mutants | 90% of lines and branches, 85% caught | 99.87% and 99.34%; 28 of 30, control 18 of 20 | the same |
 
-The release aims are our margins for release 1.2, since those of release
-1.1 were thin. Release 1.1's figures are run r13's.
+Release 1.2's figures are those of r15's whole sign-off run (SIGNOFF PASS)
+unless an own check is named; the own checks ran on r15 inside the same
+`make signoff`. The release aims are our margins for release 1.2, since
+those of release 1.1 were thin. Release 1.1's figures are run r13's.
 
 ## Status
 
 - Releases 1.0 (commit 01dfc68, run r10) and 1.1 (commit b7bb5e5, run r11)
   are signed off; run r13 signed both off again from a clean checkout.
-- Release 1.2 is **not signed off**. The whole sign-off run of its first
-  layout, r14, passed 28 checks and failed `clocks` on one register clock
-  pin, 63.2 ps at TT against 60 ps. The `eco_clock` stage moves that
-  register behind the nearest leaf buffer and routes the block again. Its
-  layout, r15, passes every own check; no completed whole sign-off run of
-  it is recorded.
-- Release aims missed: the clock-pin slew aim of 54 ps at TT (register
-  pins on one gated leaf read up to 57.3 ps at SS), hold +4.2 ps at FF in
-  the flow's figure on r15 (aim +5 ps), and G8's 5 hours for `make
-  signoff` (about 5 h 17 min of stages and 2 h of sign-off on 8 and 14
-  threads, see *Release history*).
+- Release 1.2 is signed off: run r15, SIGNOFF PASS with 29 checks passed
+  and every own check passed (run record r15). Its first layout, r14,
+  failed `clocks` on one register clock pin (63.2 ps at TT); the
+  `eco_clock` stage moved that register behind the nearest leaf buffer and
+  routed the block again.
+- Release aims missed: clock-pin slew 56.1 ps at TT against the aim of
+  54 ps (register pins on one gated leaf), and G8's 5 hours for `make
+  signoff` (5 h 17 min of stages on 8 threads, `eco_clock` on 14, and 2 h
+  of sign-off; see *Release history*).
 - Open from earlier releases:
   - SRAM timing and power are estimates, because the macro views are
     typical only, and the timing models hold no early clock-to-output.
