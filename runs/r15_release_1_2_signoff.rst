@@ -28,10 +28,11 @@ attempt                                    result
 =========================================  ===========================================================
 move the register, route the two nets      DRT-1231 on ``u_gather.bin_tail[222]/D``, an untouched
                                            net, after 2 min of routing
-the same, nets without access routed too   DRT-1231 on two scan-enable pins; third try read 4,917
-                                           violations (3,116 metal spacing on M2, 1,723 on M1) after
-                                           its first iteration and 4,883 after the second, then
-                                           DRT-1231 again; stopped after 63 min
+the same, nets without access routed too   first try DRT-1231 on the same pin, second on two
+                                           scan-enable pins; the third read 4,917 violations (3,116
+                                           metal spacing on M2, 1,723 on M1) after its first
+                                           iteration and 4,883 in the second, then DRT-1231 on two
+                                           more pins; stopped after 63 min
 move the register, route the whole block   0 violations after 44 min of detailed routing on 14 threads
 =========================================  ===========================================================
 
