@@ -108,8 +108,14 @@ verdict                                FAIL (clocks)    PASS
 =====================================  ===============  ===============
 
 The worst clock pin at TT is now
-``g_pair[2].u_pair.g_write_entry[1].entry[16]`` on a gated leaf, 56.1 ps,
-over the release aim of 54 ps. Hold at FF reads +6.9 ps at sign-off,
+``g_pair[2].u_pair.g_write_entry[1].entry[16]``, 56.1 ps, over the release
+aim of 54 ps. On the sign-off parasitics at TT, five register clock pins
+read over 54 ps, all on
+``clknet_4_5__leaf_g_pair[2].u_pair.g_write_entry[1].u_gate.gated_clk``:
+a ``BUFx24`` at (188, 127) um drives eight registers at x = 212 to 215 um,
+y = 98 to 107 um, over 10.7 fF of wire. The net drives no buffer, so
+``eco_clock`` has none to move them behind; a new leaf buffer beside them
+would be needed. Hold at FF reads +6.9 ps at sign-off,
 against +4.2 ps in the flow's own report; the worst hold path at sign-off
 is ``spl_rsp_data[164]`` into ``u_spill_link.response_data[164]``.
 

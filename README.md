@@ -50,9 +50,11 @@ those of release 1.1 were thin. Release 1.1's figures are run r13's.
   `eco_clock` stage moved that register behind the nearest leaf buffer and
   routed the block again.
 - Release aims missed: clock-pin slew 56.1 ps at TT against the aim of
-  54 ps (register pins on one gated leaf), and G8's 5 hours for `make
-  signoff` (5 h 17 min of stages on 8 threads, `eco_clock` on 14, and 2 h
-  of sign-off; see *Release history*).
+  54 ps. Five pins are over 54 ps, all among the eight registers of one
+  gated net whose `BUFx24` stands about 50 um away; a leaf buffer beside
+  them, with the block routed again, is the fix left.
+- G8's 5 hours for `make signoff` are missed: 5 h 17 min of stages (8
+  threads, `eco_clock` on 14) and 2 h of sign-off (*Release history*).
 - Open from earlier releases:
   - SRAM timing and power are estimates, because the macro views are
     typical only, and the timing models hold no early clock-to-output.
