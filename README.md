@@ -89,8 +89,8 @@ at its first mapping. The test command, as CI runs it:
 It runs `make bench` (the signoff command's `lock`, `design`, `bench`,
 `coverage` and `mutants`) and `make bins-check` beside the flow through
 detailed placement and its checks, and `signoff run --early` (logs in
-`build/ci/`). `.ci/run` passed at commit f7fbc91 in a fresh clone with an
-empty `HOME`, in 702 s at low priority beside a sign-off run.
+`build/ci/`). `.ci/run` passed at commit 1f694e6 in a fresh clone with an
+empty `HOME`, in 721 s.
 
 - `make synth`, `place`, `cts`, `global_route`, `route`, `eco`, `eco_vt`,
   `eco_clock`, `finish` and `gds` build the stages into `build/fafe_csp/`.
