@@ -354,7 +354,7 @@ be read back.
      - ``value[15:0]``, core cycles
      - 1024
      - Age-out threshold of every bin from the next cycle on. 0 disables
-       age-out.
+       age-out, and bins then issue only by the other rules in Gather.
    * - 3
      - none
      -
@@ -563,7 +563,8 @@ rays for each pair.
   only then is it tagged with the new shader. The insert waits meanwhile
   (``ntf_ready`` low, or the refill held). Spill pops go on.
 - A bin's age counts core cycles from the insert that made it non-empty, and
-  restarts at every wave that it issues.
+  restarts at every wave that it issues. It stops at 65,535 and does not
+  wrap, so a limit from 1 to 65,535 is met however long age-out was off.
 
 The bin lookup of an insert takes two cycles, and an eviction starts in the
 second. The insert that the block takes in during the next cycle, right
@@ -612,7 +613,12 @@ A bin issues a wave when any of these holds:
 - every pair list holds at least 8 rays,
 - its lists hold at least 32 rays in all,
 - its age has reached the age limit (age limit not zero),
-- it is being evicted.
+- it is being evicted,
+- the spill ring is full while ``sus_ready`` is held low for lack of slots,
+  since only waves can then free a slot.
+
+A bin whose age reaches the limit issues within ``NUM_BINS`` + 1 cycles, as
+the age check visits one bin a cycle.
 
 A wave takes the oldest min(count, 8) rays of each pair list, so it holds at
 most 32 rays and at most 8 from any pair. When several bins can issue, the
@@ -783,11 +789,14 @@ Where requests meet
      - Outcome
    * - Suspend write and resume read on one bank
      - Each bank serves one access a cycle, and the two banks of a pair serve
-       two different requests in the same cycle. The resume read wins when the
-       resume wave is all-live. Otherwise the suspend write wins when its wave
-       is all-live. When neither is, the write goes first. The two never name
-       the same slot, since one is filling and the other issued. With both
-       waves all-live each direction still moves one beat a cycle.
+       two different requests in the same cycle. A wave is all-live when all
+       four register groups are live (``res_wave_groups`` 1111 on resume).
+       The resume read wins when the wave that it belongs to is all-live,
+       including reads still queued after the next wave has started.
+       Otherwise the suspend write wins when its wave is all-live. When
+       neither is, the write goes first. The two never name the same slot,
+       since one is filling and the other issued. With both waves all-live
+       each direction still moves one beat a cycle.
    * - Spill read or refill write against the streams
      - Served after the streams, refill before spill, until it has waited the
        bound in Spill and refill rules.

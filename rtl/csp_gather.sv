@@ -10,6 +10,7 @@ module csp_gather
   input  logic [15:0]                      hash_key,
   input  logic [1:0]                       hash_shift,
   input  logic [15:0]                      age_limit,
+  input  logic                             pool_stuck,    // spill ring full with a pair below its reserve
 
   // NOTIFICATIONS AND REFILLS
   input  logic                             note_valid,
@@ -623,6 +624,19 @@ module csp_gather
   end
 
   // ISSUE REQUESTS
+  // With the spill ring full and a pair below its reserve, only waves can
+  // free slots, so every bin issues as if aged. Without this the pool stops
+  // for good when age-out is off.
+  logic drain;
+
+  always_ff @(posedge clk) begin
+    if (!rst_local_n) begin
+      drain <= 1'b0;
+    end else begin
+      drain <= pool_stuck;
+    end
+  end
+
   logic [NUM_BINS-1:0] want;
   logic [NUM_BINS-1:0] want_after;
   logic [NUM_BINS-1:0] issue_after;                // bins above the last one issued
@@ -655,7 +669,7 @@ module csp_gather
         expired = expired && !n3_restart;
       end
       want[b] = valid && (walking == 4'b0000)
-                && (ripe || expired || (evict_active && (evict_bin == BIN_BITS'(b))));
+                && (ripe || expired || drain || (evict_active && (evict_bin == BIN_BITS'(b))));
     end
   end
 
@@ -1019,12 +1033,21 @@ module csp_gather
   // One bin is checked against the age limit per cycle, in two stages, so a
   // bin ages out at most NUM_BINS + 1 cycles late. A sample taken while N3
   // restarts the bin is dropped, and a restart wins over a set.
+  // The age difference wraps at 2^16. Every bin is sampled at least once in
+  // the upper half of that range, so a sample in the lower half after one in
+  // the upper half means 65,536 cycles or more, and the age then stays full.
   logic [BIN_BITS-1:0] age_scan;
   logic [BIN_BITS-1:0] age_bin;
   logic [15:0]         age_birth;
   logic                age_valid;
+  logic                age_high_seen;
+  logic                age_full_seen;
   logic [15:0]         age_now;
+  logic                age_wrapped;
+  logic                age_over;
   logic                age_found;
+  logic [NUM_BINS-1:0] age_high;                     // sampled at 32,768 cycles or more
+  logic [NUM_BINS-1:0] age_full;                     // 65,536 cycles or more
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -1037,12 +1060,16 @@ module csp_gather
   end
 
   always_ff @(posedge clk) begin
-    age_bin   <= age_scan;
-    age_birth <= bin_birth[age_scan];
+    age_bin       <= age_scan;
+    age_birth     <= bin_birth[age_scan];
+    age_high_seen <= age_high[age_scan];
+    age_full_seen <= age_full[age_scan];
   end
 
-  assign age_now   = now - age_birth;
-  assign age_found = age_valid && (age_limit != 16'd0) && (age_now >= age_limit);
+  assign age_now     = now - age_birth;
+  assign age_wrapped = age_high_seen && !age_now[15];
+  assign age_over    = age_full_seen || age_wrapped || (age_now >= age_limit);
+  assign age_found   = age_valid && (age_limit != 16'd0) && age_over;
 
   // BIN STORAGE
   // Every bin has three clock gates: one for the fields that each write
@@ -1147,11 +1174,23 @@ module csp_gather
 
     always_ff @(posedge clk) begin
       if (!rst_local_n) begin
-        aged[b] <= 1'b0;
+        aged[b]     <= 1'b0;
+        age_high[b] <= 1'b0;
+        age_full[b] <= 1'b0;
       end else if (n3_here[b] && (n3_restart || !n3_valid)) begin
-        aged[b] <= 1'b0;
-      end else if (age_found && (age_bin == BIN_BITS'(b))) begin
-        aged[b] <= 1'b1;
+        aged[b]     <= 1'b0;
+        age_high[b] <= 1'b0;
+        age_full[b] <= 1'b0;
+      end else if (age_valid && (age_bin == BIN_BITS'(b))) begin
+        if (age_found) begin
+          aged[b] <= 1'b1;
+        end
+        if (age_now[15]) begin
+          age_high[b] <= 1'b1;
+        end
+        if (age_wrapped) begin
+          age_full[b] <= 1'b1;
+        end
       end
     end
   end

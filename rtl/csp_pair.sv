@@ -172,6 +172,7 @@ module csp_pair
   // straight from flops.
   logic [3:0]              read_count;
   logic [RESUME_READS-1:0] read_bank;
+  logic [RESUME_READS-1:0] read_live;               // the read's wave is all-live
   logic [7:0]              read_word [RESUME_READS];
   logic                    read_pending;
   logic                    grant_read;
@@ -181,22 +182,27 @@ module csp_pair
 
   for (genvar i = 0; i < RESUME_READS; i++) begin : g_read_entry
     logic       shift_bank;
+    logic       shift_live;
     logic [7:0] shift_word;
 
     if (i == RESUME_READS - 1) begin : g_last
       assign shift_bank = 1'b0;
+      assign shift_live = 1'b0;
       assign shift_word = '0;
     end else begin : g_inner
       assign shift_bank = read_bank[i+1];
+      assign shift_live = read_live[i+1];
       assign shift_word = read_word[i+1];
     end
 
     always_ff @(posedge clk) begin
       if (rr_valid && (read_slot == 4'(i))) begin
         read_bank[i] <= rr_bank;
+        read_live[i] <= rr_all_live;
         read_word[i] <= rr_word;
       end else if (grant_read) begin
         read_bank[i] <= shift_bank;
+        read_live[i] <= shift_live;
         read_word[i] <= shift_word;
       end
     end
@@ -212,12 +218,11 @@ module csp_pair
 
   assign read_pending = (read_count != 4'd0);
 
-  // The resume wave's all-live flag only steers arbitration, so a cycle of lag is harmless.
+  // The head read's flag steers arbitration. The queue has no reset, so the
+  // flag is qualified to keep it known after reset.
   logic read_all_live;
 
-  always_ff @(posedge clk) begin
-    read_all_live <= rr_all_live;
-  end
+  assign read_all_live = read_pending && read_live[0];
 
   // REFILL WRITE BUFFER
   logic           refill_valid;

@@ -253,6 +253,7 @@ module csp_resume
   logic       seq_issue;
   logic       seq_free;
   logic       seq_start;
+  logic       seq_all_live;
 
   assign wave_taken = res_wave_valid && res_wave_ready;
 
@@ -354,12 +355,12 @@ module csp_resume
     if (!rst_local_n) begin
       seq_active    <= 1'b0;
       start_pending <= 1'b0;
-      rr_all_live   <= 1'b0;
+      seq_all_live  <= 1'b0;
     end else begin
       if (seq_start) begin
         seq_active    <= 1'b1;
         start_pending <= 1'b0;
-        rr_all_live   <= offer_all_live;
+        seq_all_live  <= offer_all_live;
       end else begin
         if (seq_issue && (seq_left == 6'd1)) begin
           seq_active <= 1'b0;
@@ -392,12 +393,16 @@ module csp_resume
     end
   end
 
-  // Bank read requests, registered toward the pairs.
+  // Bank read requests, registered toward the pairs. Each request carries
+  // its own wave's all-live flag, because the last reads of a wave are still
+  // queued in the pairs when the next wave starts.
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
-      rr_valid <= '0;
+      rr_valid    <= '0;
+      rr_all_live <= 1'b0;
     end else begin
-      rr_valid <= seq_issue ? seq_lanes : 4'b0000;
+      rr_valid    <= seq_issue ? seq_lanes : 4'b0000;
+      rr_all_live <= seq_issue && seq_all_live;
     end
   end
 

@@ -9,6 +9,7 @@ module csp_spill
   // CONFIGURATION AND POOL STATE
   input  logic [31:7]        spill_base,
   output logic               ring_idle,
+  output logic               ring_full,
   input  logic [3:0][7:0]    free_count,
   input  logic [3:0]         ready_rays,
 
@@ -105,7 +106,6 @@ module csp_spill
   logic [RING_BITS:0]  done;                       // oldest entry whose refill is not finished
   logic [QUEUE_BITS:0] queue_count;
   logic [RING_BITS:0]  ring_count;
-  logic                ring_full;
   logic                queue_full;
   logic                queue_empty;
 

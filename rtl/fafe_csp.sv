@@ -107,6 +107,7 @@ module fafe_csp
   logic [15:0]          beat_mask;
   logic [511:0]         beat_data;
   logic                 accept_ok;
+  logic                 ring_full;
 
   // SLOTTED BEATS
   logic                 slotted_valid;
@@ -428,6 +429,7 @@ module fafe_csp
     .hash_key             (hash_key),
     .hash_shift           (hash_shift),
     .age_limit            (age_limit),
+    .pool_stuck           (ring_full && !accept_ok),
     .note_valid           (note_valid),
     .note_ready           (note_ready),
     .note_slot            (note_slot),
@@ -520,6 +522,7 @@ module fafe_csp
     .scan_en              (scan_en),
     .spill_base           (spill_base),
     .ring_idle            (ring_idle),
+    .ring_full            (ring_full),
     .free_count           (free_count),
     .ready_rays           (ready_rays),
     .pop_req_valid        (pop_req_valid),

@@ -215,6 +215,7 @@ package csp_ref_model_pkg;
     bit [1:0]    hash_shift_before;
     longint      hash_packet_cycle;
     bit [15:0]   age_limit;
+    longint      age_packet_cycle;       // edge of the last select 2 packet
     bit [31:0]   base_active;
     bit [31:0]   base_pending;
     bit          base_change;
@@ -227,6 +228,7 @@ package csp_ref_model_pkg;
     int          max_latency;
     int          max_resume_wave_cycles;
     int          full_resume_waves;
+    int          slow_resume_waves;      // of those, waves over 32 cycles while the rate is checked
     bit          check_latency;
     longint      last_wave_cycle [int];
 
@@ -302,6 +304,7 @@ package csp_ref_model_pkg;
       max_resume_wave_cycles = 0;
       max_suspend_wave_cycles = 0;
       full_resume_waves = 0;
+      slow_resume_waves = 0;
       full_suspend_waves = 0;
       behind_joined = 0;
       behind_waited = 0;
@@ -346,6 +349,7 @@ package csp_ref_model_pkg;
       open_refill = -1;
       open_settings.delete();
       age_limit = 16'd1024;
+      age_packet_cycle = -1;
       base_active = 32'd0;
       base_pending = 32'd0;
       base_change = 0;
@@ -454,6 +458,7 @@ package csp_ref_model_pkg;
         end
         2'd2: begin
           age_limit = value[15:0];
+          age_packet_cycle = now;
           if (bins_followed && age_limit != 0) age_out_bins();
         end
         default: ;
@@ -951,7 +956,10 @@ package csp_ref_model_pkg;
       if (w.count == 32 && w.groups == 4'hf && w.ready_during_beats) begin
         full_resume_waves++;
         if (cycles > max_resume_wave_cycles) max_resume_wave_cycles = cycles;
-        if (check_rate && cycles > WAVE_BEATS) error($sformatf("full all-live resume wave took %0d cycles", cycles));
+        if (check_rate && cycles > WAVE_BEATS) begin
+          slow_resume_waves++;
+          error($sformatf("full all-live resume wave of shader %0h took %0d cycles", w.shader, cycles));
+        end
       end
       foreach (w.ids[i]) begin
         csp_ray ray;

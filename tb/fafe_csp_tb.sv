@@ -350,7 +350,7 @@ module fafe_csp_tb;
   //==========================================================================
   // NOTIFICATION DRIVER
   //==========================================================================
-  typedef enum {NTF_NONE, NTF_FULL, NTF_RANDOM} ntf_policy_e;
+  typedef enum {NTF_NONE, NTF_FULL, NTF_RANDOM, NTF_DELAYED} ntf_policy_e;
 
   bit [31:0]    ntf_q [$];
   int           ntf_gap_pct = 0;
@@ -484,6 +484,53 @@ module fafe_csp_tb;
       end
     end
   end
+
+  // DELAYED NOTIFICATIONS
+  // NTF_DELAYED notifies every ray ntf_delay_min to ntf_delay_max cycles after
+  // its slot response, with the shader of its wave in wave_shader, else with
+  // the shaders in turn. Rays already queued are notified even after the
+  // policy changes.
+  int        ntf_delay_min = 1;
+  int        ntf_delay_max = 1;
+  bit [15:0] wave_shader [int];
+  int        delayed_slot [$];
+  bit [15:0] delayed_shader [$];
+  longint    delayed_due [$];
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && ntf_policy == NTF_DELAYED) begin
+      for (int p = 0; p < 4; p++) begin
+        int id;
+        id = take_waiting(p);
+        while (id >= 0) begin
+          delayed_slot.push_back(model.rays[id].slot);
+          if (wave_shader.exists(int'(model.rays[id].wave))) delayed_shader.push_back(wave_shader[int'(model.rays[id].wave)]);
+          else delayed_shader.push_back(next_shader());
+          delayed_due.push_back(core_cycle + $urandom_range(ntf_delay_max, ntf_delay_min) - 1);
+          id = take_waiting(p);
+        end
+      end
+    end
+
+    begin
+      int i;
+      i = 0;
+      while (i < delayed_due.size()) begin
+        if (delayed_due[i] <= core_cycle) begin
+          notify_slot(delayed_slot[i], delayed_shader[i]);
+          delayed_slot.delete(i);
+          delayed_shader.delete(i);
+          delayed_due.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    end
+  end
+
+  function automatic int notifications_due();
+    return delayed_due.size() + ntf_q.size();
+  endfunction
 
   //==========================================================================
   // RESUME DRIVER
@@ -813,6 +860,7 @@ module fafe_csp_tb;
   int            refill_responses = 0;
   longint        last_write_mem_cycle = 0;
   longint        last_response_mem_cycle = 0;
+  int            ring_entries = 0;                   // written and not yet read, valid without a memory reset
 
   always @(posedge clk_mem) begin
     if (mem_reset_age >= mem_grace || core_reset_age_mem >= bridge_grace) begin
@@ -827,6 +875,7 @@ module fafe_csp_tb;
           (!spl_req_valid || prev_req != {spl_req_write, spl_req_addr, spl_req_data, spl_req_mask}))
         model.error("spl_req_valid or its payload changed before the handshake");
     end
+    if (!rst_core_n) ring_entries = 0;
     prev_req_valid = spl_req_valid;
     prev_req_ready = spl_req_ready;
     prev_req = {spl_req_write, spl_req_addr, spl_req_data, spl_req_mask};
@@ -839,6 +888,8 @@ module fafe_csp_tb;
           spill_writes++;
           last_write_mem_cycle = mem_cycle;
         end
+        if (spl_req_write && spl_req_addr[6:0] == 7'd64) ring_entries++;
+        if (!spl_req_write && spl_req_addr[6:0] == 7'd0) ring_entries--;
       end
       if (spl_rsp_valid && spl_rsp_ready) begin
         model.spill_response(rsp_addr_shown);
@@ -934,6 +985,9 @@ module fafe_csp_tb;
   task automatic flush_core_stimulus();
     sus_q.delete();
     ntf_q.delete();
+    delayed_slot.delete();
+    delayed_shader.delete();
+    delayed_due.delete();
     foreach (wave_reserved[i]) wave_reserved[i] = 0;
     quads_enqueued = 0;
     core_epoch++;
@@ -1275,6 +1329,14 @@ module fafe_csp_tb;
   //--------------------------------------------------------------------------
   // BANK ARBITRATION (DR2)
   //--------------------------------------------------------------------------
+  // The beats of the last sparse wave can still be streaming when the
+  // all-live waves are notified, so the wait is for a beat of an all-live
+  // wave and not for any beat.
+  function automatic bit all_live_streaming();
+    foreach (model.waves[i]) if (model.waves[i].groups == 4'hf && model.waves[i].beats > 0) return 1;
+    return 0;
+  endfunction
+
   task automatic test_arbitration();
     int slots [$];
     int duplex;
@@ -1305,7 +1367,7 @@ module fafe_csp_tb;
     duplex = duplex_cycles;
     full_before = model.full_resume_waves;
     model.check_rate = 1;
-    while (!(res_valid && res_ready)) @(posedge clk_core);
+    while (!all_live_streaming()) @(posedge clk_core);
     for (int w = 0; w < 8; w++) void'(send_wave(32'hffff_ffff, 16'hf0f0));
     wait_responses();
     wait_waves();
@@ -3394,6 +3456,218 @@ module fafe_csp_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // AGE LIMIT AFTER LONG AGES
+  //--------------------------------------------------------------------------
+  // A new limit applies from the edge after its packet, and the age check
+  // then reaches a bin within NUM_BINS + 1 cycles. AGE_ISSUE_EDGES carry the
+  // issue on to res_wave_valid. It is taken from the earliest res_wave_valid
+  // after a reset, edge 26 for a ray notified at edge 12 with age limit 1 in
+  // a bin that the check reaches first, less the two-cycle bin lookup.
+  localparam int BIN_LOOKUP = 2;
+  localparam int AGE_ISSUE_EDGES = 26 - 12 - BIN_LOOKUP;
+  localparam int AGE_OFF_CYCLES = 65836;
+
+  // One ray of a shader that has no bin, notified at once
+  task automatic lone_ray(bit [15:0] shader, output longint notified);
+    int wave;
+    wave = send_wave(32'h0000_0001, 16'h000f);
+    wait_responses();
+    model.last_wave_cycle.delete(int'(shader));
+    notify_wave(wave, shader);
+    while (ready_rays_of(shader) == 0) @(posedge clk_core);
+    notified = -1;
+    foreach (model.rays[id]) if (model.rays[id].wave == wave) notified = model.rays[id].notify_cycle;
+  endtask
+
+  task automatic wave_of(bit [15:0] shader, longint deadline, output longint at);
+    while (!model.last_wave_cycle.exists(int'(shader)) && core_cycle < deadline) @(posedge clk_core);
+    at = model.last_wave_cycle.exists(int'(shader)) ? model.last_wave_cycle[int'(shader)] : -1;
+  endtask
+
+  task automatic test_age_limit();
+    bit [15:0] shader;
+    bit [15:0] limits [2] = '{16'd65535, 16'd65534};
+    longint    notified;
+    longint    packet;
+    longint    latest;
+    longint    at;
+
+    // age-out off for longer than 2^16 cycles, then a limit of 1000
+    cfg(2, 32'd0);
+    shader = shader_in_set(1, 3);
+    lone_ray(shader, notified);
+    while (core_cycle < notified + AGE_OFF_CYCLES) @(posedge clk_core);
+    if (model.last_wave_cycle.exists(int'(shader))) model.error("wave issued with age-out off and one ray in the bin");
+    cfg(2, 32'd1000);
+    while (model.age_limit != 16'd1000) @(posedge clk_core);
+    packet = model.age_packet_cycle;
+    latest = packet + 1 + (NUM_BINS + 1) + AGE_ISSUE_EDGES;
+    wave_of(shader, packet + 2000, at);
+    $display("age: bin %0d cycles old at a limit of 1000, wave %0d edges after the packet, %0d allowed",
+             packet - notified, at < 0 ? -1 : at - packet, latest - packet);
+    if (at < 0 || at > latest)
+      model.error($sformatf("bin %0d cycles old at a select 2 packet with limit 1000: wave header %s, due by edge %0d after the packet",
+                            packet - notified, at < 0 ? "missing 2000 edges later" : $sformatf("%0d edges after the packet", at - packet), latest - packet));
+    wait_waves();
+
+    // limits at the top of the range, from the insert on
+    foreach (limits[k]) begin
+      cfg(2, 32'(limits[k]));
+      wait_responses();
+      shader = shader_in_set(2 + k, 3);
+      lone_ray(shader, notified);
+      latest = notified + BIN_LOOKUP + limits[k] + (NUM_BINS + 1) + AGE_ISSUE_EDGES;
+      wave_of(shader, latest + 500, at);
+      $display("age: limit %0d, wave %0d cycles after the notification, %0d to %0d allowed",
+               limits[k], at < 0 ? -1 : at - notified, limits[k], latest - notified);
+      if (at < 0 || at > latest || at < notified + limits[k])
+        model.error($sformatf("age limit %0d: wave header %s, due %0d to %0d cycles after the notification",
+                              limits[k], at < 0 ? "missing" : $sformatf("%0d cycles after the notification", at - notified),
+                              limits[k], latest - notified));
+      wait_waves();
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // RING FULL WITH AGE-OUT OFF
+  //--------------------------------------------------------------------------
+  // The SM presents a beat in every cycle and rays are notified 1 to 100
+  // cycles after their slot responses, spread over every bin. The pool and
+  // the ring fill after about 30,000 cycles, and only the issue of bins that
+  // are neither full nor aged can then free slots.
+  //
+  // SUSPEND_STALL_BOUND covers a notification delay of 100 cycles, the
+  // bin lookup, the pass of the age check over every bin and one wave of 32
+  // beats from each bin, each after its 9-cycle resume latency, before the
+  // slots of a pair are free again. It is far below the largest age limit.
+  localparam int RING_FULL_CYCLES = 32000;
+  localparam int SUSPEND_STALL_BOUND = 100 + BIN_LOOKUP + (NUM_BINS + 1) + AGE_ISSUE_EDGES + NUM_BINS * (32 + 9);
+
+  int sus_stall_cycles = 0;          // cycles in a row with a beat presented and sus_ready low
+  int sus_stall_longest = 0;
+  int stuck_cycles = 0;              // cycles with the ring full and sus_ready low
+  int stuck_waves = 0;               // waves handshaked then
+  int stuck_partial_waves = 0;       // of those, waves below 32 rays
+
+  always @(posedge clk_core) begin
+    bit stuck;
+    sus_stall_cycles = (rst_core_n && sus_valid && !sus_ready) ? sus_stall_cycles + 1 : 0;
+    if (sus_stall_cycles > sus_stall_longest) sus_stall_longest = sus_stall_cycles;
+    stuck = rst_core_n && sus_valid && !sus_ready && (ring_entries == RING_ENTRIES);
+    if (stuck) stuck_cycles++;
+    if (stuck && res_wave_valid && res_wave_ready) begin
+      stuck_waves++;
+      if (res_wave_count < 6'd32) stuck_partial_waves++;
+    end
+  end
+
+  task automatic test_ring_full();
+    longint stop;
+    longint full_at;
+
+    cfg(2, 32'd0);
+    use_shaders(NUM_BINS);
+    ntf_delay_min = 1;
+    ntf_delay_max = 100;
+    wave_shader.delete();
+    ntf_policy = NTF_DELAYED;
+    res_ready_pct = 100;
+    res_wave_ready_pct = 100;
+    l1_req_ready_pct = 100;
+    l1_rsp_pct = 100;
+    l1_latency_min = 5;
+    l1_latency_max = 5;
+    sus_stall_longest = 0;
+    stuck_cycles = 0;
+    stuck_waves = 0;
+    stuck_partial_waves = 0;
+    full_at = -1;
+
+    stop = core_cycle + RING_FULL_CYCLES;
+    while (core_cycle < stop) begin
+      while (sus_q.size() < 64) void'(send_wave(32'hffff_ffff, random_mask()));
+      @(posedge clk_core);
+      if (full_at < 0 && ring_entries == RING_ENTRIES) full_at = core_cycle;
+      if (sus_stall_cycles > SUSPEND_STALL_BOUND) begin
+        model.error($sformatf("sus_ready low for %0d cycles with a beat presented, %0d allowed: %0d entries in the ring, %0d waiting, %0d ready, slots held %0d/%0d/%0d/%0d",
+                              sus_stall_cycles, SUSPEND_STALL_BOUND, ring_entries, model.rays_in_state(RAY_WAITING), model.rays_in_state(RAY_READY),
+                              model.slots_held(0), model.slots_held(1), model.slots_held(2), model.slots_held(3)));
+        // the packet that could turn age-out on waits behind the held beat
+        finish_run();
+      end
+    end
+
+    $display("ring full: first full at %0d cycles, %0d cycles full with sus_ready low, %0d waves then (%0d below 32 rays), longest suspend stall %0d cycles, %0d allowed",
+             full_at < 0 ? -1 : full_at - (stop - RING_FULL_CYCLES), stuck_cycles, stuck_waves, stuck_partial_waves, sus_stall_longest, SUSPEND_STALL_BOUND);
+    if (full_at < 0) model.error("the spill ring never filled");
+    if (stuck_partial_waves == 0) model.error("no wave below 32 rays issued while the ring was full and sus_ready low");
+    wait_responses(20000);
+    ntf_policy = NTF_NONE;
+    while (notifications_due() > 0) @(posedge clk_core);
+
+    // Refills go one ray at a time, about 60 cycles each, so a full ring
+    // takes longer than the usual drain.
+    drain(80000);
+    l1_latency_min = 2;
+    l1_latency_max = 6;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // ALL-LIVE RESUME BESIDE SPARSE SUSPEND
+  //--------------------------------------------------------------------------
+  // Eight full all-live bins wait behind res_wave_ready. Eight sparse waves
+  // then suspend at one beat a cycle, so the last reads of each all-live
+  // wave meet suspend writes after the next wave has started. The SM starts
+  // taking waves as the sparse waves start, since a later start lets a pair
+  // fall below its spill threshold, and the rate holds only without spills.
+  task automatic all_live_round(bit [15:0] mask);
+    int full_before;
+    int slow_before;
+    int writes_before;
+    int waited;
+
+    res_wave_ready_pct = 0;
+    res_ready_pct = 0;
+    ntf_delay_min = 1;
+    ntf_delay_max = 1;
+    wave_shader.delete();
+    ntf_policy = NTF_DELAYED;
+    for (int w = 0; w < 8; w++) wave_shader[send_wave(32'hffff_ffff, 16'hffff)] = 16'h0500 + 16'(w);
+    wait_responses();
+    while (notifications_due() > 0) @(posedge clk_core);
+    cycles(300);
+
+    full_before = model.full_resume_waves;
+    slow_before = model.slow_resume_waves;
+    writes_before = spill_writes;
+    model.check_rate = 1;
+    for (int w = 0; w < 8; w++) wave_shader[send_wave(32'hffff_ffff, mask)] = 16'h0600 + 16'(w);
+    res_wave_ready_pct = 100;
+    res_ready_pct = 100;
+    wait_responses();
+    waited = 0;
+    while ((model.live_rays() > 0 || model.waves_open() > 0) && waited < 4000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 4000) model.error($sformatf("%0d rays left 4000 cycles after the SM took waves again beside suspend mask %h", model.live_rays(), mask));
+    model.check_rate = 0;
+    ntf_policy = NTF_NONE;
+    $display("all-live resume: suspend mask %h, %0d full all-live waves, %0d over 32 cycles, %0d spill writes",
+             mask, model.full_resume_waves - full_before, model.slow_resume_waves - slow_before, spill_writes - writes_before);
+    if (spill_writes != writes_before) model.error($sformatf("%0d spill writes beside suspend mask %h, the ring must stay empty", spill_writes - writes_before, mask));
+    if (model.full_resume_waves - full_before != 8)
+      model.error($sformatf("%0d full all-live resume waves measured beside suspend mask %h, 8 expected", model.full_resume_waves - full_before, mask));
+  endtask
+
+  task automatic test_all_live_resume();
+    bit [15:0] masks [4] = '{16'h00f0, 16'hf000, 16'h8000, 16'hf0f0};
+    cfg(2, 32'd0);
+    wait_responses();
+    foreach (masks[m]) all_live_round(masks[m]);
+  endtask
+
+  //--------------------------------------------------------------------------
   // CAPTURE MODE
   //--------------------------------------------------------------------------
   task automatic test_capture();
@@ -3420,8 +3694,23 @@ module fafe_csp_tb;
   int     seed = 1;
   longint watchdog_ns;
 
+  // A run takes one test or several, separated by commas, with a drain between them.
+  function automatic void test_list(string text, output string names [$]);
+    int from;
+    names.delete();
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
+    string names [$];
     void'($value$plusargs("test=%s", test));
+    test_list(test, names);
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
@@ -3433,7 +3722,16 @@ module fafe_csp_tb;
     end
     $display("fafe_csp_tb: test %s seed %0d clk_core %0.3f ns", test, seed, period_ns);
     start();
-    case (test)
+    foreach (names[i]) begin
+      if (i > 0) drain();
+      run_test(names[i]);
+    end
+    drain();
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload":     test_workload();
       "directed": begin
         test_gather();
@@ -3458,11 +3756,12 @@ module fafe_csp_tb;
       "capture":      test_capture();
       "hash":         test_hash();
       "ways":         test_ways();
-      default:        model.error($sformatf("unknown test %s", test));
+      "age_limit":    test_age_limit();
+      "ring_full":    test_ring_full();
+      "all_live_resume": test_all_live_resume();
+      default:        model.error($sformatf("unknown test %s", name));
     endcase
-    drain();
-    finish_run();
-  end
+  endtask
 
   task automatic finish_run();
     model.report_left();
@@ -3483,9 +3782,17 @@ module fafe_csp_tb;
 
   initial begin
     string name;
+    string names [$];
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    watchdog_ns = (name == "spill" || name == "backpressure" || name == "directed") ? 200000 : 100000;
+    test_list(name, names);
+    watchdog_ns = 0;
+    foreach (names[i]) begin
+      if (names[i] == "age_limit") watchdog_ns += 250000;
+      else if (names[i] == "ring_full") watchdog_ns += 150000;
+      else if (names[i] == "spill" || names[i] == "backpressure" || names[i] == "directed") watchdog_ns += 200000;
+      else watchdog_ns += 100000;
+    end
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     #(watchdog_ns * 1.0);
     model.error($sformatf("watchdog: test still running after %0d ns", watchdog_ns));
