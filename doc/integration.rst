@@ -445,14 +445,16 @@ and the two buffer inputs behind the port amount to 31.1 fF on ``clk_core``
 and 14.6 fF on ``clk_mem`` (OpenSTA on the final layout of r10, SS cell
 libraries and the ECO parasitics).
 
-The clock slew must stay within 227 ps at every pin of both trees, the
-clock ports included, in every mode and at every corner. *Design plan*,
-section Clocking, derives the limit from the SRAMs' characterisation. The
-hand-off SDC sets it with ``set_max_transition -clock_path``. The block is
-signed off with a ``BUFx4_ASAP7_75t_R`` driving each clock port, as every
-other input, which gives the net from ``clk_core`` to its root buffer the
-largest slew of the trees (191.9 ps at SS on r10). The top level must
-deliver each clock to its port with no more slew than that driver gives.
+In release 1.2 the clock slew must stay within 150 ps at every pin of both
+trees, the clock ports included, in every mode and at every corner. Release
+1.2's hand-off SDCs set it with ``set_max_transition -clock_path``, and
+those of releases 1.0 and 1.1 set 227 ps. *Design plan*, section Clocking,
+derives the limit from the SRAMs' characterisation. The block is signed off
+with a ``BUFx4_ASAP7_75t_R`` driving each clock port, as every other input.
+On r10 that driver gives the net from ``clk_core`` to its root buffer the
+largest slew of the trees (191.9 ps at SS), and on r15 the worst pin of the
+trees reads 120.6 ps at SS and 123.1 ps at FF. The top level must deliver
+each clock to its port with no more slew than that driver gives.
 
 The insertion delay runs from the clock port to every register and SRAM
 clock pin, midway between the early and late arrival with the SDC's derates
@@ -598,9 +600,9 @@ flush waits for both domains.
    * - ``rst_mem_n`` alone
      - The memory side and the L1's port are reset, and responses the L1
        owed are lost. The suspend, resume and notification ports keep
-       working. Rays whose spill writes were not all handshaked are written
-       again, refills in flight are abandoned and read again later, so no
-       ray is lost or duplicated.
+       working. Rays whose spill the core side has not yet seen completed
+       are written again with the same data, refills in flight are abandoned
+       and read again later, so no ray is lost or duplicated.
    * - Both
      - As ``rst_core_n`` alone, with the memory side reset too
 
@@ -613,9 +615,9 @@ Test mode
 
 With ``test_mode`` at 1 the synchronisers are bypassed, and each reset acts
 directly on the local reset registers at the next edge of their clock. The
-ready and valid outputs behind it are then low from the second cycle of
-their clock after the reset is asserted. The tester sequences the test
-inputs as follows:
+ready and valid outputs behind it then go low two edges earlier than in
+func mode (*Interface specification*, section Resets). The tester sequences
+the test inputs as follows:
 
 - Set ``test_mode`` only while both clocks are stopped. Every mode's
   constraints hold it constant, so a change is never timed.

@@ -313,8 +313,9 @@ group that counts as live only because the mask is zero are stored and
 returned like any other.
 
 ``sus_ready`` is driven from a register. It can fall inside a wave, when slots
-run short in some pair or the input buffer fills. A beat that was accepted is
-never dropped.
+run short in some pair or the input buffer fills. It is low while any pair has
+fewer than six free slots (its reserve). A beat that was accepted is never
+dropped.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -510,11 +511,17 @@ cannot tell an old notification from a new one. A notification for a slot
 that has since been freed and given to another ray acts on the new ray (see
 *Integration notes*, section SM obligations).
 
-``ntf_ready`` is low while an insert waits for a free entry in the wave queue
-or for an evicted bin to drain (see Gather). Apart from that, the block holds
-a notification back while another operation takes the bin lookup, and
-``ntf_ready`` is low for those cycles when the next notification has
-arrived. This happens for one cycle at each of these:
+While an insert waits for an evicted bin to drain (see Gather), the port
+takes the next two notifications with ``ntf_ready`` high and holds them.
+``ntf_ready`` is then low from the cycle after the second until they go in.
+For example, with the evicting notification taken at edge n and two more at
+edges n + 12 and n + 13, ``ntf_ready`` is low from edge n + 14. Their slot
+states are read when they go in, as for every hold (see below), so an old
+notification taken then can act on a ray whose slot response came after it
+was taken. Apart from an eviction, the block holds a notification back while
+another operation takes the bin lookup, and ``ntf_ready`` is low for those
+cycles when the next notification has arrived. This happens for one cycle at
+each of these:
 
 - a wave issue,
 - a spill pop,
@@ -587,12 +594,13 @@ treated as above.
 For notifications, we call the edge at which the evicting one is taken n.
 The next notification is right behind it when it is taken at edge n + 1 and
 none of the holds listed under ``ntf_ready`` in Notification, such as a
-refill insert, keeps it out for a cycle. Where the block held the evicting
-notification back, the next one can be taken after edge n + 1 and still be
-right behind it. Otherwise it waits, as does every notification taken after
-it. A dropped notification also takes the place right behind. Whether the
-insert goes in or waits, every ray leaves exactly once, in a wave of its own
-shader.
+refill insert, keeps it out for a cycle. The evicting insert's own hold
+falls on the notification after the one right behind it. Where the block
+held the evicting notification back, the next one can be taken after edge
+n + 1 and still be right behind it. Otherwise it waits, as does every
+notification taken after it. A dropped notification also takes the place
+right behind. Whether the insert goes in or waits, every ray leaves exactly
+once, in a wave of its own shader.
 
 The hash shift serves shader tables that number their callback shaders in
 steps of a power of two. At 16 bins only bits 1:0 and 9:8 of ``s ^ key``
@@ -624,8 +632,9 @@ A wave takes the oldest min(count, 8) rays of each pair list, so it holds at
 most 32 rays and at most 8 from any pair. When several bins can issue, the
 order between them is free, but a bin that can issue is passed over by at
 most one wave of each other bin. A wave is issued only when the wave queue has
-a free entry. The queue empties only as the SM takes waves and beats, so a full
-queue holds inserts back, but never spill pops.
+a free entry, and the queue empties only as the SM takes waves and beats. A
+full queue delays waves, and with them an eviction, but no other insert and
+no spill pop.
 
 
 Resume
@@ -681,9 +690,9 @@ Timing
   streaming. Its first beat follows the previous wave's ``res_last`` beat, and
   beats always come in the order of the handshakes.
 
-Both figures hold with the spill ring empty. A resume wave that is not
-all-live can be delayed by an all-live suspend wave, which takes the banks
-first (see Where requests meet).
+Both figures hold with the spill ring empty and no spill or refill in
+flight. A resume wave that is not all-live can be delayed by an all-live
+suspend wave, which takes the banks first (see Where requests meet).
 
 The SM must accept resume waves and beats independently of suspend progress.
 The block may hold ``sus_ready`` low until resume beats have been taken, and
@@ -842,10 +851,9 @@ Where requests meet
 Resets
 ------
 
-Each reset is an asynchronous input and is synchronised inside. Its effect
-reaches the logic within three cycles of the clock of that logic, and the
-logic leaves reset within three cycles after the input rises. Both clocks must
-run while either reset is asserted.
+Each reset is an asynchronous input and is synchronised inside. The logic
+leaves reset within three cycles of its clock after the input rises. Both
+clocks must run while either reset is asserted.
 
 ``rst_core_n`` alone
   The pool is emptied. Every slot is free, every bin empty, the wave queue
@@ -857,10 +865,11 @@ run while either reset is asserted.
 ``rst_mem_n`` alone
   The memory side and the L1's port are reset, so responses that the L1 owed
   are gone. The pool, the notification and resume ports and the suspend port
-  keep working. Rays whose write beats were not all handshaked keep their
-  slots (spilling) and are written again from the oldest such entry. Refills
-  in flight are abandoned and their slots freed, and their entries are read
-  again later. No ray is lost or duplicated.
+  keep working. Rays whose spill the core side has not yet seen completed
+  keep their slots (spilling) and are written again from the oldest such
+  entry, with the same data. Refills in flight are abandoned and their slots
+  freed, and their entries are read again later. No ray is lost or
+  duplicated.
 
 Both together
   As ``rst_core_n`` alone, with the memory side reset as well.
@@ -869,9 +878,15 @@ No port accepts a transfer while the logic behind it is in reset:
 
 - ``sus_ready``, ``ntf_ready``, ``res_wave_valid``, ``res_valid`` and
   ``sus_slot_valid`` are low while the core logic is in reset and rise no
-  earlier than the cycle after it leaves reset.
+  earlier than the cycle after it leaves reset. Counting the first rising
+  edge of ``clk_core`` after ``rst_core_n`` falls as edge 1, they can still
+  be high at edge 4 and are low from edge 5 in func mode. In test mode they
+  can be high at edge 2 and are low from edge 3.
 - ``spl_req_valid`` and ``spl_rsp_ready`` are low while either reset is in
-  effect. A reset may drop ``spl_req_valid`` before its handshake.
+  effect. Counting the first rising edge of ``clk_mem`` after either reset
+  falls as edge 1, they can still be high at edge 3 and are low from edge 4
+  in func mode. In test mode they can be high at edge 1 and are low from
+  edge 2. A reset may drop ``spl_req_valid`` before its handshake.
 - A transfer may be presented in the first cycle after a reset ends. It is
   taken once the matching ready is high.
 
@@ -961,18 +976,26 @@ which reaches ``clk_mem`` through its own synchroniser.
 
 In func mode the reset input passes two synchroniser stages before the local
 reset registers see it. Test mode bypasses those stages, so every figure is
-two edges earlier. The earliest valid edges assume the fastest legal stimulus:
+two edges earlier, and so is every edge named below. The valid figures are
+the earliest that any stimulus reaches, and they need the following:
 
 - ``sus_slot_valid`` answers a one-beat quad taken at the edge where
   ``sus_ready`` rises.
-- ``res_wave_valid`` needs that quad's ray notified as soon as its slot
-  response is out, an age limit of 1 sent as the first beat, and a shader of
-  set 3, whose bins the age check reaches first. ``res_valid`` follows the
-  handshake of that wave by 8 edges.
+- ``res_wave_valid`` needs an age limit of 1 sent as the first beat, a
+  one-beat quad taken at edge 6 with its slot response at edge 12, a
+  notification for that quad's slot taken at edge 10, and a shader of set 3,
+  whose bins the age check reaches first after that insert. ``res_valid``
+  follows the handshake of that wave by 8 edges.
 - ``spl_req_valid`` needs a refill that starts as soon as the core side
   leaves its flush. Its first read crosses the request FIFO into ``clk_mem``.
   The figure is the least that the crossing allows at 909 ps and 1000 ps,
   whatever the phase between the clocks.
+
+A traversal unit that keeps the SM obligations cannot send that notification,
+since it comes two edges before the slot response. Notified at edge 13, the
+edge after the response, the earliest edges are 30 for ``res_wave_valid`` and
+38 for ``res_valid``, with a shader of set 0 at 16 bins or of set 4 at 32
+bins.
 
 Each reset must be held for at least 32 cycles of the slower clock of the
 mode (32 ns in func and capture, 320 ns in shift), alone or together. The
@@ -981,8 +1004,7 @@ synchroniser and local reset register, three more through the bridge into the
 other domain, and the flush of both halves of each asynchronous FIFO, which
 waits for both domains. That is under ten cycles of the slower clock, so 32
 leaves a threefold margin. In test mode the synchronisers are bypassed and the
-reset acts directly, so the ports above are low from the second cycle of their
-clock after the reset is asserted.
+reset acts directly.
 
 
 Modes and test ports

@@ -451,9 +451,9 @@ too, and their test enable is ``scan_en``. The SRAM clock pins join the
 register tree rather than a separate macro tree. Port registers are never
 gated, so they stay on the balanced branch of the tree.
 
-The clock-slew limit is 227 ps at every pin of both trees, from the port to
-the register and SRAM clock pins, in every mode and at every corner. It
-follows from the cells' characterisation:
+The clock-slew limit of release 1.2 is 150 ps at every pin of both trees,
+from the port to the register and SRAM clock pins, in every mode and at
+every corner. Its ceiling is the cells' characterisation:
 
 .. list-table::
    :header-rows: 1
@@ -471,15 +471,19 @@ follows from the cells' characterisation:
 
 A slew above 227 ps would leave the SRAM views' range, the shortest of any
 clock pin on the trees, so every delay and check would be extrapolated there.
+Releases 1.0 and 1.1 take 227 ps as their limit. Release 1.2 keeps a third of
+the SRAM range in reserve and sets the limit at 150 ps (227 ps x 2/3 = 151 ps,
+rounded down). Release 1.0's ``clk_core`` root read 191.9 ps at SS on its
+final layout, over 150 ps, so each clock port drives an entry buffer in
+release 1.2 (see Clock entry), which brings the root to 111.4 ps at SS at the
+tree stage.
 The SDC sets the limit with ``set_max_transition -clock_path`` in every mode,
 so the hand-off constraints give the chip the same budget at the clock ports.
 The specification drives every input, the clock ports too, with a
-``BUFx4_ASAP7_75t_R``. That driver and the wire to the root buffer give the
-port nets the largest slews of the trees at SS, and the tree inside stays far
-below the limit. The sign-off bar of 60 ps at TT applies on top of this limit
-at the register and SRAM clock pins. ``make clock-slew`` reads every pin of
-the tree at each corner and mode on the final layout and fails on a pin over
-the limit.
+``BUFx4_ASAP7_75t_R``. The sign-off bar of 60 ps at TT applies on top of this
+limit at the register and SRAM clock pins. ``make clock-slew`` reads every
+pin of the tree at each corner and mode on the final layout and fails on a pin
+over the limit.
 
 
 Power grid
