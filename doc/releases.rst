@@ -14,6 +14,27 @@ Every figure below names its run, and the run table and run records hold
 the tool lines behind it.
 
 
+After release 1.2
+-----------------
+
+The RTL after release 1.2 mends three faults of release 1.2's RTL, each
+with a bench test that fails on that RTL:
+
+- A bin's age wrapped at 65,536 cycles, so a bin could miss a limit near
+  65,535 for ever, or age out hundreds of cycles late after age-out had
+  been off. The age now stops at 65,535.
+- With age-out off, the pool and the spill ring could fill with bins below
+  32 rays, and the block then stopped for good. Every bin now issues while
+  the ring is full and ``sus_ready`` is low for lack of slots.
+- The last reads of an all-live resume wave took the arbitration of the
+  next wave, so a 32-ray all-live wave lost cycles in its last row to
+  suspend writes. Each read now carries its own wave's flag.
+
+These are RTL changes, so they need a new layout and a whole sign-off. Run
+r16 is the first layout of the mended RTL and is not signed off (run record
+r16). Release 1.2 builds from commit 8b3101c.
+
+
 Release 1.2
 -----------
 
@@ -33,8 +54,8 @@ TT (the release aim of 54 ps is missed), drop 1.99% and power 133.0 mW.
   record r14).
 - The ``eco_clock`` stage moves that register behind the nearest leaf
   buffer and routes the block again; its layout is run r15.
-- ``make signoff`` at the release's commit builds every stage and signs
-  off. For r14 the stages took 4 h 25 min on 8 threads (detailed route
+- ``make signoff`` at the release's commit (8b3101c) builds every stage
+  and signs off. For r14 the stages took 4 h 25 min on 8 threads (detailed route
   1 h 29 min, the ECO stage with its whole reroute 1 h 53 min), and
   ``eco_clock`` added 52 min on 14 threads, so with sign-off the command
   takes about 7 h 20 min, over G8's 5 h (*Design review*). Routing only the ECO's changed nets was tried on r14's routed

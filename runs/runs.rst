@@ -22,6 +22,7 @@ r12    4ae818e   both GDS, clean   +5.3       0          +2.6    0         0    
 r13    b7bb5e5   make signoff      +5.3       0          +2.6    0         0      31,779 (cells 19,420)
 r14    dce9cb9   GDS after ECO     +9.1       0          +6.0    0         0      32,265 (cells 19,906)
 r15    a98e707   GDS, sign-off     +8.2       0          +6.9    0         0      32,265 (cells 19,906)
+r16    05a0fea   global route      -17.4      -2,409     -11.8   0         n/a    31,883 (cells 19,524)
 =====  ========  ================  =========  =========  ======  ========  =====  ===================
 
 Records: *First synthesis at full size* (r01), *Placement at NUM_BINS = 16*
@@ -35,7 +36,8 @@ repeatable* (the flow's clock tree stage, on r10), *Clock root of release
 1.0* (r10), *Release 1.1: the hash-shift ECO on the r10 layout* (r11), *Release 1.1
 signed off from a clean checkout* (r12), *Release 1.1: make signoff as one
 command* (r13), *Release 1.2: clock entry, gates, leaves and spares* (r14),
-*Release 1.2: the clock pin ECO* (r15). Run r04
+*Release 1.2: the clock pin ECO* (r15), *First layout of the RTL mends after
+release 1.2* (r16). Run r04
 gives the RTL's commit; its flow is that of commit ea0e5be, and its timing
 is that of the whole sign-off run on the routed database.
 Run r03 started from a placed database of the 32-bin RTL, not a commit.

@@ -7,8 +7,9 @@ callback shader and streams each bin back to the SM as a new wave, and it
 spills rays to the L1 when its 512 slots run short. It is one flat block in
 ASAP7 on a seven-layer stack (M1 to M7) with a 1.1 GHz core clock, eight
 256x128 register banks and four 128x64 header macros. The chip places 96 of
-them. Release 1.2 is a new layout with the function of release 1.1 and the
-pins of release 1.0, signed off in run r15.
+them. Release 1.2 (commit 8b3101c) is a new layout with the function of
+release 1.1 and the pins of release 1.0, signed off in run r15. The RTL on
+this branch mends three faults of release 1.2 and is not yet signed off.
 
 ![Layout of release 1.2, spare-cell groups marked](runs/r15_final.png)
 
@@ -42,33 +43,37 @@ those of release 1.1 were thin. Release 1.1's figures are run r13's.
 
 ## Status
 
+- The RTL after release 1.2 mends three faults, each with a bench test
+  that fails on release 1.2's RTL (*Release history*, After release 1.2):
+  a bin's age stops at 65,535 instead of wrapping, every bin issues while
+  the spill ring is full and `sus_ready` is low for lack of slots, and each
+  resume read carries its own wave's all-live flag. Their first layout, run
+  r16, reached global route with no overflow, -17.4 ps of setup at SS and
+  -11.8 ps of hold at FF, and was still routing when this was written (run
+  record r16). The mended RTL has no routed layout and no sign-off run.
+  Release 1.2's layout, figures and hand-off views are those of commit
+  8b3101c. On the mended RTL, mutants are 27 of 30 caught (control 18 of
+  20) and coverage 99.87% of lines and 99.35% of branches (CI dry run at
+  a309efc). Survivor 18, `!accept_ok` stuck at 0 in the new
+  `pool_stuck` term, is not caught: the ring-full test's run ends before a
+  stall would pass its bound, so it needs a longer or sharper test.
 - Releases 1.0 (commit 01dfc68, run r10) and 1.1 (commit b7bb5e5, run r11)
   are signed off; run r13 signed both off again from a clean checkout.
 - Release 1.2 is signed off: run r15, SIGNOFF PASS with 29 checks passed
-  and every own check passed (run record r15). Its first layout, r14,
-  failed `clocks` on one register clock pin (63.2 ps at TT); the
-  `eco_clock` stage moved that register behind the nearest leaf buffer and
-  routed the block again.
+  and every own check passed (run record r15).
 - Release aims missed: clock-pin slew 56.1 ps at TT against the aim of
   54 ps. Five pins are over 54 ps, all among the eight registers of one
   gated net whose `BUFx24` stands about 50 um away; a leaf buffer beside
   them, with the block routed again, is the fix left.
 - G8's 5 hours for `make signoff` are missed: 5 h 17 min of stages (8
   threads, `eco_clock` on 14) and 2 h of sign-off (*Release history*).
-- Open from earlier releases:
-  - SRAM timing and power are estimates, because the macro views are
-    typical only, and the timing models hold no early clock-to-output.
-  - The earliest valid edges of the reset-exit table are the fastest that
-    a probe found, not a proof.
-  - Sign-off runs the bench with seed 1; `make bench-seeds` covers seeds 1
-    to 33 outside CI and `make signoff`.
-  - The longest wait for list links seen is 1 cycle, and the specification
-    gives it no bound.
-  - The reference model accepts either of two outcomes where the ports do
-    not show the bin lookup's one-cycle holds.
-  - The earliest-refill test after a memory reset reaches the table's edge
-    in 6 of 256 phases in test mode (23 in func), and the eviction test
-    during a list walk relies on a 3-cycle gap.
+- Open from earlier releases (*Release history*): SRAM timing and power
+  are estimates from typical-only views; the reset-exit table's earliest
+  edges come from a probe, not a proof; sign-off runs the bench with seed 1
+  (`make bench-seeds` runs 1 to 33); the wait for list links has no bound in
+  the specification; the reference model accepts either of two outcomes
+  where the ports hide the bin lookup's holds; and two narrow-timing tests
+  reach their edges in few phases.
 
 ## RTL freeze
 
@@ -111,10 +116,8 @@ empty `HOME`, in 721 s.
   (*Integration notes*). `make digest`, `picture` and `model` print stage
   digests, draw the layout and run the Murphi models.
 
-Releases 1.0 and 1.1 build from their commits in a fresh clone:
-`git checkout 01dfc68` and `make signoff RUN=r10`, or `git checkout
-b7bb5e5` and `make signoff`, which builds release 1.0 and its ECO and signs
-off both (*Release history*).
+Each release builds from its own commit in a fresh clone (*Release
+history*).
 
 ## Tools
 
