@@ -3548,6 +3548,9 @@ module fafe_csp_tb;
   int stuck_cycles = 0;              // cycles with the ring full and sus_ready low
   int stuck_waves = 0;               // waves handshaked then
   int stuck_partial_waves = 0;       // of those, waves below 32 rays
+  bit quiet_watch = 0;
+  int quiet_full_cycles = 0;         // cycles with the ring full, sus_ready high and no beat
+  int quiet_partial_waves = 0;       // waves below 32 rays handshaked then
 
   always @(posedge clk_core) begin
     bit stuck;
@@ -3559,11 +3562,17 @@ module fafe_csp_tb;
       stuck_waves++;
       if (res_wave_count < 6'd32) stuck_partial_waves++;
     end
+    if (quiet_watch && sus_ready && !sus_valid && ring_entries == RING_ENTRIES) begin
+      quiet_full_cycles++;
+      if (res_wave_valid && res_wave_ready && res_wave_count < 6'd32) quiet_partial_waves++;
+    end
   end
 
   task automatic test_ring_full();
     longint stop;
     longint full_at;
+    int     waited;
+    int     ready_run;
 
     cfg(2, 32'd0);
     use_shaders(NUM_BINS);
@@ -3604,6 +3613,26 @@ module fafe_csp_tb;
     wait_responses(20000);
     ntf_policy = NTF_NONE;
     while (notifications_due() > 0) @(posedge clk_core);
+
+    // Once every pair is above its reserve again, a ring that stays full
+    // must not make bins below 32 rays issue. Waves already queued are let
+    // out first.
+    waited = 0;
+    ready_run = 0;
+    while (ready_run < 100 && waited < 5000) begin
+      @(posedge clk_core);
+      ready_run = sus_ready ? ready_run + 1 : 0;
+      waited++;
+    end
+    if (ready_run < 100) model.error("sus_ready did not stay high once the suspend beats stopped");
+    quiet_full_cycles = 0;
+    quiet_partial_waves = 0;
+    quiet_watch = 1;
+    cycles(1000);
+    quiet_watch = 0;
+    $display("ring full: %0d of 1000 cycles full with sus_ready high and no beat, %0d waves below 32 rays then", quiet_full_cycles, quiet_partial_waves);
+    if (quiet_partial_waves > 0)
+      model.error($sformatf("%0d waves below 32 rays with age-out off, the ring full and sus_ready high", quiet_partial_waves));
 
     // Refills go one ray at a time, about 60 cycles each, so a full ring
     // takes longer than the usual drain.
