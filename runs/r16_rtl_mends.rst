@@ -65,5 +65,8 @@ Not done
   r16 were not finished. The mended RTL is not signed off.
 - The skew and the scan-input hold at the clock stage were not diagnosed.
 - One mutant of the new logic survives the bench: ``!accept_ok`` stuck at
-  0 in ``ring_full && !accept_ok`` (survivor 18 of the CI dry run at
-  a309efc, 27 of 30 caught).
+  0 in ``ring_full && !accept_ok`` (survivor 18 of the CI dry runs at
+  a309efc and 41ca2da, 27 of 30 caught).
+- Detailed routing was in its second optimisation iteration with about
+  6,000 violations (``Completing 90% with 6052 violations``), 70 minutes
+  in, when the record was written.

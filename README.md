@@ -54,9 +54,10 @@ those of release 1.1 were thin. Release 1.1's figures are run r13's.
   Release 1.2's layout, figures and hand-off views are those of commit
   8b3101c. On the mended RTL, mutants are 27 of 30 caught (control 18 of
   20) and coverage 99.87% of lines and 99.35% of branches (CI dry run at
-  a309efc). Survivor 18, `!accept_ok` stuck at 0 in the new
-  `pool_stuck` term, is not caught: the ring-full test's run ends before a
-  stall would pass its bound, so it needs a longer or sharper test.
+  41ca2da). Survivor 18, `!accept_ok` stuck at 0 in the new `pool_stuck`
+  term, is not caught: the ring-full test fails release 1.2's RTL by only
+  one cycle over its stall bound (788 against 787 cycles), so a block
+  without the new issue rule can pass it. It needs a longer run.
 - Releases 1.0 (commit 01dfc68, run r10) and 1.1 (commit b7bb5e5, run r11)
   are signed off; run r13 signed both off again from a clean checkout.
 - Release 1.2 is signed off: run r15, SIGNOFF PASS with 29 checks passed
@@ -94,8 +95,8 @@ at its first mapping. The test command, as CI runs it:
 It runs `make bench` (the signoff command's `lock`, `design`, `bench`,
 `coverage` and `mutants`) and `make bins-check` beside the flow through
 detailed placement and its checks, and `signoff run --early` (logs in
-`build/ci/`). `.ci/run` passed at commit 1f694e6 in a fresh clone with an
-empty `HOME`, in 721 s.
+`build/ci/`). `.ci/run` passed at commit 41ca2da in a fresh clone with an
+empty `HOME`, in 1,525 s, niced beside a detailed route.
 
 - `make synth`, `place`, `cts`, `global_route`, `route`, `eco`, `eco_vt`,
   `eco_clock`, `finish` and `gds` build the stages into `build/fafe_csp/`.
