@@ -34,7 +34,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=directed", "+test=cases", "+test=spill", "+test=reset_core", "+test=reset_mem", "+test=reset_both", "+test=reset_sweep", "+test=pairs", "+test=capture", "+test=hash", "+test=ways,all_live_resume,ring_full,age_limit"]
+    "plusargs": ["+test=workload", "+test=directed", "+test=cases", "+test=spill", "+test=reset_core", "+test=reset_mem", "+test=reset_both", "+test=reset_sweep", "+test=pairs", "+test=capture", "+test=hash", "+test=ways,all_live_resume,ring_full,age_limit,ring_stuck"]
   },
   "spec": "doc/interface.rst",
   "model": "tb/csp_ref_model.sv",

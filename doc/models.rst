@@ -236,13 +236,20 @@ in the liveness search, which leaves no time for the other checks in
 - the spill engine after a pop (the slot is free once its header is read),
   notifications for slots that are not waiting (they take the drop path of a
   duplicate), and the filling state;
-- the age counter: any bin with rays and no walk may age out at any time;
+- the age counter and the issue of every bin while the spill ring is full
+  and a pair is below its reserve: any bin with rays and no walk may age out
+  at any time, which covers both;
 - the beat sequencer (a wave leaves whole when the resume side takes it).
 
 The spill model leaves out the register data (a beat carries the ray and core
 reset epoch), the water marks and bank arbitration (spill and refill may start
 at any time), resume (a ray leaves only by a core reset), and the Gray-coded
 pointers themselves (a torn FIFO is modelled as a bogus entry).
+
+Neither model holds the allocator's reserve, the ring and the bins together,
+so the stop for good that the ring-full issue rule prevents (age-out off, a
+full ring, a pair at its reserve and ``sus_ready`` low) is left to the
+bench's ``ring_full`` and ``ring_stuck`` tests.
 
 Results
 -------

@@ -3642,6 +3642,100 @@ module fafe_csp_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // RING FULL WITH ONE PAIR AT ITS RESERVE
+  //--------------------------------------------------------------------------
+  // Every lane lands in pair 0, so only pair 0 spills and the ring fills with
+  // its rays. Pair 0 then reaches its reserve with its rays ready and spread
+  // over NUM_BINS bins, so no bin holds 32 rays or 8 in every pair list, and
+  // age-out is off. Only the ring-full rule can then free a slot.
+  //
+  // With age-out off no age limit bounds a pause. SUSPEND_STALL_BOUND is then
+  // the longest legal stall, since every bin that holds a ray can issue. A
+  // stall four times as long (3148 cycles at 16 bins) with no wave, spill or
+  // refill and no notification due is reported as a hang, because nothing
+  // can change the pool after that.
+  localparam int HANG_BOUND = 4 * SUSPEND_STALL_BOUND;
+  localparam int STUCK_FILL_CYCLES = 24000;
+  localparam int STUCK_HOLD_CYCLES = HANG_BOUND + 1000;   // a stall from the first reserve reaches the hang check
+
+  function automatic string bin_loads();
+    string text;
+    text = "";
+    foreach (ntf_shaders[i]) text = {text, $sformatf(" %0h:%0d", ntf_shaders[i], model.ready_count(ntf_shaders[i]))};
+    return text;
+  endfunction
+
+  task automatic test_ring_stuck();
+    longint started;
+    longint stop;
+    longint full_at;
+    longint stuck_at;
+    int     progress;
+    int     last_progress;
+    int     quiet;
+
+    cfg(2, 32'd0);
+    use_shaders(NUM_BINS);
+    ntf_delay_min = 1;
+    ntf_delay_max = 100;
+    wave_shader.delete();
+    ntf_policy = NTF_DELAYED;
+    res_ready_pct = 100;
+    res_wave_ready_pct = 100;
+    l1_req_ready_pct = 100;
+    l1_rsp_pct = 100;
+    l1_latency_min = 5;
+    l1_latency_max = 5;
+    sus_stall_longest = 0;
+    stuck_cycles = 0;
+    stuck_waves = 0;
+    stuck_partial_waves = 0;
+    full_at = -1;
+    stuck_at = -1;
+    last_progress = -1;
+    quiet = 0;
+
+    // fill pair 0 and the ring, then hold pair 0 at its reserve
+    started = core_cycle;
+    stop = started + STUCK_FILL_CYCLES;
+    while (core_cycle < stop) begin
+      while (sus_q.size() < 64) void'(send_wave(lanes_for_pair(0, 8), random_mask()));
+      @(posedge clk_core);
+      if (full_at < 0 && ring_entries == RING_ENTRIES) full_at = core_cycle;
+      if (stuck_at < 0 && stuck_cycles > 0) begin
+        stuck_at = core_cycle;
+        stop = core_cycle + STUCK_HOLD_CYCLES;
+      end
+
+      progress = model.stat_waves + spill_writes + model.stat_refill_reads;
+      quiet = (progress == last_progress && sus_valid && !sus_ready && notifications_due() == 0) ? quiet + 1 : 0;
+      last_progress = progress;
+      if (quiet > HANG_BOUND) begin
+        model.error($sformatf("hang: sus_ready low for %0d cycles, no wave, spill or refill for %0d with no notification due and age-out off (stall bound %0d): %0d entries in the ring, %0d ready, slots held %0d/%0d/%0d/%0d, ready rays per shader:%s",
+                              sus_stall_cycles, quiet, SUSPEND_STALL_BOUND, ring_entries, model.rays_in_state(RAY_READY),
+                              model.slots_held(0), model.slots_held(1), model.slots_held(2), model.slots_held(3), bin_loads()));
+        finish_run();
+      end
+    end
+
+    $display("ring stuck: ring full at %0d cycles, pair 0 at its reserve at %0d, %0d cycles full with sus_ready low, %0d waves then (%0d below 32 rays), longest suspend stall %0d cycles, %0d allowed",
+             full_at < 0 ? -1 : full_at - started, stuck_at < 0 ? -1 : stuck_at - started,
+             stuck_cycles, stuck_waves, stuck_partial_waves, sus_stall_longest, SUSPEND_STALL_BOUND);
+    if (sus_stall_longest > SUSPEND_STALL_BOUND)
+      model.error($sformatf("sus_ready low for %0d cycles with a beat presented and pair 0 at its reserve, %0d allowed", sus_stall_longest, SUSPEND_STALL_BOUND));
+    if (full_at < 0) model.error("the spill ring never filled with every lane in pair 0");
+    if (stuck_at < 0) model.error("pair 0 never held sus_ready low with the ring full");
+    if (stuck_at >= 0 && stuck_partial_waves == 0) model.error("no wave below 32 rays issued while the ring was full and pair 0 at its reserve");
+
+    wait_responses(20000);
+    ntf_policy = NTF_NONE;
+    while (notifications_due() > 0) @(posedge clk_core);
+    drain(80000);
+    l1_latency_min = 2;
+    l1_latency_max = 6;
+  endtask
+
+  //--------------------------------------------------------------------------
   // ALL-LIVE RESUME BESIDE SPARSE SUSPEND
   //--------------------------------------------------------------------------
   // Eight full all-live bins wait behind res_wave_ready. Eight sparse waves
@@ -3787,6 +3881,7 @@ module fafe_csp_tb;
       "ways":         test_ways();
       "age_limit":    test_age_limit();
       "ring_full":    test_ring_full();
+      "ring_stuck":   test_ring_stuck();
       "all_live_resume": test_all_live_resume();
       default:        model.error($sformatf("unknown test %s", name));
     endcase
@@ -3818,7 +3913,7 @@ module fafe_csp_tb;
     watchdog_ns = 0;
     foreach (names[i]) begin
       if (names[i] == "age_limit") watchdog_ns += 250000;
-      else if (names[i] == "ring_full") watchdog_ns += 150000;
+      else if (names[i] == "ring_full" || names[i] == "ring_stuck") watchdog_ns += 150000;
       else if (names[i] == "spill" || names[i] == "backpressure" || names[i] == "directed") watchdog_ns += 200000;
       else watchdog_ns += 100000;
     end
