@@ -46,10 +46,11 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 eco_vt: $(BUILD)/eco_vt.odb
 eco_clock: $(BUILD)/eco_clock.odb
+eco_hold: $(BUILD)/eco_hold.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-.PHONY: cts global_route route eco eco_vt eco_clock finish gds picture check-stack check-stack-fault digest
+.PHONY: cts global_route route eco eco_vt eco_clock eco_hold finish gds picture check-stack check-stack-fault digest
 
 # STAGE RUNNER
 # $(call run,STAGE,COMMAND) logs to $(LOGS)/STAGE.log and records the time.
@@ -143,8 +144,13 @@ $(H)/eco_clock: $(BUILD)/eco_vt.odb FORCE
 		--settings $(SETTINGS) eco_clock --settings $(SETTINGS) route --settings $(SETTINGS) grt \
 		--settings $(SETTINGS) cts --settings $(SETTINGS) place --settings $(SETTINGS) synth
 
-$(H)/finish: $(BUILD)/eco_clock.odb FORCE
-	@$(HASH) $@ $(H)/kit $(BUILD)/eco_clock.odb $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/wires.tcl $(STAGE_TCL) \
+$(H)/eco_hold: $(BUILD)/eco_clock.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/eco_clock.odb $(BUILD)/eco_clock.spef $(SDC_INPUTS) $(BUILD)/stack/set_rc.tcl \
+		$(FLOW_LIB)/eco_hold.tcl $(FLOW_LIB)/eco_vt_hold.tcl $(FLOW_LIB)/wires.tcl $(POST_PLACE_TCL) \
+		--settings $(SETTINGS) eco_vt --settings $(SETTINGS) cts --settings $(SETTINGS) synth
+
+$(H)/finish: $(BUILD)/eco_hold.odb FORCE
+	@$(HASH) $@ $(H)/kit $(BUILD)/eco_hold.odb $(FLOW_LIB)/finish.tcl $(FLOW_LIB)/wires.tcl $(STAGE_TCL) \
 		--settings $(SETTINGS) finish
 
 $(H)/gds: $(BUILD)/final.odb FORCE
@@ -206,6 +212,10 @@ $(BUILD)/eco_vt.odb: $(H)/eco_vt
 # limit, and routes the two nets again. Also writes eco_clock.spef.
 $(BUILD)/eco_clock.odb: $(H)/eco_clock
 	$(call run,eco_clock,$(OPENROAD) $(FLOW_LIB)/eco_clock.tcl)
+
+# Threshold swaps for hold on the clock-pin ECO's database, wires unchanged.
+$(BUILD)/eco_hold.odb: $(H)/eco_hold
+	$(call run,eco_hold,$(OPENROAD) $(FLOW_LIB)/eco_hold.tcl)
 
 # Also writes final.def and final.v.
 $(BUILD)/final.odb: $(H)/finish
@@ -406,7 +416,7 @@ include handoff.mk
 # DATABASE DIGESTS
 # One line per stage database, for comparing two builds with diff. Four
 # sessions run at a time, each on one thread.
-DIGEST_STAGES := scan floorplan pdn global_place place cts global_route route eco eco_vt eco_clock final
+DIGEST_STAGES := scan floorplan pdn global_place place cts global_route route eco eco_vt eco_clock eco_hold final
 DIGEST_DIR    ?= $(BUILD)/tmp/digest
 DIGEST_FILE   ?= $(BUILD)/reports/digest.txt
 

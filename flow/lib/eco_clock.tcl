@@ -11,7 +11,14 @@ source $::env(FLOW_LIB_DIR)/wires.tcl
 # A register whose clock pin reads more than eco_clock(max_slew_ps) at either
 # corner, on a net that also drives a buffer, moves to the output net of the
 # nearest such buffer (a tree buffer: hold buffers never sit on clock nets): the same clock, one buffer later, as its neighbours
-# have it. No cell moves.
+# have it.
+# On a leaf net that drives only registers, the registers over the limit
+# are the far ones. A second buffer of the driver's master goes in beside
+# them, fed by the driver's own input, and every register of the net that
+# lies nearer to it than to the driver moves to its new net. Only the new
+# buffers are placed, with every other cell locked. In run r16, gated leaf
+# nets of eight or nine registers spanned up to 40 um from a BUFx24 at one
+# corner and read up to 70.8 ps at SS after the ECO.
 set_thread_count $eco_clock(threads)
 load_corners eco_vt
 read_stage_constraints
@@ -28,6 +35,8 @@ proc inst_center {inst} {
 # Each move: register pin, old net, buffer, new net.
 set moves {}
 set unmoved {}
+set split_nets [dict create]
+set split_sinks [dict create]
 foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
@@ -56,15 +65,123 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1"] {
         }
     }
     if {$best eq ""} {
-        lappend unmoved "[get_full_name $pin] [ps $slew] ps: no buffer on [$net getName]"
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            lappend unmoved "[get_full_name $pin] [ps $slew] ps: no buffer on [$net getName]"
+            continue
+        }
+        dict lappend split_sinks [$net getName] [list $x $y]
+        dict set split_nets [$net getName] [list $net $driver]
         continue
     }
     lappend moves [list $iterm $net $best [[$best findITerm Y] getNet] $slew $best_distance]
 }
 
-set rerouted [dict create]
-if {[llength $moves]} {
+set incremental [expr {[llength $moves] || [dict size $split_nets]}]
+if {$incremental} {
     global_route -start_incremental
+}
+
+# LEAF SPLITS
+set splits {}
+set split_index 0
+foreach net_name [dict keys $split_nets] {
+    lassign [dict get $split_nets $net_name] net driver
+    set sum_x 0
+    set sum_y 0
+    set far [dict get $split_sinks $net_name]
+    foreach point $far {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    set target_x [expr {$sum_x / [llength $far]}]
+    set target_y [expr {$sum_y / [llength $far]}]
+    lassign [inst_center $driver] driver_x driver_y
+    set input NULL
+    foreach term [$driver getITerms] {
+        if {[$term isInputSignal]} {
+            set input $term
+        }
+    }
+    set master [$driver getMaster]
+    set buffer [odb::dbInst_create [block] $master eco_clock_split_$split_index]
+    set new_net [odb::dbNet_create [block] eco_clock_split_net_$split_index]
+    $new_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $new_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    set buffer_input NULL
+    set buffer_output NULL
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+            set buffer_input $term
+        } elseif {[$term isOutputSignal]} {
+            set buffer_output $term
+        }
+    }
+    $buffer_input connect [$input getNet]
+    $buffer_output connect $new_net
+    $buffer setLocation [expr {$target_x - [$master getWidth] / 2}] [expr {$target_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set moved 0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set sink [$term getInst]
+        if {![[$sink getMaster] isSequential]} continue
+        lassign [inst_center $sink] sink_x sink_y
+        set to_new [expr {abs($sink_x - $target_x) + abs($sink_y - $target_y)}]
+        set to_old [expr {abs($sink_x - $driver_x) + abs($sink_y - $driver_y)}]
+        if {$to_new < $to_old} {
+            $term disconnect
+            $term connect $new_net
+            incr moved
+        }
+    }
+    puts "eco_clock: [$buffer getName] [$master getName] on [[$input getNet] getName] takes $moved of the registers of $net_name from [$driver getName]"
+    lappend splits $buffer [$input getNet] $net $new_net
+    incr split_index
+}
+if {[llength $splits]} {
+    set new_cells {}
+    foreach {buffer input_net net new_net} $splits {
+        lappend new_cells $buffer
+        dpl::set_padding_inst $buffer $eco(pad_sites) $eco(pad_sites)
+    }
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_connect
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach buffer $new_cells {
+        dpl::set_padding_inst $buffer 0 0
+    }
+    if {[catch {check_placement -verbose} message]} {
+        utl::error FLW 155 "eco_clock: check_placement: $message"
+    }
+}
+
+set rerouted [dict create]
+if {$incremental} {
+    foreach {buffer input_net net new_net} $splits {
+        foreach changed_net [list $input_net $net $new_net] {
+            if {[$changed_net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$changed_net getWire]
+            }
+            dict set rerouted [$changed_net getName] 1
+        }
+    }
     foreach move $moves {
         lassign $move iterm old_net buffer new_net slew distance
         $iterm disconnect
@@ -135,7 +252,8 @@ if {[llength $moves]} {
 set channel [open $reports_dir/eco_clock.txt w]
 puts $channel "moved_registers [llength $moves]"
 puts $channel "rerouted_nets [dict size $rerouted]"
-puts $channel "access_retries [expr {[llength $moves] ? $retries : 0}]"
+puts $channel "split_nets [llength [dict keys $split_nets]]"
+puts $channel "access_retries [expr {$incremental ? $retries : 0}]"
 foreach line $unmoved {
     puts $channel "unmoved $line"
 }
@@ -149,7 +267,7 @@ check_wires eco_clock
 write_stage eco_clock
 
 # PARASITICS
-if {[llength $moves]} {
+if {$incremental} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/$route(rc_rules)
     write_spef $build_dir/eco_clock.spef

@@ -1,7 +1,7 @@
 source $::env(FLOW_LIB_DIR)/common.tcl
 source $::env(FLOW_LIB_DIR)/wires.tcl
 
-load_stage eco_clock
+load_stage eco_hold
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to
