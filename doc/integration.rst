@@ -11,6 +11,34 @@ place, feed, clock, time and test it. Encodings and protocol rules are in
 Every figure names the run that it comes from. Run r10 is the layout of
 release 1.0, and run r11 is release 1.1, the hash-shift ECO on that layout.
 
+
+Release 1.3
+-----------
+
+Release 1.3 mends three faults of release 1.2's RTL on a new layout, run
+r17, with release 1.2's outline, pins and SRAM positions (the frozen table
+of the sign-off configuration holds them). Unless a section names release
+1.3, its figures are those of the earlier releases. What the SM and its
+software see changes in three places (*Interface specification*, Gather):
+
+- A bin's age stops at 65,535 cycles, so every age limit from 1 to 65,535
+  is met however long age-out was off or its limit higher.
+- While the spill ring is full and ``sus_ready`` is low because a pair is
+  below its reserve, every bin issues, also below 32 rays and with age-out
+  off. The block can no longer stop for good with age-out off.
+- A 32-ray all-live resume wave keeps one beat a cycle beside suspend
+  traffic, since each queued read carries its own wave's all-live flag.
+
+For the chip:
+
+- The port registers' latency from each clock pin stays within 10 ps of
+  release 1.0's (``clock-report`` on r17): ``clk_core`` 391.8 ps at SS and
+  251.3 ps at FF against 397.3 and 246.0 ps, ``clk_mem`` 171.7 and 106.8 ps
+  against 175.0 and 106.0 ps.
+- The hand-off lists 82 spare-cell groups, two more than release 1.2.
+- The timing models change, and the top level must take r17's table in
+  Timing models, not r15's.
+
 Release 1.1
 -----------
 
@@ -1152,21 +1180,21 @@ stay after the edge.
      - none
      - none
 
-Release 1.2's models (run r15, written with the parasitics of its
-``eco_clock`` stage) give the table below, from the same script. Against
-r10, the functional interfaces' setup and hold move by up to 21.2 ps (the
-hold of ``spl_*`` at SS, 119.5 to 140.7 ps), the largest clock-to-output
-of ``res_*`` at SS falls by 61.4 ps (766.3 to 704.9 ps), the scan ports'
-setup and hold at SS move by 32.2 and 24.1 ps, and the resets' setup by up
-to 44.9 ps. The top level must take these figures, not r10's, for release
-1.2. The clock pins read 7.42 fF (``clk_core``) and 7.43 fF (``clk_mem``)
-at SS, 7.88 and 7.89 fF at FF.
+Release 1.3's models (run r17, written with the parasitics of its
+``eco_clock`` stage, one corner a session and from constraints without a
+driving cell) give the table below, from the same script. Against release
+1.2's (r15), the functional interfaces' setup and hold move by up to
+35.3 ps (the hold of ``res_*`` at SS, 253.5 to 288.8 ps), the largest
+clock-to-output of ``sus_*`` at SS falls by 23.1 ps (626.0 to 602.9 ps),
+and the resets' setup moves by up to 31.7 ps. The top level must take
+these figures for release 1.3. The clock pins read 7.47 fF (``clk_core``)
+and 7.38 fF (``clk_mem``) at SS, 7.93 and 7.84 fF at FF.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 9 7 16 18 18 18
 
-   * - Ports (r15)
+   * - Ports (r17)
      - Clock
      - Corner
      - Setup (ps)
@@ -1176,112 +1204,112 @@ at SS, 7.88 and 7.89 fF at FF.
    * - ``sus_*``
      - ``clk_core``
      - SS
-     - -89.8 (``sus_valid``, fall)
-     - 309.8 (``sus_mask[3]``, fall)
-     - 626.0 (``sus_ready``, fall)
-     - 505.6 (``sus_slot_id[34]``, fall)
+     - -90.0 (``sus_valid``, fall)
+     - 325.1 (``sus_data[435]``, fall)
+     - 602.9 (``sus_ready``, fall)
+     - 504.6 (``sus_slot_id[7]``, fall)
    * - ``sus_*``
      - ``clk_core``
      - FF
-     - -74.0 (``sus_valid``, fall)
-     - 203.8 (``sus_mask[3]``, fall)
-     - 386.1 (``sus_ready``, fall)
-     - 312.4 (``sus_slot_id[34]``, rise)
+     - -90.4 (``sus_valid``, fall)
+     - 210.8 (``sus_data[435]``, fall)
+     - 366.2 (``sus_ready``, fall)
+     - 310.5 (``sus_slot_id[7]``, rise)
    * - ``res_*``
      - ``clk_core``
      - SS
-     - -33.0 (``res_ready``, fall)
-     - 253.5 (``res_wave_ready``, fall)
-     - 704.9 (``res_origin_wave[5]``, rise)
-     - 505.4 (``res_data[368]``, rise)
+     - -59.3 (``res_ready``, rise)
+     - 288.8 (``res_ready``, fall)
+     - 697.3 (``res_origin_wave[5]``, rise)
+     - 504.2 (``res_data[134]``, fall)
    * - ``res_*``
      - ``clk_core``
      - FF
-     - -0.2 (``res_ready``, fall)
-     - 171.7 (``res_wave_ready``, fall)
-     - 439.3 (``res_origin_lane[4]``, fall)
-     - 311.1 (``res_data[373]``, fall)
+     - -8.7 (``res_ready``, fall)
+     - 193.9 (``res_ready``, fall)
+     - 435.2 (``res_origin_lane[1]``, fall)
+     - 311.0 (``res_data[134]``, rise)
    * - ``ntf_*``
      - ``clk_core``
      - SS
-     - -109.7 (``ntf_data[20]``, fall)
-     - 284.4 (``ntf_valid``, fall)
-     - 517.1 (``ntf_ready``, rise)
-     - 508.8 (``ntf_ready``, fall)
+     - -105.2 (``ntf_data[7]``, fall)
+     - 285.7 (``ntf_valid``, fall)
+     - 515.4 (``ntf_ready``, rise)
+     - 509.2 (``ntf_ready``, fall)
    * - ``ntf_*``
      - ``clk_core``
      - FF
-     - -90.2 (``ntf_data[20]``, fall)
-     - 193.4 (``ntf_valid``, fall)
-     - 312.6 (``ntf_ready``, fall)
-     - 309.7 (``ntf_ready``, rise)
+     - -96.3 (``ntf_data[7]``, fall)
+     - 196.3 (``ntf_valid``, fall)
+     - 312.3 (``ntf_ready``, fall)
+     - 309.8 (``ntf_ready``, rise)
    * - ``spl_*``
      - ``clk_mem``
      - SS
-     - 131.3 (``spl_req_ready``, fall)
-     - 140.7 (``spl_rsp_data[139]``, fall)
-     - 377.7 (``spl_req_mask[31]``, rise)
-     - 284.1 (``spl_req_mask[4]``, fall)
+     - 113.8 (``spl_req_ready``, rise)
+     - 140.9 (``spl_rsp_data[124]``, fall)
+     - 391.0 (``spl_req_mask[31]``, rise)
+     - 283.8 (``spl_req_data[190]``, rise)
    * - ``spl_*``
      - ``clk_mem``
      - FF
-     - 95.7 (``spl_req_ready``, fall)
-     - 90.5 (``spl_rsp_data[181]``, fall)
-     - 219.8 (``spl_req_mask[31]``, fall)
-     - 166.4 (``spl_req_data[182]``, rise)
+     - 72.5 (``spl_req_ready``, fall)
+     - 95.1 (``spl_rsp_data[123]``, fall)
+     - 228.9 (``spl_req_mask[31]``, fall)
+     - 165.0 (``spl_req_data[190]``, rise)
    * - ``scan_in``, ``scan_out``
      - ``clk_core``
      - SS
-     - -174.3 (``scan_in[4]``, fall)
-     - 272.5 (``scan_in[10]``, rise)
-     - 516.9 (``scan_out[11]``, fall)
-     - 461.6 (``scan_out[2]``, rise)
+     - -146.2 (``scan_in[10]``, fall)
+     - 291.1 (``scan_in[9]``, rise)
+     - 530.9 (``scan_out[7]``, fall)
+     - 479.8 (``scan_out[0]``, rise)
    * - ``scan_in``, ``scan_out``
      - ``clk_core``
      - FF
-     - -130.6 (``scan_in[4]``, fall)
-     - 194.3 (``scan_in[10]``, fall)
-     - 324.5 (``scan_out[11]``, rise)
-     - 283.2 (``scan_out[2]``, fall)
+     - -133.2 (``scan_in[10]``, fall)
+     - 199.1 (``scan_in[9]``, fall)
+     - 333.7 (``scan_out[9]``, rise)
+     - 295.8 (``scan_out[0]``, fall)
    * - ``scan_in``, ``scan_out``
      - ``clk_mem``
      - SS
-     - 1.9 (``scan_in[14]``, fall)
-     - 56.8 (``scan_in[15]``, rise)
-     - 307.1 (``scan_out[15]``, fall)
-     - 286.2 (``scan_out[14]``, rise)
+     - -7.3 (``scan_in[15]``, fall)
+     - 142.1 (``scan_in[14]``, fall)
+     - 296.6 (``scan_out[15]``, fall)
+     - 283.6 (``scan_out[14]``, rise)
    * - ``scan_in``, ``scan_out``
      - ``clk_mem``
      - FF
-     - -16.8 (``scan_in[14]``, fall)
-     - 48.9 (``scan_in[15]``, fall)
-     - 184.2 (``scan_out[15]``, rise)
-     - 170.3 (``scan_out[14]``, fall)
+     - -23.9 (``scan_in[15]``, fall)
+     - 90.6 (``scan_in[14]``, fall)
+     - 178.5 (``scan_out[15]``, rise)
+     - 170.2 (``scan_out[14]``, fall)
    * - ``rst_core_n``, ``rst_mem_n``
      - ``clk_core``
      - SS
-     - -231.2 (``rst_core_n``, rise)
-     - none
-     - none
-     - none
-   * - ``rst_core_n``, ``rst_mem_n``
-     - ``clk_core``
-     - FF
-     - -142.7 (``rst_core_n``, fall)
+     - -260.1 (``rst_core_n``, rise)
      - none
      - none
      - none
    * - ``rst_core_n``, ``rst_mem_n``
-     - ``clk_mem``
-     - SS
-     - -27.6 (``rst_core_n``, rise)
+     - ``clk_core``
+     - FF
+     - -168.0 (``rst_core_n``, rise)
      - none
      - none
      - none
    * - ``rst_core_n``, ``rst_mem_n``
      - ``clk_mem``
+     - SS
+     - -59.3 (``rst_core_n``, rise)
+     - none
+     - none
+     - none
+   * - ``rst_core_n``, ``rst_mem_n``
+     - ``clk_mem``
      - FF
-     - -9.9 (``rst_core_n``, fall)
+     - -38.1 (``rst_core_n``, rise)
      - none
      - none
      - none

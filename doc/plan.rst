@@ -915,6 +915,22 @@ violations on M1 and M2 across the block in its first iteration, kept them
 in the second, and stopped three times on pins without an access point
 (DRT-1231) on nets that it had not touched.
 
+A register over the limit on a leaf net that drives only registers has no
+buffer to move behind. For such a net the stage puts a second buffer of the
+driver's master at the centre of the registers over the limit, fed from the
+driver's input, and moves every register of the net that lies nearer to it.
+Only the new buffers are placed, with every other cell locked. In run r17
+two gated leaf nets of nine registers, each spanning up to 40 um from a
+``BUFx24`` at one corner, read up to 70.8 ps at SS and were split so.
+
+The moved registers clock earlier, so the ``eco_hold`` stage after the
+clock-pin ECO repairs the hold misses that its reroute leaves, by the
+threshold stage's hold swaps on the data paths. Where a path has no cell
+between its flops (a scan path), the launching register goes to the slower
+threshold instead, while its setup slack stays above
+``eco_vt(setup_margin)``. No router runs there, so the clock-pin ECO's
+wires and parasitics stand.
+
 Port latency
 ~~~~~~~~~~~~
 

@@ -8,31 +8,52 @@ functional ECO on that routed layout, run r11, with no cell of release 1.0
 moved. At commit b7bb5e5 one ``make signoff`` rebuilt both layouts from a
 clean checkout and signed both off again, run r13. Release 1.2 carries the
 function of release 1.1 in the RTL on a new layout, so the ECO's patches and
-its sign-off configuration are no longer in the repository.
+its sign-off configuration are no longer in the repository. Release 1.3
+mends three RTL faults of release 1.2 on a new layout, run r17.
 
 Every figure below names its run, and the run table and run records hold
 the tool lines behind it.
 
 
-After release 1.2
------------------
+Release 1.3
+-----------
 
-The RTL after release 1.2 mends three faults of release 1.2's RTL, each
-with a bench test that fails on that RTL:
+Release 1.3 mends three faults of release 1.2's RTL, each with a bench test
+that fails on that RTL, on a new layout with release 1.0's pins, outline
+and SRAM positions. It is signed off in run r17: its whole ``signoff run
+--record`` inside ``make signoff NUM_THREADS=12`` gave **SIGNOFF PASS**,
+29 passed, and every own check passed (run record r17). Setup is
++7.5 ps at SS, hold +5.4 ps at FF, port skew 23.7 ps at SS, clock-pin
+slew 43.8 ps at TT (the release aim of 54 ps, missed in release 1.2, is
+met), drop 1.99% and power 133.5 mW.
 
 - A bin's age wrapped at 65,536 cycles, so a bin could miss a limit near
   65,535 for ever, or age out hundreds of cycles late after age-out had
-  been off. The age now stops at 65,535.
+  been off. The age now stops at 65,535 (test ``age_limit``).
 - With age-out off, the pool and the spill ring could fill with bins below
   32 rays, and the block then stopped for good. Every bin now issues while
-  the ring is full and ``sus_ready`` is low for lack of slots.
+  the ring is full and ``sus_ready`` is low for lack of slots (tests
+  ``ring_full`` and ``ring_stuck``; the second hangs on release 1.2's RTL
+  and on the mutant without the rule).
 - The last reads of an all-live resume wave took the arbitration of the
   next wave, so a 32-ray all-live wave lost cycles in its last row to
-  suspend writes. Each read now carries its own wave's flag.
+  suspend writes. Each read now carries its own wave's flag (test
+  ``all_live_resume``).
 
-These are RTL changes, so they need a new layout and a whole sign-off. Run
-r16 is the first layout of the mended RTL and is not signed off (run record
-r16). Release 1.2 builds from commit 8b3101c.
+The layout is run r16 up to the threshold swaps (detailed route, ECO,
+swaps) and run r17 after them. The clock-pin ECO now also splits a leaf net
+that drives only registers, where 17 pins of two gated nets read up to
+70.8 ps at SS, and the new ``eco_hold`` stage repairs by threshold swaps the
+hold misses that its reroute leaves (*Design plan*, Leaves).
+
+- ``make signoff NUM_THREADS=12`` at the release's commit builds every
+  stage and signs off. The stages took 5 h 36 min (``eco_clock`` on 14
+  threads) and the sign-off 2 h 59 min beside a CI run, over G8's 5 h
+  (*Design review*). Run r17's stages were built in a working checkout,
+  in two sessions, and not yet from a clean clone.
+- The timing models change (*Integration notes*, Release 1.3).
+- On one gated leaf net every register moved to the new buffer, so the old
+  leaf buffer drives a net with no load. The structure check passes it.
 
 
 Release 1.2
@@ -80,6 +101,14 @@ these commands, as its README gives them:
 ``make signoff`` alone builds every stage from a clean checkout to the GDS
 and then signs off, so ``make gds`` only splits the build from the sign-off.
 The hand-off views go to ``build/fafe_csp/handoff/``.
+
+Releases 1.2 and 1.3 are each rebuilt and signed off by one command at
+their commits (8b3101c, on 8 threads, and the commit of release 1.3 on 12):
+
+::
+
+    make signoff NUM_THREADS=8     # release 1.2
+    make signoff NUM_THREADS=12    # release 1.3
 
 Release 1.1 is rebuilt and signed off by one command:
 

@@ -22,7 +22,8 @@ r12    4ae818e   both GDS, clean   +5.3       0          +2.6    0         0    
 r13    b7bb5e5   make signoff      +5.3       0          +2.6    0         0      31,779 (cells 19,420)
 r14    dce9cb9   GDS after ECO     +9.1       0          +6.0    0         0      32,265 (cells 19,906)
 r15    a98e707   GDS, sign-off     +8.2       0          +6.9    0         0      32,265 (cells 19,906)
-r16    05a0fea   global route      -17.4      -2,409     -11.8   0         n/a    31,883 (cells 19,524)
+r16    05a0fea   threshold swaps   +9.5       0          +6.1    0         0      32,258 (cells 19,899)
+r17    875324b   GDS, sign-off     +7.5       0          +5.4    0         0      32,259 (cells 19,900)
 =====  ========  ================  =========  =========  ======  ========  =====  ===================
 
 Records: *First synthesis at full size* (r01), *Placement at NUM_BINS = 16*
@@ -37,7 +38,8 @@ repeatable* (the flow's clock tree stage, on r10), *Clock root of release
 signed off from a clean checkout* (r12), *Release 1.1: make signoff as one
 command* (r13), *Release 1.2: clock entry, gates, leaves and spares* (r14),
 *Release 1.2: the clock pin ECO* (r15), *First layout of the RTL mends after
-release 1.2* (r16). Run r04
+release 1.2* (r16), *Mended RTL: leaf splits, hold swaps and sign-off*
+(r17). Run r04
 gives the RTL's commit; its flow is that of commit ea0e5be, and its timing
 is that of the whole sign-off run on the routed database.
 Run r03 started from a placed database of the 32-bin RTL, not a commit.
@@ -68,11 +70,16 @@ on the final layout; its whole sign-off run gave setup +9.1 ps and hold
 ``eco_clock`` stage of commit a98e707, which moved that register and
 routed the block again; its row gives its whole sign-off run (SIGNOFF
 PASS), whose setup equals the flow's and whose hold at FF is 2.7 ps better
-than the flow's +4.2 ps.
+than the flow's +4.2 ps. Run r16 is the first
+layout of release 1.3's RTL (commit 05a0fea) up to the threshold swaps, on
+12 threads, and its row gives the flow's own timing there. Run r17 is
+r16's build with the clock-pin ECO and hold stage of commit 875324b; its
+row gives its whole sign-off run (SIGNOFF PASS), whose setup and hold equal
+the flow's.
 
 ``signoff.csv`` holds the main figures of the last ``signoff run --record``
 of each configuration, which writes them; the record check compares each
 later run of that configuration with them. The rows of ``fafe_csp`` come
-from the whole run on the GDS of r15 inside ``make signoff`` (``full``),
+from the whole run on the GDS of r17 inside ``make signoff`` (``full``),
 those of ``fafe_csp_eco`` from the whole run of r11 (``eco_full``), whose
 configuration is no longer in the repository.
