@@ -103,7 +103,7 @@ and then signs off, so ``make gds`` only splits the build from the sign-off.
 The hand-off views go to ``build/fafe_csp/handoff/``.
 
 Releases 1.2 and 1.3 are each rebuilt and signed off by one command at
-their commits (8b3101c, on 8 threads, and the commit of release 1.3 on 12):
+their commits (8b3101c on 8 threads, and 875324b for release 1.3 on 12):
 
 ::
 

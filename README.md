@@ -43,7 +43,8 @@ unless an own check is named; the own checks ran on r17 inside the same
 ## Status
 
 - Release 1.3 is signed off: run r17, SIGNOFF PASS with 29 checks
-  passed and every own check passed (run record r17). Its RTL mends a bin
+  passed and every own check passed (run record r17), built from commit
+  875324b. Its RTL mends a bin
   age that wrapped at 65,536 cycles, a pool that could stop for good with
   age-out off, and lost cycles in all-live resume waves (*Release
   history*, Release 1.3). Each mend has a bench test that fails on release
